@@ -38,11 +38,11 @@ each.
 |       | joins two samples short.                 |           |                                          |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
 | R2    | Gated units never see a reset. A core    | serious   | The enable of every root gate is the OR  | Four-state reset simulation  |
-|       | reset while idle or straight after a     |           | of the inverted reset port, the          | in Icarus, own script        |
-|       | scan shift finds the root gates shut, so |           | registered reset and the busy term,      | (planned), with a reset      |
-|       | the stitchers, fills and NCO keep        |           | which keeps the gate open while reset is | while idle and after a shift |
-|       | unknown control state, which the next    |           | asserted and for one cycle after         | sequence. Run reset_core.    |
-|       | fragment uses.                           |           | (Specification, section 11.2).           |                              |
+|       | reset while idle or straight after a     |           | of the core reset registered on the      | in Icarus, own script        |
+|       | scan shift finds the root gates shut, so |           | ungated clock and the busy term, and the | (planned), with a reset      |
+|       | the stitchers, fills and NCO keep        |           | gated units reset from that register, so | while idle and after a shift |
+|       | unknown control state, which the next    |           | every gate is open at the edges of a     | sequence. Run reset_core.    |
+|       | fragment uses.                           |           | reset (Specification, section 11.2).     |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
 | R3    | A one-cycle core reset can pass unseen   | serious   | A core reset starts the restart          | Run reset_core (one-cycle    |
 |       | by the fabric side, which then waits for |           | handshake, and the fabric ends a pending | core reset during an AHB     |

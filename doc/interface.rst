@@ -515,8 +515,9 @@ t+3     the wrapper output register captures the read data, and rdata
         with rvalid is high for one cycle from this edge
 ======  ==============================================================
 
-The read latency is three edges. Each wrapper registers the core reset once
-and resets its request and write-enable registers with it, while address and
+The read latency is three edges. Each wrapper resets its request and
+write-enable registers from the core reset registered once on the ungated
+clock (the state and seed wrappers hold that register themselves), while address and
 data registers have no reset. A request presented before a core reset still
 completes, and no request is taken while the core domain is in reset.
 

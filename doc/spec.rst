@@ -676,11 +676,17 @@ gate_align  fal_addr_gen, fal_timing_loop, fal_skew_loop    sequencer not idle o
 
 The sequencer is not idle from the moment a fragment is queued until its
 state load, alignment, drain and save are done. The enable of each root gate
-is ``!core_rst_n | reset_q | busy | linger``, where linger holds the gate open
-for three cycles after its busy term falls. The linger lets the last buffer
-write and the SRAM wrapper registers behind it complete before the clock
-stops. The gate is open while the reset is asserted at the port and in the
-cycle that follows, so every gated control flop sees an edge in reset. The
+is ``reset_q | busy | linger``, where ``reset_q`` is the core reset port
+registered on the ungated clock and linger holds the gate open for three
+cycles after its busy term falls. The linger lets the last buffer write and
+the SRAM wrapper registers behind it complete before the clock stops. The
+gated units reset from the same ``reset_q`` (``core_reset``), so every gated
+control flop sees an edge in reset, at the edges that follow those at which
+the port was sampled low. The port itself never reaches a gate enable,
+because the gate latches at the tree root are clocked about 165 ps ahead of
+the registers and its budget leaves no time for that. The address generator
+also clears ``aln_valid`` from the port, so the output is low from the first
+cycle of a reset. The
 port registers of each reader (16 sample and 2 flag bits) stay on the ungated
 clock, and the reader's gate opens from the registered start flag, so the
 first pair of a fragment that starts from idle is kept.

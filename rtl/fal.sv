@@ -59,6 +59,7 @@ module fal #(
   logic               gate_reader0;
   logic               gate_reader1;
   logic               gate_align;
+  logic               core_reset;
 
   // Stitchers and buffers
   logic               start0;
@@ -228,7 +229,7 @@ module fal #(
   fal_stitcher u_stitch0 (
     .clk         (core_clk),
     .gclk        (gclk_reader0),
-    .core_rst_n  (core_rst_n),
+    .core_reset  (core_reset),
     .fe_sample   (fe0_sample),
     .fe_start    (fe0_start),
     .fe_end      (fe0_end),
@@ -247,7 +248,7 @@ module fal #(
 
   fal_fragbuf u_buf0 (
     .clk        (gclk_reader0),
-    .core_rst_n (core_rst_n),
+    .core_reset (core_reset),
     .wr_en      (buf_wr_en0),
     .wr_addr    (buf_wr_addr0),
     .wr_data    (buf_wr_data0),
@@ -262,7 +263,7 @@ module fal #(
     .DEPTH (DEPTH)
   ) u_fill0 (
     .clk          (gclk_reader0),
-    .core_rst_n   (core_rst_n),
+    .core_reset   (core_reset),
     .start        (fill_start),
     .frag_base    (frag_base),
     .coarse       (10'sd0),
@@ -316,7 +317,7 @@ module fal #(
   fal_stitcher u_stitch1 (
     .clk         (core_clk),
     .gclk        (gclk_reader1),
-    .core_rst_n  (core_rst_n),
+    .core_reset  (core_reset),
     .fe_sample   (fe1_sample),
     .fe_start    (fe1_start),
     .fe_end      (fe1_end),
@@ -335,7 +336,7 @@ module fal #(
 
   fal_fragbuf u_buf1 (
     .clk        (gclk_reader1),
-    .core_rst_n (core_rst_n),
+    .core_reset (core_reset),
     .wr_en      (buf_wr_en1),
     .wr_addr    (buf_wr_addr1),
     .wr_data    (buf_wr_data1),
@@ -350,7 +351,7 @@ module fal #(
     .DEPTH (DEPTH)
   ) u_fill1 (
     .clk          (gclk_reader1),
-    .core_rst_n   (core_rst_n),
+    .core_reset   (core_reset),
     .start        (fill_start),
     .frag_base    (frag_base),
     .coarse       (coarse),
@@ -406,6 +407,7 @@ module fal #(
   ) u_addr (
     .clk          (gclk_align),
     .core_rst_n   (core_rst_n),
+    .core_reset   (core_reset),
     .start        (align_start),
     .closed       (closed),
     .stored_pairs (stored_pairs),
@@ -440,7 +442,7 @@ module fal #(
 
   fal_timing_loop u_timing (
     .clk        (gclk_align),
-    .core_rst_n (core_rst_n),
+    .core_reset (core_reset),
     .adv        (adv),
     .issue      (issue),
     .v_i3       (v_i3),
@@ -465,7 +467,7 @@ module fal #(
     .DEPTH (DEPTH)
   ) u_skew (
     .clk        (gclk_align),
-    .core_rst_n (core_rst_n),
+    .core_reset (core_reset),
     .adv        (adv),
     .v_i3       (v_i3),
     .first_i3   (first_i3),
@@ -556,7 +558,8 @@ module fal #(
     .dropped_count (dropped_count),
     .gate_reader0  (gate_reader0),
     .gate_reader1  (gate_reader1),
-    .gate_align    (gate_align)
+    .gate_align    (gate_align),
+    .core_reset    (core_reset)
   );
 
   fal_sram_128x64 u_state_mem (

@@ -8,6 +8,7 @@ module fal_addr_gen #(
 ) (
   input  logic               clk,
   input  logic               core_rst_n,
+  input  logic               core_reset,
   input  logic               start,
   input  logic               closed,
   input  logic [13:0]        stored_pairs,
@@ -44,11 +45,6 @@ module fal_addr_gen #(
   localparam logic signed [9:0] DEPTH_S = 10'(DEPTH);
   localparam logic [3:0]        DRAIN   = 4'd9;
 
-  logic reset_q;
-
-  always_ff @(posedge clk) begin
-    reset_q <= !core_rst_n;
-  end
 
   // ==========================================================================
   // A stage arithmetic
@@ -209,9 +205,9 @@ module fal_addr_gen #(
   assign drain_end   = draining_q && adv_q && (drain_left_q == 4'd0);
 
   // The port reset also clears adv and aln_valid, so neither is high in
-  // the first cycle of a reset, before reset_q has risen
+  // the first cycle of a reset, before core_reset has risen
   always_ff @(posedge clk) begin
-    if (!core_rst_n || reset_q) begin
+    if (!core_rst_n || core_reset) begin
       adv_q     <= 1'b0;
       aln_valid <= 1'b0;
     end else begin
@@ -221,7 +217,7 @@ module fal_addr_gen #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       busy_q       <= 1'b0;
       draining_q   <= 1'b0;
       issue_q      <= 1'b0;
@@ -276,7 +272,7 @@ module fal_addr_gen #(
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (reset_q || start) begin
+    if (core_reset || start) begin
       base0_a <= -16'sd1;
       base1_a <= -16'sd1;
     end else if (adv_q && issue_q) begin
@@ -303,7 +299,7 @@ module fal_addr_gen #(
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       v_a      <= 1'b0;
       first_a  <= 1'b0;
       last_a   <= 1'b0;
@@ -332,7 +328,7 @@ module fal_addr_gen #(
 
   // Aligned output flags
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       aln_first <= 1'b0;
       aln_last  <= 1'b0;
     end else if (adv_q && v_i2) begin

@@ -7,7 +7,7 @@ module fal_fill #(
   localparam int AW   = $clog2(DEPTH)
 ) (
   input  logic                clk,
-  input  logic                core_rst_n,
+  input  logic                core_reset,
   input  logic                start,
   input  logic [11:0]         frag_base,
   input  logic signed [9:0]   coarse,
@@ -41,7 +41,6 @@ module fal_fill #(
 
   localparam logic [1:0] QUEUE_WORDS = 2'd3;
 
-  logic                reset_q;
   logic                active;
   logic                init_q;
   logic [11:0]         frag_base_q;
@@ -93,10 +92,6 @@ module fal_fill #(
   logic [7:0]          data1;
   logic [11:0]         frag_end;
 
-  always_ff @(posedge clk) begin
-    reset_q <= !core_rst_n;
-  end
-
   // --------------------------------------------------------------------------
   // Fragment start and end
   // --------------------------------------------------------------------------
@@ -105,7 +100,7 @@ module fal_fill #(
   assign frag_end   = frag_base_q + {stored_pairs[10:0], 1'b0};
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       active    <= 1'b0;
       init_q    <= 1'b0;
       release_q <= '0;
@@ -176,7 +171,7 @@ module fal_fill #(
   assign rd_addr     = request_word_q;
 
   always_ff @(posedge clk) begin
-    if (reset_q || start || done) begin
+    if (core_reset || start || done) begin
       pending_q <= 1'b0;
     end else if (pending_set) begin
       pending_q <= 1'b1;
@@ -208,7 +203,7 @@ module fal_fill #(
 
   // Zero words take the same three cycles as reads, so words stay in order
   always_ff @(posedge clk) begin
-    if (reset_q || start) begin
+    if (core_reset || start) begin
       return_valid_q <= '0;
     end else begin
       return_valid_q <= {return_valid_q[1:0], issue};
@@ -237,7 +232,7 @@ module fal_fill #(
 
   // Every real word must come back with rd_valid
   always_ff @(posedge clk) begin
-    if (!reset_q && push && (return_mask_q[2] != 8'd0)) begin
+    if (!core_reset && push && (return_mask_q[2] != 8'd0)) begin
       assert (rd_valid);
     end
   end
@@ -259,7 +254,7 @@ module fal_fill #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || start) begin
+    if (core_reset || start) begin
       count_q  <= '0;
       credit_q <= '0;
     end else begin
@@ -279,7 +274,7 @@ module fal_fill #(
   assign data1      = (lane_q == 3'd7) ? queue_q[1][7:0] : queue_q[0][8*(lane_q + 3'd1) +: 8];
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       coord_q <= '0;
     end else if (start) begin
       coord_q <= FIRST_COORD;
@@ -305,7 +300,7 @@ module fal_fill #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       win_we <= 1'b0;
     end else begin
       win_we <= write_pair;
@@ -336,7 +331,7 @@ module fal_fill #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || start) begin
+    if (core_reset || start) begin
       full_q <= 1'b0;
     end else begin
       full_q <= active && (coord_q > limit_q);

@@ -4,7 +4,7 @@
 
 module fal_fragbuf (
   input  logic        clk,
-  input  logic        core_rst_n,
+  input  logic        core_reset,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [63:0] wr_data,
@@ -38,7 +38,7 @@ module fal_fragbuf (
   // Banks
   fal_sram_256x64 u_bank0 (
     .clk        (clk),
-    .core_rst_n (core_rst_n),
+    .core_reset (core_reset),
     .req        (bank_req[0]),
     .we         (bank_we[0]),
     .addr       (bank_addr[0]),
@@ -49,7 +49,7 @@ module fal_fragbuf (
 
   fal_sram_256x64 u_bank1 (
     .clk        (clk),
-    .core_rst_n (core_rst_n),
+    .core_reset (core_reset),
     .req        (bank_req[1]),
     .we         (bank_we[1]),
     .addr       (bank_addr[1]),

@@ -87,7 +87,8 @@ module fal_seq #(
   // Root clock gate enables
   output logic               gate_reader0,
   output logic               gate_reader1,
-  output logic               gate_align
+  output logic               gate_align,
+  output logic               core_reset
 );
 
   // Fine skew range of the window
@@ -649,9 +650,12 @@ module fal_seq #(
     end
   end
 
-  assign gate_reader0 = !core_rst_n || reset_q || reader0_busy || (reader0_linger_q != 3'd0);
-  assign gate_reader1 = !core_rst_n || reset_q || reader1_busy || (reader1_linger_q != 3'd0);
-  assign gate_align   = !core_rst_n || reset_q || sequencing || (align_linger_q != 3'd0);
+  // The root gates open on the registered reset only, because the port
+  // reset arrives too late for the gate latches at the tree root
+  assign gate_reader0 = reset_q || reader0_busy || (reader0_linger_q != 3'd0);
+  assign gate_reader1 = reset_q || reader1_busy || (reader1_linger_q != 3'd0);
+  assign gate_align   = reset_q || sequencing || (align_linger_q != 3'd0);
+  assign core_reset   = reset_q;
 
   // ==========================================================================
   // Outputs

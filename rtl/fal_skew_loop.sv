@@ -6,7 +6,7 @@ module fal_skew_loop #(
   parameter int DEPTH = 64
 ) (
   input  logic        clk,
-  input  logic        core_rst_n,
+  input  logic        core_reset,
   input  logic        adv,
   input  logic        v_i3,
   input  logic        first_i3,
@@ -28,11 +28,6 @@ module fal_skew_loop #(
   localparam logic signed [20:0] F_MAX = 21'(SPAN * 4096 - 1);
   localparam logic signed [20:0] F_MIN = -21'(SPAN * 4096);
 
-  logic reset_q;
-
-  always_ff @(posedge clk) begin
-    reset_q <= !core_rst_n;
-  end
 
   function automatic logic [18:0] limit_f(input logic signed [20:0] value);
     if (value > F_MAX) begin
@@ -116,7 +111,7 @@ module fal_skew_loop #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       F  <= 19'd0;
       IS <= 12'd0;
     end else if (load) begin
@@ -129,7 +124,7 @@ module fal_skew_loop #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       v_x4 <= 1'b0;
     end else if (adv) begin
       v_x4 <= v_i3;

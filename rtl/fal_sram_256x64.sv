@@ -4,7 +4,7 @@
 
 module fal_sram_256x64 (
   input  logic        clk,
-  input  logic        core_rst_n,
+  input  logic        core_reset,
   input  logic        req,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -13,7 +13,6 @@ module fal_sram_256x64 (
   output logic        rvalid
 );
 
-  logic        reset_q;
   logic        ce_q;
   logic        we_q;
   logic [7:0]  addr_q;
@@ -23,13 +22,9 @@ module fal_sram_256x64 (
   logic [63:0] rdata_q;
   logic [63:0] macro_rdata;
 
-  always_ff @(posedge clk) begin
-    reset_q <= !core_rst_n;
-  end
-
   // Macro input registers
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       ce_q <= 1'b0;
       we_q <= 1'b0;
     end else begin

@@ -5,7 +5,7 @@
 module fal_stitcher (
   input  logic        clk,
   input  logic        gclk,
-  input  logic        core_rst_n,
+  input  logic        core_reset,
   input  logic [15:0] fe_sample,
   input  logic        fe_start,
   input  logic        fe_end,
@@ -27,7 +27,6 @@ module fal_stitcher (
   // oldest word in use.
   localparam logic [11:0] ROOM_LIMIT = 12'd4080;
 
-  logic        reset_q;
   logic [15:0] sample_q;
   logic [63:0] word_q;
   logic [1:0]  lane;
@@ -43,10 +42,6 @@ module fal_stitcher (
     sample_q <= fe_sample;
     start_q  <= fe_start;
     end_q    <= fe_end;
-  end
-
-  always_ff @(posedge gclk) begin
-    reset_q <= !core_rst_n;
   end
 
   // Word packing
@@ -68,7 +63,7 @@ module fal_stitcher (
 
   // Pointers and write request
   always_ff @(posedge gclk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       wr_ptr    <= '0;
       committed <= '0;
       wr_en     <= 1'b0;
@@ -97,7 +92,7 @@ module fal_stitcher (
   // The flag is on the ungated clock so that a release made just before the
   // reader clock stops is seen by the next fragment start.
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       has_room <= 1'b1;
     end else if (store) begin
       has_room <= used < ROOM_LIMIT - 12'd2;

@@ -4,7 +4,7 @@
 
 module fal_timing_loop (
   input  logic        clk,
-  input  logic        core_rst_n,
+  input  logic        core_reset,
   input  logic        adv,
   input  logic        issue,
   input  logic        v_i3,
@@ -32,11 +32,6 @@ module fal_timing_loop (
   typedef logic [WE-1:0]    word_t;
   typedef logic [30*WE-1:0] rows_t;
 
-  logic reset_q;
-
-  always_ff @(posedge clk) begin
-    reset_q <= !core_rst_n;
-  end
 
   // One 3:2 layer over the first count rows
   function automatic rows_t compress(input rows_t rows, input int count);
@@ -363,7 +358,7 @@ module fal_timing_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       P  <= 32'd0;
       FR <= 14'd0;
     end else if (load) begin
@@ -380,7 +375,7 @@ module fal_timing_loop (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (core_reset) begin
       v_e4     <= 1'b0;
       first_e4 <= 1'b0;
       v_e5     <= 1'b0;
