@@ -32,7 +32,7 @@ run = mkdir -p $(LOGS) && ( $(1) > $(LOGS)/$(2).log 2>&1 || ( tail -40 $(LOGS)/$
 inputs = $(filter-out FORCE,$^)
 stamp  = @mkdir -p $(@D) && sha256sum $(inputs) | cmp -s - $@ || sha256sum $(inputs) > $@
 
-.PHONY: flow synth floorplan place cts route summary check ci clean FORCE
+.PHONY: flow synth floorplan place cts route repair final summary check ci signoff clean FORCE
 
 flow: place
 
@@ -40,7 +40,9 @@ synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
-route:     $(BUILD)/6_final.odb
+route:     $(BUILD)/5_route.odb
+repair:    $(BUILD)/5_2_repair.odb
+final:     $(BUILD)/6_final.odb
 summary:   $(BUILD)/reports/3_place.png $(BUILD)/reports/3_place_timing.txt
 
 # ============================================================================
@@ -84,12 +86,25 @@ $(STAMPS)/cts: $(BUILD)/3_place.odb $(CLOCK) $(LIBRARY) $(SDC) FORCE
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run,$(OPENROAD) flow/fal/clock.tcl,4_cts)
 
-# Detailed routing takes eight threads of its own
+# Detailed routing takes eight threads of its own, in routing and in the
+# repair that routes the changed nets again
 $(STAMPS)/route: $(BUILD)/4_cts.odb flow/fal/route.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
-$(BUILD)/6_final.odb: $(STAMPS)/route
+$(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call run,ROUTE_THREADS=8 $(OPENROAD) flow/fal/route.tcl,5_route)
+
+$(STAMPS)/repair: $(BUILD)/5_route.odb flow/fal/route_repair.tcl $(LIBRARY) $(SDC) FORCE
+	$(stamp)
+
+$(BUILD)/5_2_repair.odb: $(STAMPS)/repair
+	$(call run,ROUTE_THREADS=8 $(OPENROAD) flow/fal/route_repair.tcl,5_2_repair)
+
+$(STAMPS)/finish: $(BUILD)/5_2_repair.odb flow/fal/finish.tcl $(LIBRARY) $(SDC) FORCE
+	$(stamp)
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish
+	$(call run,$(OPENROAD) flow/fal/finish.tcl,6_final)
 
 # ============================================================================
 # Reports
@@ -109,6 +124,38 @@ $(BUILD)/reports/3_place_timing.txt: $(BUILD)/3_place.odb
 
 check: $(BUILD)/3_place.odb
 	$(OPENROAD) flow/fal/check_floorplan.tcl
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The sign-off command and the project's own checks of the final netlist and
+# database. Every check runs even when an earlier one fails, and the target
+# fails when any of them did. SIGNOFF OPEN (every miss on the pending list)
+# exits 0.
+CHECKS   := build/checks
+FINAL    := $(BUILD)/6_final
+
+own_checks = \
+	scan_shift "python3 checks/scan_shift.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/scan_shift" \
+	reset_x    "python3 checks/reset_x.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/reset_x" \
+	measure    "python3 checks/measure.py --odb $(FINAL).odb --spef $(FINAL).spef --placed $(BUILD)/3_place.odb --out $(CHECKS)/measure" \
+	power      "python3 checks/power.py --netlist $(FINAL).v --odb $(FINAL).odb --spef $(FINAL).spef --out $(CHECKS)/power"
+
+signoff: $(BUILD)/6_final.odb
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	echo "== signoff"; \
+	$(SIGNOFF) > $(CHECKS)/signoff.log 2>&1 || failed=1; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|SKIP)|^SIGNOFF" $(CHECKS)/signoff.log; \
+	set -- $(own_checks); \
+	while [ $$# -gt 0 ]; do \
+	    echo "== $$1"; \
+	    bash -c "$$2" > $(CHECKS)/$$1.log 2>&1 || failed=1; \
+	    tail -1 $(CHECKS)/$$1.log; \
+	    shift 2; \
+	done; \
+	exit $$failed
 
 # ============================================================================
 # Continuous integration

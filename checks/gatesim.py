@@ -1,0 +1,476 @@
+# ============================================================================
+# gatesim.py -- netlist, chain list and Icarus helpers
+# ============================================================================
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+MODELS = os.path.join(ROOT, "tb", "models")
+SETUP = os.path.join(ROOT, "flow", "fal", "setup.tcl")
+
+SEQUENTIAL = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)|^fakeram")
+MACRO = re.compile(r"^fakeram")
+
+
+class CheckError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+def require(*names):
+    missing = [name for name in names if shutil.which(name) is None]
+    if missing:
+        raise CheckError("missing tool: " + ", ".join(missing))
+
+
+def run(command, log_path, timeout=600):
+    with open(log_path, "w") as log:
+        log.write("$ " + " ".join(command) + "\n")
+        log.flush()
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=timeout, cwd=ROOT)
+            status = result.returncode
+        except subprocess.TimeoutExpired:
+            status = "timeout"
+    if status != 0:
+        print("tool failed (%s): %s" % (status, " ".join(command)))
+        with open(log_path) as log:
+            lines = log.read().splitlines()
+        for line in lines[-40:]:
+            print("  " + line)
+        raise CheckError("%s failed, log %s" % (os.path.basename(command[0]),
+                                                os.path.relpath(log_path, ROOT)))
+
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+def liberty_files(corner="TT"):
+    require("tclsh")
+    if "FLOW_HOME" not in os.environ:
+        raise CheckError("FLOW_HOME is not set")
+    script = "source {%s}\nforeach vt $vt_flavours {puts [join [liberty_files %s $vt] \\n]}\n" % (
+        SETUP, corner)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=ROOT)
+    if result.returncode != 0:
+        print(result.stderr)
+        raise CheckError("cannot read the Liberty list from " + os.path.relpath(SETUP, ROOT))
+    files = [line.strip() for line in result.stdout.splitlines() if line.strip()]
+    absent = [path for path in files if not os.path.exists(path)]
+    if absent:
+        raise CheckError("Liberty file not found: " + absent[0])
+    return files
+
+
+def write_cell_models(folder):
+    require("yosys")
+    script = os.path.join(folder, "cells.ys")
+    models = os.path.join(folder, "cells_tt.v")
+
+    # The ICG Liberty cell has no output function, so it is skipped here
+    # and the project's own model stands in for it
+    with open(script, "w") as handle:
+        for path in liberty_files():
+            handle.write("read_liberty -ignore_miss_func %s\n" % path)
+        handle.write("write_verilog -noattr %s\n" % models)
+    run(["yosys", "-q", "-s", script], os.path.join(folder, "cells.log"))
+    return [models] + sorted(os.path.join(MODELS, name) for name in os.listdir(MODELS)
+                             if name.endswith((".v", ".sv")))
+
+
+def model_directions(paths):
+    directions = {}
+    for path in paths:
+        with open(path) as handle:
+            text = re.sub(r"//[^\n]*", "", handle.read())
+        for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+            pins = {}
+            direction = None
+            body = re.sub(r"\[[^\]]*\]", " ", match.group(2))
+            for word in re.findall(r"[A-Za-z_]\w*|[;)]", body):
+                if word in (";", ")"):
+                    direction = None
+                elif word in ("input", "output", "inout"):
+                    direction = word
+                elif direction and word not in ("wire", "reg", "logic", "signed"):
+                    pins[word] = direction
+            directions[match.group(1)] = pins
+    return directions
+
+
+def write_stubs(netlist, models, folder):
+    directions = model_directions(models)
+    missing = {}
+    for name, (cell, pins) in netlist.instances.items():
+        if cell not in directions:
+            missing.setdefault(cell, []).append((name, pins))
+
+    # Physical cells (taps, fillers) have no model and no pins
+    stubs = []
+    for cell, users in sorted(missing.items()):
+        name, pins = users[0]
+        if any(pins for _, pins in users):
+            raise CheckError("no model of cell %s (instance %s)" % (cell, name))
+        stubs.append(cell)
+    if not stubs:
+        return models, directions
+    path = os.path.join(folder, "cells_physical.v")
+    lines = banner("cells_physical.v", "empty physical cells, generated by checks/gatesim.py", "//")
+    for cell in stubs:
+        lines.extend(["module %s ();" % cell, "endmodule", ""])
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    for cell in stubs:
+        directions[cell] = {}
+    return models + [path], directions
+
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[().,;{}\[\]:=~]")
+
+
+def net_names(tokens):
+    names = []
+    position = 0
+    while position < len(tokens):
+        token = tokens[position]
+        if token in "{},":
+            position += 1
+            continue
+        name = token[1:] if token.startswith("\\") else token
+        if position + 2 < len(tokens) and tokens[position + 1] == "[":
+            if tokens[position + 3] == ":":
+                high, low = int(tokens[position + 2]), int(tokens[position + 4])
+                step = 1 if high < low else -1
+                names.extend("%s[%d]" % (name, bit) for bit in range(high, low + step, step))
+                position += 6
+                continue
+            name = "%s[%s]" % (name, tokens[position + 2])
+            position += 4
+        else:
+            position += 1
+        names.append(name)
+    return names
+
+
+class Netlist:
+
+    def __init__(self, path):
+        self.path = path
+        self.module = None
+        self.ports = []
+        self.directions = {}
+        self.ranges = {}
+        self.instances = {}
+        self.aliases = {}
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        statement = []
+        for token in TOKEN.findall(text):
+            if token == ";":
+                self._statement(statement)
+                statement = []
+            elif token == "endmodule":
+                break
+            else:
+                statement.append(token)
+        if self.module is None:
+            raise CheckError("no module in " + path)
+
+    def _statement(self, tokens):
+        if not tokens:
+            return
+        head = tokens[0]
+        if head == "module":
+            if self.module is not None:
+                raise CheckError("more than one module in " + self.path)
+            self.module = tokens[1]
+            self.ports = [token[1:] if token.startswith("\\") else token
+                          for token in tokens[2:] if token not in "(),"]
+        elif head in ("input", "output", "inout"):
+            rest = tokens[1:]
+            width = None
+            if rest and rest[0] == "[":
+                width = (int(rest[1]), int(rest[3]))
+                rest = rest[5:]
+            for token in rest:
+                if token == ",":
+                    continue
+                name = token[1:] if token.startswith("\\") else token
+                self.directions[name] = head
+                if width:
+                    self.ranges[name] = width
+        elif head in ("wire", "supply0", "supply1", "tri"):
+            return
+        elif head == "assign":
+            split = tokens.index("=")
+            left = net_names(tokens[1:split])
+            right = net_names(tokens[split + 1:])
+            for target, source in zip(left, right):
+                self.aliases[target] = source
+        else:
+            cell = head
+            name = tokens[1][1:] if tokens[1].startswith("\\") else tokens[1]
+            pins = {}
+            position = 3
+            while position < len(tokens):
+                if tokens[position] == ".":
+                    pin = tokens[position + 1]
+                    depth = 0
+                    start = position + 3
+                    end = start
+                    while True:
+                        if tokens[end] == "(":
+                            depth += 1
+                        elif tokens[end] == ")":
+                            if depth == 0:
+                                break
+                            depth -= 1
+                        end += 1
+                    pins[pin] = net_names(tokens[start:end])
+                    position = end + 1
+                else:
+                    position += 1
+            self.instances[name] = (cell, pins)
+
+    def flops(self):
+        return sorted(name for name, (cell, _) in self.instances.items()
+                      if cell.startswith(("SDF", "DFF")))
+
+    def buses(self):
+        buses = {}
+        for port in self.ports:
+            match = re.match(r"^(\w+)\[(\d+)\]$", port)
+            if match and port not in self.ranges:
+                base, bit = match.group(1), int(match.group(2))
+                buses.setdefault(base, set()).add(bit)
+            else:
+                buses.setdefault(port, None)
+        return buses
+
+    def write_wrapper(self, path, module="gatesim_fal", instance="netlist"):
+        lines = banner(os.path.basename(path), "port wrapper of the gate netlist", "//")
+        lines.append("// Generated by checks/gatesim.py from %s" % os.path.basename(self.path))
+        lines.append("")
+        declarations = []
+        connections = []
+        for base, bits in self.buses().items():
+            if bits is None:
+                direction = self.directions[base]
+                width = self.ranges.get(base)
+                size = "[%d:%d] " % width if width else ""
+                declarations.append("  %-6s %s%s" % (direction, size, base))
+                connections.append("    .%s (%s)" % (base, base))
+                continue
+            direction = self.directions["%s[%d]" % (base, min(bits))]
+            declarations.append("  %-6s [%d:0] %s" % (direction, max(bits), base))
+            for bit in sorted(bits):
+                connections.append("    .\\%s[%d] (%s[%d])" % (base, bit, base, bit))
+        lines.append("module %s (" % module)
+        lines.append(",\n".join(declarations))
+        lines.append(");")
+        lines.append("")
+        lines.append("  %s %s (" % (self.module, instance))
+        lines.append(",\n".join(connections))
+        lines.append("  );")
+        lines.append("")
+        lines.append("endmodule")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    def drivers(self, directions):
+        driven = {}
+        for name, (cell, pins) in self.instances.items():
+            cell_pins = directions.get(cell)
+            if cell_pins is None:
+                raise CheckError("no model of cell %s (instance %s)" % (cell, name))
+            for pin, nets in pins.items():
+                if cell_pins.get(pin) == "output":
+                    for net in nets:
+                        driven[net] = (name, pin)
+        return driven
+
+    def fanin_flops(self, net, driven, directions):
+        found = set()
+        inputs = set()
+        seen = set()
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            while current in self.aliases:
+                current = self.aliases[current]
+            if current in seen:
+                continue
+            seen.add(current)
+            if current not in driven:
+                if self.directions.get(current) == "input":
+                    inputs.add(current)
+                continue
+            name, _ = driven[current]
+            cell, pins = self.instances[name]
+            if SEQUENTIAL.match(cell):
+                found.add(name)
+                continue
+            for pin, nets in pins.items():
+                if directions[cell].get(pin) == "input":
+                    pending.extend(nets)
+        return found, inputs
+
+    def clock_source(self, instance, driven, directions):
+        net = self.instances[instance][1].get("CLK", [None])[0]
+        while net is not None:
+            while net in self.aliases:
+                net = self.aliases[net]
+            if net not in driven:
+                return net
+            name, _ = driven[net]
+            cell, pins = self.instances[name]
+            if cell.startswith("ICG"):
+                return name
+            inputs = [nets[0] for pin, nets in pins.items() if directions[cell].get(pin) == "input"]
+            if len(inputs) != 1:
+                return name
+            net = inputs[0]
+        return None
+
+    def data_nets(self, flop):
+        cell, pins = self.instances[flop]
+        return pins.get("D", [])
+
+
+# ----------------------------------------------------------------------------
+# Chain list
+# ----------------------------------------------------------------------------
+
+class Chain:
+
+    def __init__(self, index, clock, length, scan_in, scan_out):
+        self.index = index
+        self.clock = clock
+        self.length = length
+        self.scan_in = scan_in
+        self.scan_out = scan_out
+        self.flops = []
+
+
+def read_chains(path):
+    if not os.path.exists(path):
+        raise CheckError("chain list not found: " + path)
+    chains = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            words = text.split()
+            where = "%s:%d" % (os.path.basename(path), number)
+            if words[0] == "chain":
+                if len(words) != 6 or not words[1].isdigit() or not words[3].isdigit():
+                    raise CheckError("%s: bad chain line: %s" % (where, text))
+                chains.append(Chain(int(words[1]), words[2], int(words[3]), words[4], words[5]))
+            elif len(words) == 2 and words[0].isdigit() and chains:
+                chain = chains[-1]
+                if int(words[0]) != len(chain.flops) + 1:
+                    raise CheckError("%s: position %s out of order in chain %d"
+                                     % (where, words[0], chain.index))
+                chain.flops.append(words[1])
+            else:
+                raise CheckError("%s: cannot parse: %s" % (where, text))
+    if not chains:
+        raise CheckError("no chain in " + path)
+    names = set()
+    for position, chain in enumerate(chains):
+        if chain.index != position:
+            raise CheckError("chain %d listed in place of chain %d" % (chain.index, position))
+        if len(chain.flops) != chain.length:
+            raise CheckError("chain %d: header says %d flops, list has %d"
+                             % (chain.index, chain.length, len(chain.flops)))
+        for port, base in ((chain.scan_in, "scan_in"), (chain.scan_out, "scan_out")):
+            if port != "%s[%d]" % (base, chain.index):
+                raise CheckError("chain %d: unexpected port %s" % (chain.index, port))
+        for flop in chain.flops:
+            if flop in names:
+                raise CheckError("flop %s listed twice" % flop)
+            names.add(flop)
+    return chains
+
+
+def write_chains(chains, path, note):
+    lines = banner(os.path.basename(path), note, "#")
+    for chain in chains:
+        lines.append("chain %d %s %d %s %s" % (chain.index, chain.clock, chain.length,
+                                              chain.scan_in, chain.scan_out))
+        lines.extend("%d %s" % (position, flop) for position, flop in enumerate(chain.flops, 1))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Testbench support
+# ----------------------------------------------------------------------------
+
+def banner(name, description, mark):
+    rule = mark + " " + "=" * 76
+    return [rule, "%s %s -- %s" % (mark, name, description), rule, ""]
+
+
+def write_probes(path, tasks, instance="dut.netlist"):
+    lines = banner(os.path.basename(path), "state dumps, generated by checks/gatesim.py", "//")
+    for task, probes in tasks.items():
+        lines.append("task automatic %s(input int handle, input int cycle);" % task)
+        for kind, index, name, pin in probes:
+            lines.append('  $fdisplay(handle, "%s %%0d %d %%b", cycle, %s.\\%s .%s);'
+                         % (kind, index, instance, name, pin))
+        lines.append("endtask")
+        lines.append("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def write_gate_monitors(path, gates, roots, instance="dut.netlist"):
+    lines = banner(os.path.basename(path), "clock gate monitors, generated by checks/gatesim.py",
+                   "//")
+    for index, name in enumerate(gates):
+        pin = "%s.\\%s ." % (instance, name)
+        enable = "(%sENA | %sSE)" % (pin, pin)
+        lines.append("always @(posedge %sCLK) begin" % pin)
+        if name in roots:
+            lines.append('  $fdisplay(log_handle, "root %d %%b", %s);' % (index, enable))
+        else:
+            lines.append("  if (%s !== 1'b0 && %s !== 1'b1) begin" % (enable, enable))
+            lines.append('    $fdisplay(log_handle, "xclock %d");' % index)
+            lines.append("  end")
+        lines.append("end")
+        lines.append("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def simulate(folder, name, sources, plusargs, timeout=600):
+    require("iverilog", "vvp")
+    image = os.path.join(folder, name + ".vvp")
+    run(["iverilog", "-g2012", "-o", image, "-s", name, "-I", folder] + sources,
+        os.path.join(folder, "iverilog.log"), timeout)
+    log = os.path.join(folder, "vvp.log")
+    run(["vvp", "-n", image] + ["+%s" % item for item in plusargs], log, timeout)
+    return log
+
+
+def fail(message, final):
+    print("error: " + str(message))
+    print(final)
+    sys.exit(1)
