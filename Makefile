@@ -32,7 +32,7 @@ run = mkdir -p $(LOGS) && ( $(1) > $(LOGS)/$(2).log 2>&1 || ( tail -40 $(LOGS)/$
 inputs = $(filter-out FORCE,$^)
 stamp  = @mkdir -p $(@D) && sha256sum $(inputs) | cmp -s - $@ || sha256sum $(inputs) > $@
 
-.PHONY: flow synth floorplan place cts route repair final summary check ci signoff clean FORCE
+.PHONY: flow synth floorplan place cts route repair final summary picture check ci signoff clean FORCE
 
 flow: place
 
@@ -44,6 +44,7 @@ route:     $(BUILD)/5_route.odb
 repair:    $(BUILD)/5_2_repair.odb
 final:     $(BUILD)/6_final.odb
 summary:   $(BUILD)/reports/3_place.png $(BUILD)/reports/3_place_timing.txt
+picture:   $(BUILD)/reports/6_final.png
 
 # ============================================================================
 # Stages
@@ -121,6 +122,11 @@ $(BUILD)/reports/3_place.png: $(STAMPS)/picture
 $(BUILD)/reports/3_place_timing.txt: $(BUILD)/3_place.odb
 	grep -E "^  cells|cell area|^Setup|^Hold|^worst slack|^tns|^Startpoint|^Endpoint|data arrival|data required|slack \(" \
 	    $(BUILD)/reports/3_place.rpt | grep -v -- "-[0-9.]* *data arrival" | uniq > $@
+
+# Picture of the routed layout from its GDS
+$(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb flow/fal/picture_routed.py
+	klayout -zz -rd gds=$(BUILD)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    -rd image=$@ -r flow/fal/picture_routed.py
 
 check: $(BUILD)/3_place.odb
 	$(OPENROAD) flow/fal/check_floorplan.tcl

@@ -19,13 +19,14 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the wires above them
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the wires above them. Each threshold flavour fills beside its own cells.
+set fillers [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+filler_placement $fillers
 check_placement -verbose
 global_connect
 save_stage 6_final
 write_def $build/6_final.def
-write_verilog $build/6_final.v -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L}
+write_verilog $build/6_final.v -remove_cells [concat $fillers $tap_cell]
 
 # ============================================================================
 # GDS

@@ -60,6 +60,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
     set_thread_count $route_threads
     detailed_route \
         -output_drc $build/reports/5_route_drc.rpt \
+        -droute_end_iter 1 \
         -verbose 1
     set_thread_count 4
 

@@ -42,6 +42,20 @@ them is a sign-off figure.
 Placement timing includes the 5% derates, 10% on the SRAMs, uncertainty, scan flops and clock gates.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
+## RTL freeze
+
+The RTL is frozen as of commit e31fb78, whose change opened the root clock gates from the
+registered core reset (runs/08). The outline is fixed with it, from the 46% starting utilization
+(cell area after scan insertion over the core less the SRAMs and their 2 um halos) at 1.4:1.
+
+| Outline | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 158.652 | 115.560 | 18,333.8 |
+| Core | 156.492 | 111.780 | 17,492.7 |
+
+From here on an RTL change needs a reason from a report, a review or a failing test, and the
+commit that makes it names that reason.
+
 ## Tools
 
 The build needs the machine's EDA tools: Yosys (with `read_slang`), OpenROAD and OpenSTA,
@@ -58,9 +72,23 @@ The test command, which CI runs, is
 
 It runs the model's self-test, `signoff run signoff/fal.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, `signoff run --early` on the placed database and the
-floorplan check. Other targets: `make synth`, `make floorplan`, `make place`, `make check` (the
-floorplan and scan check), `make summary` (layout picture and timing excerpt) and `make clean`.
-`python3 model/make_cases.py` writes the test vectors again.
+floorplan check. `make signoff` builds every stage from synthesis to the GDS and then runs the whole
+`signoff run signoff/fal.toml` and the project's own checks on the final netlist and database:
+
+| Check | Script | Limit |
+|---|---|---|
+| Scan shift through all nine chains, parity included | checks/scan_shift.py | every bit out and in every flop as expected |
+| Four-state reset, idle and straight after a shift | checks/reset_x.py | no control output unknown after reset |
+| Clock skew, port registers, insertion delay | checks/measure.py | 80 ps at every corner, 30 ps at SS and FF |
+| Flops behind clock gates | checks/measure.py | at least 92% |
+| SLVT share of cells | checks/measure.py | at most 35% |
+| Starting utilization | checks/measure.py | 46% within one point |
+| Idle against sustained standard-cell power at TT | checks/power.py | at most 15% |
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make repair` (timing repair on the extracted routed design), `make final` (fill, GDS, netlist and
+SPEF), `make check` (the floorplan and scan check), `make summary` (placed picture and timing
+excerpt) and `make clean`. `python3 model/make_cases.py` writes the test vectors again.
 
 ## Layout of the repository
 
@@ -71,7 +99,8 @@ floorplan and scan check), `make summary` (layout picture and timing excerpt) an
 | model/ | bit-exact Python reference model, coefficient table and vector generators |
 | tests/cases/ | test vectors written by model/make_cases.py |
 | constraints/ | one SDC per mode, `func` and `shift` |
-| flow/ | Tcl flow library and the block's synthesis, floorplan, placement, clock and ECO scripts |
+| flow/ | Tcl flow library and the block's synthesis, floorplan, placement, clock, routing and finishing scripts |
+| checks/ | the project's own checks of the final netlist and database |
 | signoff/ | locked limits, sign-off configuration and the pending list |
 | doc/ | specification, interface and design review |
 | runs/ | table of runs, run records and the layout picture |
