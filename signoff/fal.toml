@@ -45,3 +45,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Structure and crossings
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave treats SEQ like NONSEQ, so only htrans[1] is read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.req_reg", "u_ahb.rst_req_reg", "u_regs.ack_reg", "u_regs.awaiting_reg", "u_regs.in_restart_reg", "u_regs.irq_reg"]
+reason = "request, restart, acknowledge and interrupt levels cross through the two-flop synchronizers of fal_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.xfer_write_reg", "u_ahb.xfer_wdata[*]_reg", "u_ahb.xfer_addr[*]_reg", "u_regs.rdata[*]_reg"]
+reason = "transfer fields stay stable while the request level is high, and read data while the acknowledge level is high"

@@ -79,8 +79,9 @@ if {[check_antennas -report_file $build/reports/5_antenna_global.txt]} {
 # ============================================================================
 
 # The first full pass stops after the router's first pass, so that sign-off
-# runs on a complete layout. The markers left stand as routing misses.
-set route_iterations 1
+# runs on a complete layout, and the markers left stand as routing misses.
+# An end iteration of 1 still ran a second pass, so the first is numbered 0.
+set route_iterations 0
 set_thread_count $route_threads
 detailed_route \
     -output_drc $build/reports/5_route_drc.rpt \

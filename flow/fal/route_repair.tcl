@@ -42,11 +42,19 @@ report_tns -min -digits 1 >> $file
 # Repair
 # ============================================================================
 
-# Only when a path misses: changed nets are routed again from their guides
-# and the rest of the wiring stays
+# Only when a path misses on a clean route: changed nets are routed again
+# from their guides and the rest of the wiring stays. A route with markers
+# left would take a whole router pass, so it goes on unrepaired.
+set markers 0
+if {[file exists $build/reports/5_route_drc.rpt]} {
+    set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build/reports/5_route_drc.rpt]]]
+}
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+set handle [open $file a]
+puts $handle [format "\n%-30s %10d" "router markers" $markers]
+close $handle
+if {$markers == 0 && ($setup_slack < 0.0 || $hold_slack < 0.0)} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set vt_barred {R}
     bar_cells
@@ -60,7 +68,6 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
     set_thread_count $route_threads
     detailed_route \
         -output_drc $build/reports/5_route_drc.rpt \
-        -droute_end_iter 1 \
         -verbose 1
     set_thread_count 4
 
