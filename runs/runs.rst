@@ -23,8 +23,18 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC    A
 03    1218647   placement  +75.6       0          -24.2       n/a       n/a    6,162         03_floorplan_46
 06    (trial)   cts        -181.6      -528       +7.1        n/a       n/a    6,518         06_clock_tree_trial
 07    96152ab   placement  +63.8       0          -21.3       n/a       n/a    5,927         06_clock_tree_trial
+08    e31fb78   cts        +3.0        0          +7.7        n/a       n/a    6,568         08_clock_tree
+09a   e31fb78   route      +0.1 (grt)  0          +10.0       0         26,042 6,575         09_route_trials
+09b   e6f4f99   route      +2.8 (grt)  0          +10.0       0         21,816 6,575         09_route_trials
+10    e6f4f99   sign-off   not timed   n/a        not timed   n/a       n/a    6,568         10_first_signoff
 ====  ========  =========  ==========  =========  ==========  ========  =====  ============  ====================
 
+Runs 08 to 10 time propagated clocks. Rows 09a and 09b give the slack of
+the repair on global-route parasitics and the markers after the router's
+first pass, and neither route finished. Their area is run 08's with the 0.1%
+that the repair reported (174 and 180 hold buffers). Run 10 is the
+whole sign-off run on the clock-tree layout without wires, so its timing
+checks did not run.
 Run 06 was a trial of the clock-tree scripts on a copy of run 02b's database,
 with propagated clocks. Run 07 is the 46% floorplan with the scan chains
 stitched during placement. Area is the

@@ -13,33 +13,36 @@ are in [doc/interface.rst](doc/interface.rst) and the plan review is in
 ## Targets and results
 
 The table below sets each target of the specification against the latest measured figure. The
-block is placed with its scan chains stitched. The clock tree has only been tried on an earlier
-placement (runs/06) and the block is not routed, so timing figures are estimates, and none of
-them is a sign-off figure.
+block has its clock trees, timing repair, fill and a GDS, but no detailed route has finished yet
+(runs/09), so the first whole sign-off run (runs/10) read a layout without signal wires and its
+timing checks did not run. Timing figures are therefore the flow's own, on placement or
+global-route parasitics, and none of them is a sign-off figure. Open sign-off items are listed in
+signoff/pending.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS | +63.8 ps setup slack, TNS 0, placed with stitched chains | runs/07, 96152ab |
-| Fabric clock | 2.0 ns at SS | +741.2 ps setup slack, placed | runs/03, 1218647 |
-| Scan shift | 100 MHz | not timed yet (sign-off shift mode) | |
-| Hold | 8 ps uncertainty, FF | -21.3 ps before repair; +7.1 ps after the trial tree | runs/07, 96152ab; runs/06 |
-| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | signoff bench, b9307f4 |
+| Core clock | 941 ps (1.0625 GHz) at SS | +3.0 ps after the tree; +2.8 ps after repair on global-route parasitics | runs/08, e31fb78; runs/09, e6f4f99 |
+| Fabric clock | 2.0 ns at SS | +705.4 ps after the tree | runs/08, e31fb78 |
+| Scan shift | 100 MHz | not timed yet (sign-off shift mode needs the routed layout) | |
+| Hold | 8 ps uncertainty, FF | +7.7 ps after the tree; +10.0 ps after repair on global-route parasitics | runs/08, e31fb78; runs/09, e6f4f99 |
+| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/10, e6f4f99 |
 | Timing loop latency | at most 11 cycles | 10 | model self-test, b9307f4 |
 | Skew loop latency | at most 8 cycles | 6 | model self-test, b9307f4 |
 | Window depth | 48 to 96, nearest 48,000 placed cells | 96 | runs/01, 3898250 |
-| Placed cells | about 48,000 | 41,326 before the tree; 46,900 after the trial tree and hold repair | runs/07, 96152ab; runs/06 |
-| Outline | 1.4:1, 46% starting utilization | 1.400, 46.09%; core 156.5 x 111.8 um, die 158.7 x 115.6 um | runs/03, 1218647 |
-| Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check | make check, 96152ab |
-| Routing layers | signals M1 to M7, M8 and M9 for power | set in the flow; not routed yet | |
-| Clock skew | 80 ps in the core domain | 71.1 ps SS, 38.6 ps FF (trial tree, single-row floorplan) | runs/06 |
-| Gated flops | at least 92% | 95.4% (5,153 of 5,402) | runs/06 |
-| Idle power | at most 15% of sustained at TT | not measured yet | |
-| SLVT share | at most 35% of cells | 0% (SLVT is kept for repair after the tree) | runs/03, 1218647 |
-| Static IR drop | 3% per rail | not run yet | |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | signoff mutants, b9307f4 |
-| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | signoff coverage, ad7ad9c |
+| Cells | about 48,000 | 41,338 placed; 47,500 after the tree and hold repair | runs/08, e31fb78 |
+| Outline | 1.4:1, 46% starting utilization | 1.400; 45.56% by the own script (46.07% in the floorplan report); die 158.652 x 115.560 um | runs/10, e6f4f99 |
+| Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check | make check, e6f4f99 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | set in the flow; 21,816 markers left after the router's first pass | runs/09, e6f4f99 |
+| Clock skew | 80 ps in the core domain, every corner | 56.5 ps SS, 39.9 ps FF, 45.0 ps TT (placement parasitics) | runs/10, e6f4f99 |
+| Port registers | within 30 ps of the mean core arrival, SS and FF | 23.0 ps SS, 9.9 ps FF | runs/10, e6f4f99 |
+| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/10, e6f4f99 |
+| Idle power | at most 15% of sustained at TT | 8.71% (estimate: placement parasitics, typical-only SRAM views) | runs/10, e6f4f99 |
+| SLVT share | at most 35% of cells | 0.03% (13 of 47,500) | runs/10, e6f4f99 |
+| Static IR drop | 3% per rail | not run yet (needs the workload power) | |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/08, e31fb78 |
+| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches, in CI | signoff coverage, ad7ad9c |
 
-Placement timing includes the 5% derates, 10% on the SRAMs, uncertainty, scan flops and clock gates.
+Timing includes the 5% derates, 10% on the SRAMs, uncertainty, scan flops and clock gates.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## RTL freeze
@@ -61,7 +64,7 @@ commit that makes it names that reason.
 The build needs the machine's EDA tools: Yosys (with `read_slang`), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. The installed `signoff` command is
 the project's sign-off: only its SIGNOFF PASS counts as signed off, and the design is not signed
-off yet: the clock tree, routing and the whole sign-off run are still to come. Flat timing across
+off yet: routing is unfinished, and the first whole sign-off run (runs/10) failed. Flat timing across
 a hierarchy does not apply, because the block is one flat level.
 
 ## Use
