@@ -109,7 +109,12 @@ worth a gate.
 =============
 
 * Keep bus ports as vectors in synthesis (drop ``-ports`` from
-  ``splitnets``) and in the scan script, which unblocks gatesim, power and ir.
+  ``splitnets``), which unblocks gatesim, power and ir. A trial synthesis
+  without it went through the floorplan and placement with its chains
+  stitched (setup +1.0 ps, hold -20.3 ps before repair, as on the committed
+  flow), and the netlist written from that database kept every bus as a
+  vector. The own checks, which bind scalar ports through a generated
+  wrapper, have not been run on such a netlist.
 * Route to zero markers (run 09), then run the whole sign-off again on the
   routed database, which unblocks every timing check.
 * Diagnose the rtl register pairing in ``u_window0``.
