@@ -278,6 +278,7 @@ def main():
 
     # Inputs
     netlist = gatesim.Netlist(options.netlist)
+    netlist.check_ports()
     positions = {}
     if options.chains:
         for chain in gatesim.read_chains(options.chains):
@@ -309,8 +310,6 @@ def main():
         gate_domains[index] = CLOCKS.get(source)
 
     # Simulation
-    wrapper = os.path.join(options.build, "gatesim_fal.v")
-    netlist.write_wrapper(wrapper)
     probes = ([("flop", index, name, "QN") for index, name in enumerate(flops)]
               + [("macro", index, name, "rd_out") for index, name in enumerate(macros)]
               + [("gate", index, name, "ENA") for index, name in enumerate(gates)])
@@ -319,7 +318,7 @@ def main():
     gatesim.write_gate_monitors(os.path.join(options.build, "gatesim_gates.svh"), gates, roots)
     log_path = os.path.join(options.build, "reset.log")
     testbench = os.path.join(ROOT, "checks", "reset_x_tb.sv")
-    gatesim.simulate(options.build, "reset_x_tb", [testbench, wrapper, netlist_path] + models,
+    gatesim.simulate(options.build, "reset_x_tb", [testbench, netlist_path] + models,
                      ["log=" + log_path, "seed=%d" % options.seed])
     record = read_log(log_path, gate_domains)
     failed = False

@@ -54,7 +54,7 @@ module reset_x_tb;
   logic        shifting;
   string       log_path;
 
-  gatesim_fal dut (
+  fal dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fabric_clk    (fabric_clk),

@@ -111,6 +111,7 @@ def main():
 
     # Inputs
     netlist = gatesim.Netlist(options.netlist)
+    netlist.check_ports()
     chains = gatesim.read_chains(options.chains)
     if len(chains) != 9:
         raise CheckError("expected 9 chains, list has %d" % len(chains))
@@ -139,8 +140,6 @@ def main():
     # Simulation
     models, _ = gatesim.write_stubs(netlist, gatesim.write_cell_models(options.build),
                                     options.build)
-    wrapper = os.path.join(options.build, "gatesim_fal.v")
-    netlist.write_wrapper(wrapper)
     flops = [(chain, position) for chain in chains for position in range(1, chain.length + 1)]
     probes = {"write_core": [], "write_fabric": []}
     for index, (chain, position) in enumerate(flops):
@@ -150,7 +149,7 @@ def main():
     log_path = os.path.join(options.build, "shift.log")
     testbench = os.path.join(ROOT, "checks", "scan_shift_tb.sv")
     gatesim.simulate(options.build, "scan_shift_tb",
-                     [testbench, wrapper, options.netlist] + models,
+                     [testbench, options.netlist] + models,
                      ["pattern=" + pattern_path, "log=" + log_path, "cycles=%d" % cycles,
                       "snapshots=%d" % options.snapshots])
     outputs, values = read_log(log_path)

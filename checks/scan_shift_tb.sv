@@ -25,7 +25,7 @@ module scan_shift_tb;
 
   // Scan_en high makes every flop take SI, so the synchronous resets never
   // reach a flop. Both resets are held asserted as a tester would.
-  gatesim_fal dut (
+  fal dut (
     .core_clk      (core_clk),
     .core_rst_n    (1'b0),
     .fabric_clk    (fabric_clk),

@@ -125,7 +125,9 @@ foreach cell [tee -q -s result.string select -list t:$clock_gate] {
 yosys cd ..
 
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-splitnets -ports
+# Internal buses are split into bits; the ports keep their vectors, so the
+# netlist binds to the same benches and harnesses as the RTL
+splitnets
 opt_clean -purge
 check -assert -mapped
 
