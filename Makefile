@@ -89,17 +89,19 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 
 # Detailed routing takes eight threads of its own, in routing and in the
 # repair that routes the changed nets again
+ROUTE_THREADS ?= 8
+
 $(STAMPS)/route: $(BUILD)/4_cts.odb flow/fal/route.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(call run,ROUTE_THREADS=8 $(OPENROAD) flow/fal/route.tcl,5_route)
+	$(call run,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/fal/route.tcl,5_route)
 
 $(STAMPS)/repair: $(BUILD)/5_route.odb flow/fal/route_repair.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/5_2_repair.odb: $(STAMPS)/repair
-	$(call run,ROUTE_THREADS=8 $(OPENROAD) flow/fal/route_repair.tcl,5_2_repair)
+	$(call run,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/fal/route_repair.tcl,5_2_repair)
 
 $(STAMPS)/finish: $(BUILD)/5_2_repair.odb flow/fal/finish.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)

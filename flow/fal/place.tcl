@@ -14,12 +14,17 @@ load_stage $build/2_floorplan.odb
 # Global placement
 # ============================================================================
 
-# A target density of 0.60 over the planned 46% utilization leaves room for
+# A target density of 0.55 over the planned 46% utilization leaves room for
 # the port buffers, repair, the clock tree and the hold cells at the SRAM
 # inputs.
 # Routability mode spreads the window selects, whose 12 read ports are the
 # densest wiring of the block.
-global_placement -timing_driven -routability_driven -density 0.60
+# Each cell keeps one site free on its right from global placement on, so
+# that the M2 pins of neighbouring cells leave room for end-of-line spacing
+# (runs/09: nine in ten markers of the first router pass stood at M2
+# end-of-line rules beside cell pins).
+set_placement_padding -global -right 1
+global_placement -timing_driven -routability_driven -density 0.55
 
 # The legalizer takes the half-density channel blockages for full ones, and
 # has served their purpose here, so they go before it runs

@@ -78,10 +78,10 @@ if {[check_antennas -report_file $build/reports/5_antenna_global.txt]} {
 # Detailed route
 # ============================================================================
 
-# The first full pass stops after the router's first pass, so that sign-off
-# runs on a complete layout, and the markers left stand as routing misses.
-# An end iteration of 1 still ran a second pass, so the first is numbered 0.
-set route_iterations 0
+# The router runs to its own end (64 passes at most). ROUTE_END_ITER stops
+# it early for a trial, after pass 0 when set to 0, and the markers left
+# then stand as routing misses.
+set route_iterations [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 set_thread_count $route_threads
 detailed_route \
     -output_drc $build/reports/5_route_drc.rpt \

@@ -52,8 +52,10 @@ foreach inst [$block getInsts] {
         error "scan flop [$inst getName] is clocked from '$clock', not from a clock port"
     }
     set box [$inst getBBox]
+    set leaf [[$inst findITerm CLK] getNet]
     dict lappend scan_flops $clock [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                                         [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+                                         [expr {([$box yMin] + [$box yMax]) / 2}] $inst \
+                                         [$leaf getName]]
 }
 
 # ============================================================================
@@ -87,8 +89,21 @@ proc scan_serpentine {flops upward} {
 proc scan_strip {flops} {
     set flops [lsort -integer -index 0 $flops]
     set half  [expr {([llength $flops] + 1) / 2}]
-    return [concat [scan_serpentine [lrange $flops 0 $half-1] 1] \
-                   [scan_serpentine [lrange $flops $half end] 0]]
+    return [scan_group [concat [scan_serpentine [lrange $flops 0 $half-1] 1] \
+                               [scan_serpentine [lrange $flops $half end] 0]]]
+}
+
+# Flops on one clock net (one clock gate's output, or the free clock) are
+# kept together in the order of their first appearance along the serpentine.
+# Neighbours in a chain then share a clock branch, so that a shift path sees
+# little skew and needs no hold buffer; a chain changes branch once for
+# each gate in its strip.
+proc scan_group {flops} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [lindex $flop 3] $flop
+    }
+    return [concat {*}[dict values $groups]]
 }
 
 # No chain ends on the first stage of a synchronizer, whose output must
