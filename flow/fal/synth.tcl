@@ -49,6 +49,14 @@ if {[info exists ::env(DEPTH)] && $::env(DEPTH) ne ""} {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $design
 
+# The window arrays become word registers before synth. Its memory pass
+# would join their constant-address reads into 256-bit words and name each
+# flop after such a word (entry[1][0] holding entry 32), so the RTL
+# comparison pairs the flops with the wrong entries.
+yosys proc fal_window*
+yosys memory_collect fal_window*
+yosys memory_map fal_window*
+
 # ============================================================================
 # Generic synthesis
 # ============================================================================
