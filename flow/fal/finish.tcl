@@ -72,15 +72,13 @@ foreach corner [list $setup_corner $hold_corner] {
 
 report_stage 6_final
 
-# Routed wire length of the signal and clock nets
-set dbu    [$block getDefUnits]
-set length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        incr length [$wire getLength]
-    }
+# Routed wire length, summed over the layers of the router's report, since
+# dbWire's length reaches Tcl as a pointer
+utl::teeStringBegin
+report_wire_length -net * -detailed_route -summary
+set length 0.0
+foreach {- layer_length} [regexp -all -inline -line {^M\d+\s+([\d.]+)um} [utl::teeStringEnd]] {
+    set length [expr {$length + $layer_length}]
 }
 
 set drc 0
@@ -92,7 +90,7 @@ set file $build/reports/6_final.txt
 file copy -force $build/reports/5_route.txt $file
 set handle [open $file a]
 puts $handle [format "%-30s %10d" "router violations" $drc]
-puts $handle [format "%-30s %10.0f um" "wire length" [expr {double($length) / $dbu}]]
+puts $handle [format "%-30s %10.0f um" "wire length" $length]
 close $handle
 foreach corner [list $setup_corner $hold_corner] {
     foreach {side check} {max setup min hold} {
