@@ -27,9 +27,14 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC    A
 09a   e31fb78   route      +0.1 (grt)  0          +10.0       0         26,042 6,575         09_route_trials
 09b   e6f4f99   route      +2.8 (grt)  0          +10.0       0         21,816 6,575         09_route_trials
 10    e6f4f99   sign-off   not timed   n/a        not timed   n/a       n/a    6,568         10_first_signoff
+11a   b28b1e5   cts        +1.9        0          +8.5        n/a       n/a    6,407         11_scan_order_route
+11b   81bdd13   route      +1.3 (grt)  0          +10.1       0         21,122 6,431         11_scan_order_route
+11b   f902e6e   sign-off   +22.9       0          -0.5        0         21,122 6,431         11_scan_order_route
 ====  ========  =========  ==========  =========  ==========  ========  =====  ============  ====================
 
-Runs 08 to 10 time propagated clocks. Rows 09a and 09b give the slack of
+Runs 08 to 11 time propagated clocks. Row 11b's sign-off line is the
+whole sign-off run on the layout whose router stopped after its first pass
+(hold at FF on one scan input path). Rows 09a and 09b give the slack of
 the repair on global-route parasitics and the markers after the router's
 first pass, and neither route finished. Their area is run 08's with the 0.1%
 that the repair reported (174 and 180 hold buffers). Run 10 is the

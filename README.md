@@ -8,39 +8,38 @@ with six SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the por
 are in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed layout](runs/layout.png)
+![Routed layout, router stopped after its first pass (run 11b)](runs/layout.png)
 
 ## Targets and results
 
 The table below sets each target of the specification against the latest measured figure. The
-block has its clock trees, timing repair, fill and a GDS, but no detailed route has finished yet
-(runs/09), so the first whole sign-off run (runs/10) read a layout without signal wires and its
-timing checks did not run. Timing figures are therefore the flow's own, on placement or
-global-route parasitics, and none of them is a sign-off figure. Open sign-off items are listed in
-signoff/pending.
+block has been taken through every stage to a GDS, and the whole sign-off run (runs/11) read its
+routed layout at commit f902e6e. Detailed routing is not finished: the layout of run 11b stops
+after the router's first pass with 21,122 markers, so routing, drc and lvs fail, and the timing
+figures rest on the extraction of that layout. Open sign-off items are listed in signoff/pending.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS | +3.0 ps after the tree; +2.8 ps after repair on global-route parasitics | runs/08, e31fb78; runs/09, e6f4f99 |
-| Fabric clock | 2.0 ns at SS | +705.4 ps after the tree | runs/08, e31fb78 |
-| Scan shift | 100 MHz | not timed yet (sign-off shift mode needs the routed layout) | |
-| Hold | 8 ps uncertainty, FF | +7.7 ps after the tree; +10.0 ps after repair on global-route parasitics | runs/08, e31fb78; runs/09, e6f4f99 |
-| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/10, e6f4f99 |
+| Core clock | 941 ps (1.0625 GHz) at SS | +22.9 ps (sign-off, both modes, every corner) | runs/11, f902e6e |
+| Fabric clock | 2.0 ns at SS | +703.1 ps (flow's report on the extracted layout) | runs/11, f902e6e |
+| Scan shift | 100 MHz | +738.2 ps setup at SS (sign-off, shift mode) | runs/11, f902e6e |
+| Hold | 8 ps uncertainty, FF | -0.5 ps at one endpoint (scan_in[0] to the first SI of chain 0), both modes; every other path met | runs/11, f902e6e |
+| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/11, f902e6e |
 | Timing loop latency | at most 11 cycles | 10 | model self-test, b9307f4 |
 | Skew loop latency | at most 8 cycles | 6 | model self-test, b9307f4 |
 | Window depth | 48 to 96, nearest 48,000 placed cells | 96 | runs/01, 3898250 |
-| Cells | about 48,000 | 41,338 placed; 47,500 after the tree and hold repair | runs/08, e31fb78 |
-| Outline | 1.4:1, 46% starting utilization | 1.400; 45.56% by the own script (46.07% in the floorplan report); die 158.652 x 115.560 um | runs/10, e6f4f99 |
-| Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check | make check, e6f4f99 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | set in the flow; 21,816 markers left after the router's first pass | runs/09, e6f4f99 |
-| Clock skew | 80 ps in the core domain, every corner | 56.5 ps SS, 39.9 ps FF, 45.0 ps TT (placement parasitics) | runs/10, e6f4f99 |
-| Port registers | within 30 ps of the mean core arrival, SS and FF | 23.0 ps SS, 9.9 ps FF | runs/10, e6f4f99 |
-| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/10, e6f4f99 |
-| Idle power | at most 15% of sustained at TT | 8.71% (estimate: placement parasitics, typical-only SRAM views) | runs/10, e6f4f99 |
-| SLVT share | at most 35% of cells | 0.03% (13 of 47,500) | runs/10, e6f4f99 |
-| Static IR drop | 3% per rail | not run yet (needs the workload power) | |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/08, e31fb78 |
-| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches, in CI | signoff coverage, ad7ad9c |
+| Cells | about 48,000 | 41,247 placed; 45,637 routed (39,289 logic cells by sign-off's count) | runs/11, 81bdd13 |
+| Outline | 1.4:1, 46% starting utilization | 1.400; 45.52% by the own script; die 158.652 x 115.560 um | runs/11, f902e6e |
+| Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check | make check, 81bdd13 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; 21,122 markers after the router's first pass, 5,450 after its third | runs/11, 81bdd13 |
+| Clock skew | 80 ps in the core domain, every corner | 75.7 ps SS, 50.7 ps FF, 57.4 ps TT (extracted) | runs/11, f902e6e |
+| Port registers | within 30 ps of the mean core arrival, SS and FF | 17.5 ps SS, 14.5 ps FF (own script); 20.3 ps SS by sign-off | runs/11, f902e6e |
+| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/11, f902e6e |
+| Idle power | at most 15% of sustained at TT | 8.99% (estimate: typical-only SRAM views) | runs/11, f902e6e |
+| SLVT share | at most 35% of cells | 0.03% (15 of 45,637) | runs/11, f902e6e |
+| Static IR drop | 3% per rail | VDD 4.50%, VSS 1.77%, at the seed SRAM | runs/11, f902e6e |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/11, f902e6e |
+| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | runs/11, f902e6e |
 
 Timing includes the 5% derates, 10% on the SRAMs, uncertainty, scan flops and clock gates.
 Figures that rest on the SRAMs' typical-only views are estimates.
@@ -59,12 +58,29 @@ registered core reset (runs/08). The outline is fixed with it, from the 46% star
 From here on an RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason.
 
+## Known weaknesses
+
+- Two control mutants survive every mutant run: the enables of the reader linger counters in
+  rtl/fal_seq.sv (line 641 inverted, line 644 stuck at 0). After a core reset each mutant only
+  keeps one reader's root gate open longer. The RTL and both mutants were simulated side by side
+  on all 11 bench runs with the mutant check's seed and random start: the port outputs and the
+  reader pointers agreed in every cycle, while the gate enables differed in 965 to 7,070 cycles
+  a run. The check's prover starts from all zeros without a reset and did not decide either
+  mutant in its 20 s. They are taken as equivalent after reset on that argument and simulation,
+  which is not a proof. The condition itself adds nothing to the counter's next state, so no test
+  can kill these two.
+- After a reset, u_addr's closed_q, avail_q and last_q are loaded with unknown values from unreset
+  u_seq registers during the linger cycles. They are loaded again at every fragment start, and no
+  fragment after a reset has been simulated at gate level.
+- The state and seed SRAMs are clocked from the ungated tree and draw most of the idle power
+  (runs/10, runs/11).
+
 ## Tools
 
 The build needs the machine's EDA tools: Yosys (with `read_slang`), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. The installed `signoff` command is
 the project's sign-off: only its SIGNOFF PASS counts as signed off, and the design is not signed
-off yet: routing is unfinished, and the first whole sign-off run (runs/10) failed. Flat timing across
+off yet: routing is unfinished, and the whole sign-off run on the routed layout (runs/11) failed. Flat timing across
 a hierarchy does not apply, because the block is one flat level.
 
 ## Use
@@ -91,7 +107,9 @@ floorplan check. `make signoff` builds every stage from synthesis to the GDS and
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make repair` (timing repair on the extracted routed design), `make final` (fill, GDS, netlist and
 SPEF), `make check` (the floorplan and scan check), `make summary` (placed picture and timing
-excerpt) and `make clean`. `python3 model/make_cases.py` writes the test vectors again.
+excerpt) and `make clean`. `make route` takes `ROUTE_THREADS` (8 by default) and, for a trial,
+`ROUTE_END_ITER` from the environment, which stops the router after that pass (0 stops it after
+the first; the layout of runs/11 was made so). `python3 model/make_cases.py` writes the test vectors again.
 
 ## Layout of the repository
 
