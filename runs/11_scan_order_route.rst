@@ -17,7 +17,8 @@ Three flow changes followed runs 09 and 10, and the RTL stayed frozen.
 * Within each chain strip the scan stitcher keeps the flops of one clock net
   together (a gate output or the free clock), in the order in which the
   serpentine first meets them. Every cell keeps one free site on its right
-  from global placement on, at a density target of 0.55 (commit b28b1e5).
+  from global placement on, at a density target of 0.55 (commit b28b1e5),
+  which the placer raises to the 0.59 that the padded cells need.
 * The two window arrays are mapped to word registers before generic
   synthesis (commit 81bdd13). Yosys's memory pass had joined their
   constant-address reads into 256-bit words and named the flops after those
@@ -171,8 +172,12 @@ The SRAMs draw 6.49 mW while idle, as in run 10.
 
 * Spread the window register files. Their select logic holds most markers
   at 50 to 58% local cell density, while the channels between the SRAMs
-  stay under 40%. A lower density target, or padding on the window cells
-  alone, should move cells into the channels; judge it by the markers
+  stay under 40%. A lower density target cannot do it: with one free site
+  beside each cell the cells need 59% of the core left beside the SRAMs,
+  and the placer raised both 0.55 and a trial 0.45 to that uniform density
+  (``GPL-0302``), giving the same placement square for square. Padding on
+  the window select cells alone, in place of every cell, and keeping the
+  channels open to logic are the next trials; judge them by the markers
   after pass 0 and by the count after pass 2.
 * Then route to zero markers. At 20 to 40 minutes a pass on fourteen
   threads, a full route needs a pass of its own in the flow's time plan.

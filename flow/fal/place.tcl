@@ -14,9 +14,9 @@ load_stage $build/2_floorplan.odb
 # Global placement
 # ============================================================================
 
-# A target density of 0.55 over the planned 46% utilization leaves room for
-# the port buffers, repair, the clock tree and the hold cells at the SRAM
-# inputs.
+# With one free site beside each cell the cells need 59% of the core left
+# beside the SRAMs, so the placer raises the 0.55 target to that uniform
+# density (GPL-0302), and a lower target changes nothing (runs/11).
 # Routability mode spreads the window selects, whose 12 read ports are the
 # densest wiring of the block.
 # Each cell keeps one site free on its right from global placement on, so
