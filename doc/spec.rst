@@ -892,12 +892,16 @@ Layer  Direction    Straps                 Use
 =====  ===========  =====================  =================================================
 M1     along rows   rails                  standard-cell rails
 M2     along rows   rails                  overlay on the M1 rails
-M5     vertical     0.120 um, 5.4 um       over the cells, and over each macro from its own
-                    pitch                  edge, with vias down to its M4 supply pins
+M5     vertical     0.120 um, 10.8 um      over the cells, with vias down to every rail
+                    pitch
+M5     vertical     0.120 um, 5.4 um       over each macro from its own edge, with vias down
+                    pitch                  to its M4 supply pins
 M6     horizontal   0.288 um, 5.4 um       over the cells and the macros
                     pitch
 M7     vertical     0.544 um, 21.6 um      joins M6 to M8, which both run horizontally
                     pitch
+M7     vertical     0.544 um, 5.4 um       over each macro from its own edge, joining the
+                    pitch                  macro's M6 straps to M8
 M8     horizontal   1.6 um, 21.6 um        wide straps
                     pitch
 M9     vertical     1.6 um, 21.6 um        wide straps, the block's supply pins
@@ -907,7 +911,14 @@ M9     vertical     1.6 um, 21.6 um        wide straps, the block's supply pins
 The via arrays above M6 use explicit cut pitches, 0.080 um on V6 and V7 and
 0.114 um on V8, because the default arrays stand closer than the DRC deck
 allows on these cuts. The M5 straps over a macro start from its own edge, so
-that none runs over its pin edge. The SoC connects the M9 straps from above.
+that none runs over its pin edge. The M7 straps over each macro take its
+current from M8 straight down, so that it does not cross the M6 straps from
+the nearest core M7 strap. The core grid stops 1.8 um below each SRAM,
+inside its 2 um halo, so that the M1 and M2 rails of the last row beneath it
+get their vias to M5. The core M5 straps stand 10.8 um apart, because each
+one stacks vias down to every rail of its net and so takes an M4 track in
+every row. The rows drop at most 1 mV more than at 5.4 um. The SoC connects
+the M9 straps from above.
 Static IR drop is at most 3% of the supply on each rail (21 mV at the 0.7 V
 nominal supply). The SRAMs are counted at 3 mW per fakeram_256x64 and 2 mW
 per fakeram7_128x64, 16 mW in all, and the standard cells at the power of the

@@ -327,14 +327,18 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M1 and M2 rails feed the rows, with M5 and M6 straps 5.4 um apart above
-# them. M7 carries the current between M6 and M8, which run the same way.
+# M1 and M2 rails feed the rows, with M5 straps 10.8 um and M6 straps
+# 5.4 um apart above them. M7 carries the current between M6 and M8, which
+# run the same way. Each M5 strap stacks vias down to every rail of its net,
+# which interrupts an M4 track in every row and crowds M3 beside it, so the
+# M5 pitch is as wide as the drop allows: at 10.8 um the rows drop at most
+# 1 mV more than at 5.4 (runs/12).
 # M8 and M9 are the wide straps, and M9 holds the block pins that the SoC
 # grid lands on.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 21.6 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 9.200 -pitch 21.6 -offset 2.000
@@ -351,11 +355,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Each SRAM gets its own M5 straps across its M4 rails, placed from its own
 # edge so that none runs over its pin edge. They join the M6 straps above.
+# M7 straps over each SRAM carry its current from M8 straight down, because
+# through the core grid's M7 alone the seed SRAM's supply crossed 10 um of
+# M6 and dropped 4.5% (runs/12).
+# The core straps end 1.8 um below the SRAMs, not 2, so that the rail on
+# the edge of the halo gets its vias. Without them that rail ran 37 um
+# under two SRAMs unfed and dropped 3%.
+set sram_grid_halo [list $halo 1.8 $halo $halo]
 define_pdn_grid -name srams -macro -cells $macro_masters -voltage_domains CORE \
-    -halo [list $halo $halo $halo $halo] -grid_over_boundary
+    -halo $sram_grid_halo -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 2.000
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.000
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.080 0.080}
+add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch {0.080 0.080}
 
 pdngen
 
