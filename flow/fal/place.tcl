@@ -14,17 +14,80 @@ load_stage $build/2_floorplan.odb
 # Global placement
 # ============================================================================
 
-# With one free site beside each cell the cells need 59% of the core left
-# beside the SRAMs, so the placer raises the 0.55 target to that uniform
-# density (GPL-0302), and a lower target changes nothing (runs/11).
 # Routability mode spreads the window selects, whose 12 read ports are the
-# densest wiring of the block.
-# Each cell keeps one site free on its right from global placement on, so
-# that the M2 pins of neighbouring cells leave room for end-of-line spacing
-# (runs/09: nine in ten markers of the first router pass stood at M2
-# end-of-line rules beside cell pins).
-set_placement_padding -global -right 1
+# densest wiring of the block. The free sites of the crowded cells
+# (load_stage) count only from legalization on, because the global placer
+# does not read them.
 global_placement -timing_driven -routability_driven -density 0.55
+
+# ============================================================================
+# Window spreading
+# ============================================================================
+
+# The placer spreads the select logic of the two windows as evenly as the
+# rest, 46% of the area in the middle of each, and the router left most of
+# its markers over it (runs/11). The pin density adjustment already holds
+# the target at its least feasible value (GPL-0302), so a partial blockage
+# takes 29% of the middle of each window's logic, and the placer runs again
+# from the first placement. Those middles then hold 37% (runs/12). The
+# placer's incremental mode does nothing once every cell is placed.
+set window_density 71
+
+# Cells that a window's registers reach before the next register
+proc window_logic {prefix} {
+    set block [ord::get_db_block]
+    set front {}
+    foreach inst [$block getInsts] {
+        if {[string match $prefix.entry* [$inst getName]]} {
+            lappend front $inst
+        }
+    }
+    set reached [dict create]
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach output [$inst getITerms] {
+                set net [$output getNet]
+                if {![$output isOutputSignal] || $net eq "NULL"} continue
+                foreach input [$net getITerms] {
+                    set load [$input getInst]
+                    if {![$input isInputSignal] || [dict exists $reached [$load getName]]} continue
+                    dict set reached [$load getName] $load
+                    if {![[$load getMaster] isSequential]} {
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $reached]
+}
+
+# Box of the middle 80% of the cell centres, in microns
+proc middle_box {insts} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set low  [expr {int(0.1 * ([llength $xs] - 1))}]
+    set high [expr {int(0.9 * ([llength $xs] - 1))}]
+    return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+}
+
+set dbu [[ord::get_db_block] getDefUnits]
+foreach window {u_window0 u_window1} {
+    set cells [window_logic $window]
+    set box   [middle_box $cells]
+    puts [format "%s: %d cells, blockage at %.1f %.1f %.1f %.1f um" $window [llength $cells] {*}$box]
+    create_blockage -region $box -max_density $window_density
+}
+global_placement -timing_driven -routability_driven -density 0.55 -skip_initial_place
 
 # The legalizer takes the half-density channel blockages for full ones, and
 # has served their purpose here, so they go before it runs

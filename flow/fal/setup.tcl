@@ -102,6 +102,16 @@ set dont_use {
 }
 
 # ============================================================================
+# Placement
+# ============================================================================
+
+# After pass 0 of the router these cells carried 1.8 to 3.8 markers each in
+# the window select logic, against 0.2 to 0.8 for the simpler cells there
+# (runs/12). Their many or wide M1 pins crowd M2, so each keeps one free
+# site on either side.
+set padded_cells {OA33x2 OA222x2 OA22x2 AO221x1 ICGx1 BUFx12 BUFx16f}
+
+# ============================================================================
 # Routing
 # ============================================================================
 

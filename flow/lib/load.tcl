@@ -58,6 +58,21 @@ proc load_stage {database} {
     bar_cells
     source $platform_dir/setRC.tcl
     read_constraints
+    pad_cells
+}
+
+# Every placement of a stage keeps the same free sites
+proc pad_cells {} {
+    global padded_cells vt_flavours
+    set masters {}
+    foreach cell $padded_cells {
+        foreach vt $vt_flavours {
+            if {[[ord::get_db] findMaster ${cell}_ASAP7_75t_$vt] ne "NULL"} {
+                lappend masters ${cell}_ASAP7_75t_$vt
+            }
+        }
+    }
+    set_placement_padding -masters $masters -left 1 -right 1
 }
 
 # The flow times the functional SDC with scan_en left free, so that the
