@@ -35,17 +35,15 @@ proc run_logged {pattern args} {
 # Signals and clocks stay on M2 to M7, below the M8 and M9 supply straps.
 # Clocks start at M4, which matches their wire estimate on M5.
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
-# The stock 0.25 on every layer left 48% of M2 used after global routing
-# and 26,042 markers after the first detailed pass, nine tenths of them on
-# M2. Less M2 and M3 capacity moves the longer routes up.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.2
+# M2 carries the pin access of every cell, and its end-of-line rules gave
+# most of the router's markers. The global router may fill only 30% of it
+# and half of M3, which moves the longer routes to M4 to M7 and left a
+# fifth fewer markers after the first pass than 0.45 and 0.35 (runs/12).
+set_global_routing_layer_adjustment M2 0.7
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.1
 
-# Each cell keeps one site free on its right, so that the M2 pins of
-# neighbouring cells leave room for end-of-line spacing
-set_placement_padding -global -right 1
 detailed_placement
 check_placement -verbose
 
@@ -54,14 +52,15 @@ set overflow [run_logged {^.*(Total|overflow).*$} \
     global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_congestion.rpt -verbose]
 
 # Repair on global-route parasitics, with the placement kept legal and
-# only the changed nets routed again
+# only the changed nets routed again. Slew keeps 15% below the limit, as
+# the extracted wiring reads slower (runs/11).
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set vt_barred {R}
 bar_cells
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -hold -hold_margin 10 -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair.rpt
@@ -81,10 +80,12 @@ if {[check_antennas -report_file $build/reports/5_antenna_global.txt]} {
 # The router runs to its own end (64 passes at most). ROUTE_END_ITER stops
 # it early for a trial, after pass 0 when set to 0, and the markers left
 # then stand as routing misses.
+# Its markers are written after every pass, for a run that is stopped.
 set route_iterations [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 set_thread_count $route_threads
 detailed_route \
     -output_drc $build/reports/5_route_drc.rpt \
+    -drc_report_iter_step 1 \
     -droute_end_iter $route_iterations \
     -verbose 1
 set_thread_count 4
