@@ -30,9 +30,19 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC    A
 11a   b28b1e5   cts        +1.9        0          +8.5        n/a       n/a    6,407         11_scan_order_route
 11b   81bdd13   route      +1.3 (grt)  0          +10.1       0         21,122 6,431         11_scan_order_route
 11b   f902e6e   sign-off   +22.9       0          -0.5        0         21,122 6,431         11_scan_order_route
+12E   (trial)   route      +2.6 (grt)  0          +10.0       0         20,377 6,407         12_route_closure
+12G   (trial)   route      +1.2 (grt)  0          +10.1       0         20,161 6,404         12_route_closure
+12J   (trial)   route      +1.1 (grt)  0          +10.1       0         16,021 6,404         12_route_closure
+12K   (trial)   route      +1.3 (grt)  0          +10.0       0         14,169 6,404         12_route_closure
+12H   289b21a   route      +0.2 (grt)  0          +10.0       0         19     6,404         12_route_closure
+12N   289b21a   sign-off   +11.3       0          -3.9        0         14,744 6,406         12_route_closure
 ====  ========  =========  ==========  =========  ==========  ========  =====  ============  ====================
 
-Runs 08 to 11 time propagated clocks. Row 11b's sign-off line is the
+Runs 08 to 12 time propagated clocks. The rows of run 12 are trials of the
+placement, grid and global-route settings on one netlist, with markers after
+the router's first pass (12H after pass 7, and still running). Row 12N is
+the whole sign-off run on 12H's flow with the router stopped after its first
+pass. Their area is the cell area after the clock tree, and 12N's the sign-off count. Row 11b's sign-off line is the
 whole sign-off run on the layout whose router stopped after its first pass
 (hold at FF on one scan input path). Rows 09a and 09b give the slack of
 the repair on global-route parasitics and the markers after the router's

@@ -8,38 +8,40 @@ with six SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the por
 are in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout, router stopped after its first pass (run 11b)](runs/layout.png)
+![Routed layout, router stopped after its first pass (run 12N)](runs/layout.png)
 
 ## Targets and results
 
 The table below sets each target of the specification against the latest measured figure. The
-block has been taken through every stage to a GDS, and the whole sign-off run (runs/11) read its
-routed layout at commit f902e6e. Detailed routing is not finished: the layout of run 11b stops
-after the router's first pass with 21,122 markers, so routing, drc and lvs fail, and the timing
-figures rest on the extraction of that layout. Open sign-off items are listed in signoff/pending.
+block has been taken through every stage to a GDS, and the whole sign-off run (runs/12) read its
+routed layout at commit 289b21a. Detailed routing is not finished there: the layout of run 12N
+stops after the router's first pass with 14,744 markers, so routing, drc and lvs fail, and the
+timing figures rest on the extraction of that layout. An uncapped route of the same flow (12H)
+was down to 19 markers after pass 7 and still running, so it has no database yet. Open sign-off
+items are listed in signoff/pending.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS | +22.9 ps (sign-off, both modes, every corner) | runs/11, f902e6e |
-| Fabric clock | 2.0 ns at SS | +703.1 ps (flow's report on the extracted layout) | runs/11, f902e6e |
-| Scan shift | 100 MHz | +738.2 ps setup at SS (sign-off, shift mode) | runs/11, f902e6e |
-| Hold | 8 ps uncertainty, FF | -0.5 ps at one endpoint (scan_in[0] to the first SI of chain 0), both modes; every other path met | runs/11, f902e6e |
-| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/11, f902e6e |
+| Core clock | 941 ps (1.0625 GHz) at SS | +11.3 ps (sign-off, both modes, every corner) | runs/12, 289b21a |
+| Fabric clock | 2.0 ns at SS | +709.0 ps (flow's report on the extracted layout) | runs/12, 289b21a |
+| Scan shift | 100 MHz | +743.1 ps setup at SS (sign-off, shift mode) | runs/12, 289b21a |
+| Hold | 8 ps uncertainty, FF | -3.9 ps at 5 endpoints (fe1_sample[12] to u_stitch1.sample_q[12]_reg/D), both modes, on the unfinished route without routed repair | runs/12, 289b21a |
+| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/12, 289b21a |
 | Timing loop latency | at most 11 cycles | 10 | model self-test, b9307f4 |
 | Skew loop latency | at most 8 cycles | 6 | model self-test, b9307f4 |
 | Window depth | 48 to 96, nearest 48,000 placed cells | 96 | runs/01, 3898250 |
-| Cells | about 48,000 | 41,247 placed; 45,637 routed (39,289 logic cells by sign-off's count) | runs/11, 81bdd13 |
-| Outline | 1.4:1, 46% starting utilization | 1.400; 45.52% by the own script; die 158.652 x 115.560 um | runs/11, f902e6e |
+| Cells | about 48,000 | 41,210 placed; 45,304 routed (39,289 logic cells by sign-off's count) | runs/12, 289b21a |
+| Outline | 1.4:1, 46% starting utilization | 1.400; 45.48% by the own script; die 158.652 x 115.560 um | runs/12, 289b21a |
 | Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check | make check, 81bdd13 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; 21,122 markers after the router's first pass, 5,450 after its third | runs/11, 81bdd13 |
-| Clock skew | 80 ps in the core domain, every corner | 75.7 ps SS, 50.7 ps FF, 57.4 ps TT (extracted) | runs/11, f902e6e |
-| Port registers | within 30 ps of the mean core arrival, SS and FF | 17.5 ps SS, 14.5 ps FF (own script); 20.3 ps SS by sign-off | runs/11, f902e6e |
-| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/11, f902e6e |
-| Idle power | at most 15% of sustained at TT | 8.99% (estimate: typical-only SRAM views) | runs/11, f902e6e |
-| SLVT share | at most 35% of cells | 0.03% (15 of 45,637) | runs/11, f902e6e |
-| Static IR drop | 3% per rail | VDD 4.50%, VSS 1.77%, at the seed SRAM | runs/11, f902e6e |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/11, f902e6e |
-| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | runs/11, f902e6e |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; 14,744 markers after the router's first pass, 19 after pass 7 (12H, still running) | runs/12, 289b21a |
+| Clock skew | 80 ps in the core domain, every corner | 62.8 ps SS, 46.2 ps FF, 50.8 ps TT (extracted) | runs/12, 289b21a |
+| Port registers | within 30 ps of the mean core arrival, SS and FF | 22.1 ps SS, 17.3 ps FF (own script); 22.7 ps SS by sign-off | runs/12, 289b21a |
+| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/12, 289b21a |
+| Idle power | at most 15% of sustained at TT | 9.55% (estimate: typical-only SRAM views) | runs/12, 289b21a |
+| SLVT share | at most 35% of cells | 0.03% (15 of 45,304) | runs/12, 289b21a |
+| Static IR drop | 3% per rail | VDD 1.59%, VSS 1.50%, at the state and seed SRAMs (estimate: typical-only SRAM views) | runs/12, 289b21a |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/12, 289b21a |
+| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | runs/12, 289b21a |
 
 Timing includes the 5% derates, 10% on the SRAMs, uncertainty, scan flops and clock gates.
 Figures that rest on the SRAMs' typical-only views are estimates.
@@ -74,13 +76,18 @@ commit that makes it names that reason.
   fragment after a reset has been simulated at gate level.
 - The state and seed SRAMs are clocked from the ungated tree and draw most of the idle power
   (runs/10, runs/11).
+- The repair branch of flow/fal/route_repair.tcl (repair with margins, wires of the changed nets
+  removed, those nets routed again) runs only on a marker-free route, and no route has been
+  marker-free yet, so that branch has not run on this design.
+- Spreading the window select logic before legalization (flow/fal/place.tcl) took the density
+  there from 46% to 37% but changed the markers after the router's first pass by 1% (runs/12).
 
 ## Tools
 
 The build needs the machine's EDA tools: Yosys (with `read_slang`), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. The installed `signoff` command is
 the project's sign-off: only its SIGNOFF PASS counts as signed off, and the design is not signed
-off yet: routing is unfinished, and the whole sign-off run on the routed layout (runs/11) failed. Flat timing across
+off yet: routing is unfinished, and the whole sign-off run on the routed layout (runs/12) failed. Flat timing across
 a hierarchy does not apply, because the block is one flat level.
 
 ## Use
@@ -109,7 +116,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 SPEF), `make check` (the floorplan and scan check), `make summary` (placed picture and timing
 excerpt) and `make clean`. `make route` takes `ROUTE_THREADS` (8 by default) and, for a trial,
 `ROUTE_END_ITER` from the environment, which stops the router after that pass (0 stops it after
-the first; the layout of runs/11 was made so). `python3 model/make_cases.py` writes the test vectors again.
+the first; the layout of run 12N was made so). `python3 model/make_cases.py` writes the test vectors again.
 
 ## Layout of the repository
 
