@@ -91,13 +91,24 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 # repair that routes the changed nets again
 ROUTE_THREADS ?= 8
 
-$(STAMPS)/route: $(BUILD)/4_cts.odb flow/fal/route.tcl $(LIBRARY) $(SDC) FORCE
+# The router stops after pass 7 (its passes count from 0). Its late passes
+# took 15 to 26 minutes each on one thread for a few dozen markers
+# (runs/12, trial 12H), so the markers left after pass 7 go to the repair
+# stage, which routes only their nets again. The count is an input of the
+# route stage, like DEPTH of synthesis.
+ROUTE_END_ITER ?= 7
+
+$(BUILD)/route_parameters: FORCE
+	@mkdir -p $(BUILD)
+	@echo "ROUTE_END_ITER=$(ROUTE_END_ITER)" | cmp -s - $@ || echo "ROUTE_END_ITER=$(ROUTE_END_ITER)" > $@
+
+$(STAMPS)/route: $(BUILD)/4_cts.odb flow/fal/route.tcl $(BUILD)/route_parameters $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(call run,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/fal/route.tcl,5_route)
+	$(call run,ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/fal/route.tcl,5_route)
 
-$(STAMPS)/repair: $(BUILD)/5_route.odb flow/fal/route_repair.tcl $(LIBRARY) $(SDC) FORCE
+$(STAMPS)/repair: $(BUILD)/5_route.odb flow/fal/route_repair.tcl flow/fal/route_common.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/5_2_repair.odb: $(STAMPS)/repair

@@ -82,8 +82,8 @@ foreach {- layer_length} [regexp -all -inline -line {^M\d+\s+([\d.]+)um} [utl::t
 }
 
 set drc 0
-if {[file exists $build/reports/5_route_drc.rpt]} {
-    set drc [llength [regexp -all -inline -line {^violation type} [exec cat $build/reports/5_route_drc.rpt]]]
+if {[file exists $build/reports/5_2_repair_drc.rpt]} {
+    set drc [llength [regexp -all -inline -line {^violation type} [exec cat $build/reports/5_2_repair_drc.rpt]]]
 }
 
 set file $build/reports/6_final.txt

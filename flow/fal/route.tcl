@@ -77,9 +77,9 @@ if {[check_antennas -report_file $build/reports/5_antenna_global.txt]} {
 # Detailed route
 # ============================================================================
 
-# The router runs to its own end (64 passes at most). ROUTE_END_ITER stops
-# it early for a trial, after pass 0 when set to 0, and the markers left
-# then stand as routing misses.
+# The router stops after pass ROUTE_END_ITER, which the Makefile sets to 7
+# (without it, at its own end of 64 passes at most); the repair stage
+# (route_repair.tcl) routes the nets at the markers left again.
 # Its markers are written after every pass, for a run that is stopped.
 set route_iterations [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 set_thread_count $route_threads

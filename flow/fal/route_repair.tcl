@@ -1,15 +1,27 @@
 # ============================================================================
-# route_repair.tcl -- timing repair of the routed fal database
+# route_repair.tcl -- timing repair and last markers of the routed fal
+# database
 # ============================================================================
+
+# The router stops after a set number of passes (ROUTE_END_ITER in the
+# Makefile), since its late passes each took 15 to 26 minutes on one thread
+# for a few dozen markers (runs/12, trial 12H). This stage repairs timing on
+# the extracted wiring, moves what the route shows to be misplaced, and
+# routes again, in the router's ECO mode, only the nets that changed and the
+# nets at the markers left; every other wire stays. Each call of the ECO
+# route reads the whole design and visits every region once (about a
+# quarter of an hour), so everything goes into one call, and rounds follow
+# only for markers that it leaves.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/load.tcl
 source $root/flow/lib/checks.tcl
 source $root/flow/lib/report.tcl
+source $root/flow/fal/route_common.tcl
 suppress_message STA 1212
 
 set ::clock_tree_built 1
-load_stage $build/5_route.odb
+load_routed_stage $build/5_route.odb
 
 set block [ord::get_db_block]
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
@@ -25,11 +37,12 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_route.spef
-foreach corner [list $setup_corner $hold_corner] {
+foreach {corner tag voltage temperature} $corners {
     read_spef -corner $corner $build/5_route.spef
 }
 
 set file $build/reports/5_2_repair.txt
+set report_file $file
 set handle [open $file w]
 puts $handle "Routed, extracted, before repair"
 close $handle
@@ -37,27 +50,21 @@ report_worst_slack -max -digits 1 >> $file
 report_worst_slack -min -digits 1 >> $file
 report_tns -max -digits 1 >> $file
 report_tns -min -digits 1 >> $file
+note [format "%-30s %10.1f ps" "worst clock slew at TT" [worst_clock_slew tt]]
+
+set markers [read_markers $build/reports/5_route_drc.rpt]
+note [format "\n%-30s %10d" "router markers" [llength $markers]]
 
 # ============================================================================
 # Repair
 # ============================================================================
 
-# Only on a clean route: changed nets are routed again from their guides
-# and the rest of the wiring stays. A route with markers left would take a
-# whole router pass, so it goes on unrepaired.
-# Sign-off adds 5% OCV to these extracted delays, so hold is repaired with
-# 10 ps to spare and slew with 15% (runs/11: a 0.5 ps hold miss and slews
-# up to 0.345 ns against 0.32, which this stage had not counted).
-set markers 0
-if {[file exists $build/reports/5_route_drc.rpt]} {
-    set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build/reports/5_route_drc.rpt]]]
-}
-set handle [open $file a]
-puts $handle [format "\n%-30s %10d" "router markers" $markers]
-close $handle
+# A route with more markers than this is unfinished: repair would route
+# most of it again, so it goes on unrepaired and its markers stand
+set marker_limit 1000
 
-# Master and place of every instance, and the pins of every signal net, to
-# find what repair changed
+# Master and place of every instance, and the pins of every signal and
+# clock net, to find what repair changed
 proc cell_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -69,82 +76,90 @@ proc cell_states {} {
 proc net_states {} {
     set states [dict create]
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
         set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
         dict set states [$net getName] [lsort $pins]
     }
     return $states
 }
 
-set repaired 0
-if {$markers == 0} {
+if {[llength $markers] <= $marker_limit} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set vt_barred {R}
     bar_cells
 
     set cells_before [cell_states]
     set nets_before  [net_states]
+    set_route_layers
     global_route -start_incremental
+
+    # Clock slew keeps 5% below sign-off's 60 ps at TT
+    move_clock_drivers 57.0
+    set moved_pins [clear_clock_pins {core_clk fabric_clk}]
+
+    # Sign-off adds 5% OCV to these extracted delays, so hold is repaired
+    # with 10 ps to spare and slew with 15% (runs/11: a 0.5 ps hold miss and
+    # slews up to 0.345 ns against 0.32, which this stage had not counted)
     repair_design -slew_margin 15 -cap_margin 10
     repair_timing -setup -hold -hold_margin 10 -repair_tns 100
     detailed_placement
 
     # The router keeps a net's old wires unless they are removed, so every
-    # signal net on a new, resized or moved cell, or with other pins, loses
-    # them
-    set changed {}
+    # net on a new, resized or moved cell or port, with other pins, or at a
+    # marker loses them
+    set changed $moved_pins
     dict for {name state} [cell_states] {
         if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
             foreach iterm [[$block findInst $name] getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                    dict set changed [$net getName] $net
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    lappend changed [$net getName]
                 }
             }
         }
     }
     dict for {name pins} [net_states] {
         if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-            dict set changed $name [$block findNet $name]
+            lappend changed $name
         }
     }
-    dict for {name net} $changed {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+    set changed [lsort -unique $changed]
+    note [format "%-30s %10d" "nets changed by repair" [llength $changed]]
+    foreach marker $markers {
+        lappend changed {*}[dict get $marker nets]
     }
-    global_route -end_incremental
-    global_connect
-    set repaired [dict size $changed]
-}
-set handle [open $file a]
-puts $handle [format "%-30s %10d" "nets routed again" $repaired]
-close $handle
-if {$repaired} {
-    set_thread_count $route_threads
-    detailed_route \
-        -output_drc $build/reports/5_route_drc.rpt \
-        -verbose 1
-    set_thread_count 4
+    lassign [route_again $changed $build/reports/5_2_repair_drc.rpt $route_threads $markers] repaired left
+    note [format "%-30s %10d" "nets routed again" $repaired]
+    note [format "%-30s %10d" "markers left" [llength $left]]
+    if {$repaired == 0} {
+        file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_repair_drc.rpt
+    }
+
+    # Markers that the ECO route leaves: one round that widens to the nets
+    # of the cells within 1 um of them
+    lassign [clear_markers $left {1} $build/reports/5_2_repair_drc.rpt $route_threads note] rounds left
+    note [format "%-30s %10d" "markers after the rounds" [llength $left]]
 
     # Extraction drops the router's patches, so the database is written first
+    set antennas [check_antennas -report_file $build/reports/5_2_antenna.txt]
+    note [format "%-30s %10d" "antenna violations" $antennas]
     save_stage 5_2_repair
 
     # Slack on extracted parasitics of the repaired wiring
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build/5_route.spef
-    foreach corner [list $setup_corner $hold_corner] {
+    foreach {corner tag voltage temperature} $corners {
         read_spef -corner $corner $build/5_route.spef
     }
-    set handle [open $file a]
-    puts $handle "\nAfter repair"
-    close $handle
+    note "\nAfter repair"
     report_worst_slack -max -digits 1 >> $file
     report_worst_slack -min -digits 1 >> $file
     report_tns -max -digits 1 >> $file
     report_tns -min -digits 1 >> $file
+    note [format "%-30s %10.1f ps" "worst clock slew at TT" [worst_clock_slew tt]]
 } else {
+    note [format "%-30s %10s" "nets routed again" "none: over $marker_limit markers"]
+    file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_repair_drc.rpt
     file copy -force $build/5_route.odb $build/5_2_repair.odb
 }
 puts [exec cat $file]

@@ -1,0 +1,377 @@
+# ============================================================================
+# route_common.tcl -- procedures of the sessions that route again on the
+# routed fal database (route_repair.tcl)
+# ============================================================================
+
+# A routed stage with the typical corner as well, whose clock slew sign-off
+# judges (60 ps at TT): the same steps as load_stage in flow/lib/load.tcl
+proc load_routed_stage {database} {
+    global corners vt_flavours macro_libs platform_dir
+    set names {}
+    foreach {name tag voltage temperature} $corners {
+        lappend names $name
+    }
+    define_corners {*}$names
+    foreach {name tag voltage temperature} $corners {
+        foreach vt $vt_flavours {
+            foreach file [liberty_files $tag $vt] {
+                read_liberty -corner $name $file
+            }
+        }
+        foreach file $macro_libs {
+            read_liberty -corner $name $file
+        }
+    }
+    read_db $database
+    bar_cells
+    source $platform_dir/setRC.tcl
+    read_constraints
+    pad_cells
+}
+
+# The same settings as the first global route in route.tcl (runs/12), set
+# again in each later session before global_route -start_incremental, so
+# that the nets routed again take the same layers and the same M2 and M3
+# budget
+proc set_route_layers {} {
+    global signal_layers
+    set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
+    set_global_routing_layer_adjustment M2 0.7
+    set_global_routing_layer_adjustment M3 0.5
+    set_global_routing_layer_adjustment M4 0.25
+    set_global_routing_layer_adjustment M5-M7 0.1
+}
+
+# The router's markers in a file that detailed_route -output_drc wrote: a
+# list of dicts with type, nets, insts, layer and box (microns). A line that
+# does not parse stops the session.
+proc read_markers {file} {
+    set markers {}
+    if {![file exists $file]} {
+        error "read_markers: $file is missing"
+    }
+    set handle [open $file r]
+    set marker {}
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            if {[dict size $marker]} {
+                lappend markers $marker
+            }
+            set marker [dict create type $type nets {} insts {} layer {} box {}]
+        } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+            # names keep their escapes, as the database spells them
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.*)$} $source -> name]} {
+                    dict lappend marker nets $name
+                } elseif {[regexp {^inst:(.*)$} $source -> name]} {
+                    dict lappend marker insts $name
+                } elseif {[regexp {^(obs|pin|bterm|iterm|blockage):} $source]} {
+                    # an obstruction, a port or a macro pin: the net or
+                    # instance beside it is named in the same marker
+                } else {
+                    close $handle
+                    error "read_markers: unparsed source '$source' in $file"
+                }
+            }
+        } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                       $line -> x1 y1 x2 y2 layer]} {
+            dict set marker box [list $x1 $y1 $x2 $y2]
+            dict set marker layer $layer
+        } else {
+            close $handle
+            error "read_markers: unparsed line '$line' in $file"
+        }
+    }
+    close $handle
+    if {[dict size $marker]} {
+        lappend markers $marker
+    }
+    return $markers
+}
+
+# Signal and clock nets by name; supplies and unknown names give NULL
+proc routable_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        return NULL
+    }
+    return $net
+}
+
+# Routes the named nets again: their wires are removed, the global router
+# (started with global_route -start_incremental before any edit) gives them
+# guides, and the router's ECO mode routes them with every other wire kept.
+# Returns the number of nets whose wires were removed and the markers left
+# (current, when no net had wires to remove).
+proc route_again {names drc_file threads current} {
+    set count 0
+    foreach name [lsort -unique $names] {
+        set net [routable_net $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    global_route -end_incremental
+    global_connect
+    if {$count == 0} {
+        # no wire removed: nothing to route, and the markers stay
+        return [list 0 $current]
+    }
+    # The ECO route's first pass visits every region of the die, and its
+    # later passes only those with markers, which took 15 to 26 minutes each
+    # in the router's own late passes (runs/12): it stops after pass 3.
+    # The ECO route can stop with DRT-1231 (a pin without access
+    # point) on nets that were not touched: those nets lose their wires too,
+    # and it runs again once
+    set_thread_count $threads
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $drc_file \
+                -droute_end_iter 3 \
+                -verbose 1
+        } message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} "$log\n$message"]
+        if {![llength $pins] || $attempt == 2} {
+            error "route_again: detailed_route failed: $message"
+        }
+        global_route -start_incremental
+        foreach {- pin} $pins {
+            set cut [string last / $pin]
+            set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} {
+                error "route_again: no cell for pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr count
+            }
+            puts "route_again: wires of [$net getName] removed for $pin"
+        }
+        global_route -end_incremental
+    }
+    set_thread_count 4
+    return [list $count [read_markers $drc_file]]
+}
+
+# Every signal and clock net on a cell whose outline comes within margin
+# microns of a marker
+proc nets_near {markers margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes [lmap marker $markers {
+        lassign [dict get $marker box] x1 y1 x2 y2
+        list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+             [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]
+    }]
+    set names {}
+    foreach inst [$block getInsts] {
+        set bbox [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {[$bbox xMax] >= $x1 && [$bbox xMin] <= $x2 && [$bbox yMax] >= $y1 && [$bbox yMin] <= $y2} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                        dict set names [$net getName] 1
+                    }
+                }
+                break
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+# Rounds on the markers left, one for each margin: the nets named in each
+# marker and every net on the cells within the margin (um) of those still
+# left. Each round's lines go to the proc report.
+proc clear_markers {markers margins drc_file threads report} {
+    set round 0
+    while {[llength $markers] && $round < [llength $margins]} {
+        set margin [lindex $margins $round]
+        incr round
+        set names {}
+        foreach marker $markers {
+            lappend names {*}[dict get $marker nets]
+        }
+        if {$margin > 0} {
+            lappend names {*}[nets_near $markers $margin]
+        }
+        global_route -start_incremental
+        lassign [route_again $names $drc_file $threads $markers] count markers
+        $report [format "round %d: %d nets routed again (cells within %s um of the markers), %d markers left" \
+            $round $count $margin [llength $markers]]
+    }
+    foreach marker $markers {
+        $report [format "  left: %s on %s at %s (%s)" [dict get $marker type] [dict get $marker layer] \
+            [dict get $marker box] [join [dict get $marker nets] " "]]
+    }
+    return [list $round $markers]
+}
+
+# A line of the stage's report, also in the log
+proc note {text} {
+    global report_file
+    set handle [open $report_file a]
+    puts $handle $text
+    close $handle
+    puts $text
+}
+
+# Slew at every register and SRAM clock pin at one corner (ps), the larger
+# of rise and fall: a dict of pin name and slew
+proc clock_pin_slews {corner} {
+    set slews [dict create]
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+        sta::redirect_string_begin
+        report_slews -scenes $corner -digits 3 $pin
+        set text [sta::redirect_string_end]
+        if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+            error "clock_pin_slews: unparsed slew report '$text'"
+        }
+        dict set slews [get_full_name $pin] [expr {max($rise, $fall)}]
+    }
+    if {![dict size $slews]} {
+        error "clock_pin_slews: no clock pins"
+    }
+    return $slews
+}
+
+proc worst_clock_slew {corner} {
+    return [tcl::mathfunc::max {*}[dict values [clock_pin_slews $corner]]]
+}
+
+# A clock net whose slowest pin at TT is over limit ps has a wire too long
+# for its driver (runs/12: a BUFx12 40 um from its eleven registers, 61.4 ps
+# against sign-off's 60). Its driver moves to the middle of its pins, and
+# detailed placement then legalizes it. Returns the drivers moved.
+proc move_clock_drivers {limit} {
+    set block [ord::get_db_block]
+    set nets {}
+    dict for {name slew} [clock_pin_slews tt] {
+        if {$slew > $limit} {
+            dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+        }
+    }
+    set moved {}
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        set driver NULL
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                set box [$iterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            }
+        }
+        if {$driver eq "NULL" || ![llength $xs]} {
+            error "move_clock_drivers: net $name has no driving cell or no placed loads"
+        }
+        set master [$driver getMaster]
+        set x [expr {round(([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$master getWidth] / 2)}]
+        set y [expr {round(([tcl::mathop::+ {*}$ys] / [llength $ys]) - [$master getHeight] / 2)}]
+        lassign [$driver getLocation] x0 y0
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        note [format "clock driver %s of %s moved %.1f um" [$driver getName] $name \
+            [expr {hypot($x - $x0, $y - $y0) / [$block getDbUnitsPerMicron]}]]
+        lappend moved [$driver getName]
+    }
+    return $moved
+}
+
+# ============================================================================
+# Clock ports
+# ============================================================================
+
+# The root nets of the clocks have the tree's double spacing, so a signal
+# pin on the next track of a clock port breaks it where the two wires leave
+# the edge side by side (runs/12: scan_en one M5 track from core_clk). Every
+# pin within two tracks of a clock port moves to the third track on its own
+# side, or further if another pin stands there.
+proc pin_boxes {} {
+    set boxes {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list $bterm [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc clear_clock_pins {clocks} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set moved {}
+    set die [$block getDieArea]
+    foreach clock $clocks {
+        set clock_term [$block findBTerm $clock]
+        foreach clock_box [pin_boxes] {
+            lassign $clock_box term layer cx1 cy1 cx2 cy2
+            if {$term ne $clock_term} continue
+            set pitch [[$tech findLayer $layer] getPitch]
+            # Pins on the bottom or top edge step along x, the others along y
+            set along_x [expr {$cy1 == [$die yMin] || $cy2 == [$die yMax]}]
+            set clock_centre [expr {$along_x ? ($cx1 + $cx2) / 2 : ($cy1 + $cy2) / 2}]
+            foreach other [pin_boxes] {
+                lassign $other term2 layer2 x1 y1 x2 y2
+                if {$term2 eq $clock_term || $layer2 ne $layer} continue
+                if {$along_x ? ($y1 != $cy1) : ($x1 != $cx1)} continue
+                set centre [expr {$along_x ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+                set distance [expr {abs($centre - $clock_centre)}]
+                if {$distance >= 3 * $pitch} continue
+                set side [expr {$centre >= $clock_centre ? 1 : -1}]
+                set target [expr {$clock_centre + $side * 3 * $pitch}]
+                # step further out while another pin is within two tracks
+                set busy 1
+                while {$busy} {
+                    set busy 0
+                    foreach third [pin_boxes] {
+                        lassign $third term3 layer3 u1 v1 u2 v2
+                        if {$term3 eq $term2 || $layer3 ne $layer} continue
+                        if {$along_x ? ($v1 != $y1) : ($u1 != $x1)} continue
+                        set c3 [expr {$along_x ? ($u1 + $u2) / 2 : ($v1 + $v2) / 2}]
+                        if {abs($c3 - $target) < 3 * $pitch} {
+                            set busy 1
+                            set target [expr {$target + $side * $pitch}]
+                            break
+                        }
+                    }
+                }
+                set name [$term2 getName]
+                set w [expr {double($x2 - $x1) / $dbu}]
+                set h [expr {double($y2 - $y1) / $dbu}]
+                if {$along_x} {
+                    set location [list [expr {double($target) / $dbu}] [expr {double($y1 + $y2) / 2 / $dbu}]]
+                } else {
+                    set location [list [expr {double($x1 + $x2) / 2 / $dbu}] [expr {double($target) / $dbu}]]
+                }
+                place_pin -pin_name $name -layer $layer -location $location -pin_size [list $w $h]
+                note [format "pin %s moved from %.3f to %.3f um, %d tracks from %s" $name \
+                    [expr {double($centre) / $dbu}] [expr {double($target) / $dbu}] \
+                    [expr {abs($target - $clock_centre) / $pitch}] $clock]
+                lappend moved $name
+            }
+        }
+    }
+    return $moved
+}

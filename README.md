@@ -112,11 +112,13 @@ floorplan check. `make signoff` builds every stage from synthesis to the GDS and
 | Idle against sustained standard-cell power at TT | checks/power.py | at most 15% |
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make repair` (timing repair on the extracted routed design), `make final` (fill, GDS, netlist and
-SPEF), `make check` (the floorplan and scan check), `make summary` (placed picture and timing
-excerpt) and `make clean`. `make route` takes `ROUTE_THREADS` (8 by default) and, for a trial,
-`ROUTE_END_ITER` from the environment, which stops the router after that pass (0 stops it after
-the first; the layout of run 12N was made so). `python3 model/make_cases.py` writes the test vectors again.
+`make repair` (timing repair on the extracted routed design, clock drivers moved to their
+registers where the TT clock slew needs it, and the changed nets and the nets at the router's last
+markers routed again in its ECO mode), `make final` (fill, GDS, netlist and SPEF), `make check`
+(the floorplan and scan check), `make summary` (placed picture and timing excerpt) and
+`make clean`. `make route` and `make repair` take `ROUTE_THREADS` (8 by default); `make route`
+takes `ROUTE_END_ITER` (7 by default), the router's last pass, which is an input of the stage.
+`python3 model/make_cases.py` writes the test vectors again.
 
 ## Layout of the repository
 
