@@ -26,6 +26,15 @@ export DEPTH
 # Run a tool with its log in $(LOGS) and show the log's end on failure
 run = mkdir -p $(LOGS) && ( $(1) > $(LOGS)/$(2).log 2>&1 || ( tail -40 $(LOGS)/$(2).log; exit 1 ) )
 
+# A stage runs from a copy of the scripts, constraints and RTL taken when it
+# starts, in $(BUILD)/scripts/STAGE, since OpenROAD reads a script as it runs
+# it: a route script changed on disk during run 13's route broke that session
+# after three hours of routing. The copy's scripts find the build folder
+# through BUILD.
+copy = $(BUILD)/scripts/$(1)
+stage = rm -rf $(call copy,$(1)) && mkdir -p $(call copy,$(1)) && cp -r flow constraints rtl $(call copy,$(1))/ && \
+	$(call run,BUILD=$(abspath $(BUILD)) $(2),$(1))
+
 # A stage is redone when the content of its inputs changes, not their dates.
 # Its stamp holds their checksums and is written only when one of them
 # differs, so a fresh checkout over a kept build folder rebuilds nothing.
@@ -59,21 +68,21 @@ $(STAMPS)/synth: $(RTL) flow/fal/synth.tcl flow/fal/setup.tcl $(BUILD)/parameter
 	$(stamp)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
-	$(call run,$(YOSYS) -c flow/fal/synth.tcl,1_synth)
+	$(call stage,1_synth,$(YOSYS) -c $(call copy,1_synth)/flow/fal/synth.tcl)
 	@grep -E "cells$$|Chip area" $(BUILD)/reports/synth_stat.txt
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v flow/fal/floorplan.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
-	$(call run,$(OPENROAD) flow/fal/floorplan.tcl,2_floorplan)
+	$(call stage,2_floorplan,$(OPENROAD) $(call copy,2_floorplan)/flow/fal/floorplan.tcl)
 	@cat $(BUILD)/reports/2_outline.txt
 
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb flow/fal/place.tcl flow/fal/scan.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
-	$(call run,$(OPENROAD) flow/fal/place.tcl,3_place)
+	$(call stage,3_place,$(OPENROAD) $(call copy,3_place)/flow/fal/place.tcl)
 	@grep -E "^  cells|^Setup|^Hold|^worst slack" $(BUILD)/reports/3_place.rpt
 
 # The tree is built in one session and repaired in a second one, which
@@ -85,7 +94,7 @@ $(STAMPS)/cts: $(BUILD)/3_place.odb $(CLOCK) $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
-	$(call run,$(OPENROAD) flow/fal/clock.tcl,4_cts)
+	$(call stage,4_cts,$(OPENROAD) $(call copy,4_cts)/flow/fal/clock.tcl)
 
 # Detailed routing takes eight threads of its own, in routing and in the
 # repair that routes the changed nets again
@@ -106,19 +115,19 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb flow/fal/route.tcl $(BUILD)/route_parameters
 	$(stamp)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
-	$(call run,ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) flow/fal/route.tcl,5_route)
+	$(call stage,5_route,ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) $(call copy,5_route)/flow/fal/route.tcl)
 
 $(STAMPS)/repair: $(BUILD)/5_route.odb flow/fal/route_repair.tcl flow/fal/route_common.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/5_2_repair.odb: $(STAMPS)/repair
-	$(call run,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/fal/route_repair.tcl,5_2_repair)
+	$(call stage,5_2_repair,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(call copy,5_2_repair)/flow/fal/route_repair.tcl)
 
 $(STAMPS)/finish: $(BUILD)/5_2_repair.odb flow/fal/finish.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
-	$(call run,$(OPENROAD) flow/fal/finish.tcl,6_final)
+	$(call stage,6_final,$(OPENROAD) $(call copy,6_final)/flow/fal/finish.tcl)
 
 # ============================================================================
 # Reports
@@ -129,7 +138,7 @@ $(STAMPS)/picture: $(BUILD)/3_place.odb flow/fal/picture.tcl flow/fal/picture.py
 	$(stamp)
 
 $(BUILD)/reports/3_place.png: $(STAMPS)/picture
-	$(call run,$(OPENROAD) flow/fal/picture.tcl,3_picture)
+	$(call stage,3_picture,$(OPENROAD) $(call copy,3_picture)/flow/fal/picture.tcl)
 	klayout -zz -rd boxes=$(BUILD)/reports/3_place.boxes -rd image=$@ -r flow/fal/picture.py
 
 $(BUILD)/reports/3_place_timing.txt: $(BUILD)/3_place.odb

@@ -118,7 +118,9 @@ markers routed again in its ECO mode), `make final` (fill, GDS, netlist and SPEF
 (the floorplan and scan check), `make summary` (placed picture and timing excerpt) and
 `make clean`. `make route` and `make repair` take `ROUTE_THREADS` (8 by default); `make route`
 takes `ROUTE_END_ITER` (7 by default), the router's last pass, which is an input of the stage.
-`python3 model/make_cases.py` writes the test vectors again.
+Each stage runs from a copy of `flow/`, `constraints/` and `rtl/` taken when it starts
+(`build/fal/scripts/STAGE`), since OpenROAD reads a script as it runs it, so the working tree
+can change while a stage runs. `python3 model/make_cases.py` writes the test vectors again.
 
 ## Layout of the repository
 
