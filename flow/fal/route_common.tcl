@@ -213,9 +213,12 @@ proc clear_markers {markers margins drc_file threads report} {
         $report [format "round %d: %d nets routed again (cells within %s um of the markers), %d markers left" \
             $round $count $margin [llength $markers]]
     }
-    foreach marker $markers {
+    foreach marker [lrange $markers 0 19] {
         $report [format "  left: %s on %s at %s (%s)" [dict get $marker type] [dict get $marker layer] \
             [dict get $marker box] [join [dict get $marker nets] " "]]
+    }
+    if {[llength $markers] > 20} {
+        $report [format "  and %d more" [expr {[llength $markers] - 20}]]
     }
     return [list $round $markers]
 }

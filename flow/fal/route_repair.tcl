@@ -52,6 +52,7 @@ report_tns -max -digits 1 >> $file
 report_tns -min -digits 1 >> $file
 note [format "%-30s %10.1f ps" "worst clock slew at TT" [worst_clock_slew tt]]
 
+file delete -force $build/reports/5_2_repair_drc.rpt
 set markers [read_markers $build/reports/5_route_drc.rpt]
 note [format "\n%-30s %10d" "router markers" [llength $markers]]
 
@@ -83,25 +84,60 @@ proc net_states {} {
     return $states
 }
 
-if {[llength $markers] <= $marker_limit} {
-    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    set vt_barred {R}
-    bar_cells
+# Slack and clock slew on a fresh extraction of the wiring. Extraction
+# drops the router's patches, so the database is written first.
+proc extract_and_report {title} {
+    global build platform_dir corners file
+    save_stage 5_2_repair
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/5_route.spef
+    foreach {corner tag voltage temperature} $corners {
+        read_spef -corner $corner $build/5_route.spef
+    }
+    note "\n$title"
+    report_worst_slack -max -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    report_tns -max -digits 1 >> $file
+    report_tns -min -digits 1 >> $file
+    note [format "%-30s %10.1f ps" "worst clock slew at TT" [worst_clock_slew tt]]
+}
 
+# Worst hold slack (ps) over every corner
+proc worst_hold {} {
+    sta::redirect_string_begin
+    report_worst_slack -min -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {worst slack min (-?[0-9.]+)} $text -> slack]} {
+        error "worst_hold: unparsed report '$text'"
+    }
+    return $slack
+}
+
+# One round: the edits of the first round (clock drivers, pins, design
+# rules, setup) or hold alone, then the ECO route of every changed net and
+# every net at a marker. Returns the markers left.
+proc repair_round {first markers} {
+    global block build route_threads
     set cells_before [cell_states]
     set nets_before  [net_states]
     set_route_layers
     global_route -start_incremental
 
-    # Clock slew keeps 5% below sign-off's 60 ps at TT
-    move_clock_drivers 57.0
-    set moved_pins [clear_clock_pins {core_clk fabric_clk}]
+    set moved_pins {}
+    if {$first} {
+        # Clock slew keeps 5% below sign-off's 60 ps at TT
+        move_clock_drivers 57.0
+        set moved_pins [clear_clock_pins {core_clk fabric_clk}]
 
-    # Sign-off adds 5% OCV to these extracted delays, so hold is repaired
-    # with 10 ps to spare and slew with 15% (runs/11: a 0.5 ps hold miss and
-    # slews up to 0.345 ns against 0.32, which this stage had not counted)
-    repair_design -slew_margin 15 -cap_margin 10
-    repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+        # Sign-off adds 5% OCV to these extracted delays, so hold is
+        # repaired with 10 ps to spare and slew with 15% (runs/11: a 0.5 ps
+        # hold miss and slews up to 0.345 ns against 0.32, which this stage
+        # had not counted)
+        repair_design -slew_margin 15 -cap_margin 10
+        repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+    } else {
+        repair_timing -hold -hold_margin 10
+    }
     detailed_placement
 
     # The router keeps a net's old wires unless they are removed, so every
@@ -128,35 +164,45 @@ if {[llength $markers] <= $marker_limit} {
     foreach marker $markers {
         lappend changed {*}[dict get $marker nets]
     }
-    lassign [route_again $changed $build/reports/5_2_repair_drc.rpt $route_threads $markers] repaired left
-    note [format "%-30s %10d" "nets routed again" $repaired]
-    note [format "%-30s %10d" "markers left" [llength $left]]
-    if {$repaired == 0} {
-        file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_repair_drc.rpt
+    lassign [route_again $changed $build/reports/5_2_repair_drc.rpt $route_threads $markers] cleared left
+    if {![file exists $build/reports/5_2_repair_drc.rpt]} {
+        # nothing was routed: the stage's markers are the router's
+        file copy $build/reports/5_route_drc.rpt $build/reports/5_2_repair_drc.rpt
     }
+    note [format "%-30s %10d" "nets with wires removed" $cleared]
+    note [format "%-30s %10d" "markers left" [llength $left]]
 
     # Markers that the ECO route leaves: one round that widens to the nets
     # of the cells within 1 um of them
     lassign [clear_markers $left {1} $build/reports/5_2_repair_drc.rpt $route_threads note] rounds left
-    note [format "%-30s %10d" "markers after the rounds" [llength $left]]
+    if {$rounds} {
+        note [format "%-30s %10d" "markers after the round" [llength $left]]
+    }
+    return $left
+}
 
-    # Extraction drops the router's patches, so the database is written first
+if {[llength $markers] <= $marker_limit} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set vt_barred {R}
+    bar_cells
+
+    # The edits move cells whose nets keep their extracted parasitics until
+    # the wiring is extracted again: a clock driver moved to its registers
+    # (runs/13) clocked them 9 ps earlier on the new wiring than repair
+    # had seen, and hold on paths from them fell from 10 to 0.6 ps. A second
+    # round repairs hold alone when less than half its margin is left.
+    note "\nRound 1"
+    set left [repair_round 1 $markers]
     set antennas [check_antennas -report_file $build/reports/5_2_antenna.txt]
     note [format "%-30s %10d" "antenna violations" $antennas]
-    save_stage 5_2_repair
-
-    # Slack on extracted parasitics of the repaired wiring
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/5_route.spef
-    foreach {corner tag voltage temperature} $corners {
-        read_spef -corner $corner $build/5_route.spef
+    extract_and_report "After round 1"
+    if {[worst_hold] < 5.0 && [llength $left] <= $marker_limit} {
+        note "\nRound 2: hold"
+        set left [repair_round 0 $left]
+        set antennas [check_antennas -report_file $build/reports/5_2_antenna.txt]
+        note [format "%-30s %10d" "antenna violations" $antennas]
+        extract_and_report "After round 2"
     }
-    note "\nAfter repair"
-    report_worst_slack -max -digits 1 >> $file
-    report_worst_slack -min -digits 1 >> $file
-    report_tns -max -digits 1 >> $file
-    report_tns -min -digits 1 >> $file
-    note [format "%-30s %10.1f ps" "worst clock slew at TT" [worst_clock_slew tt]]
 } else {
     note [format "%-30s %10s" "nets routed again" "none: over $marker_limit markers"]
     file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_repair_drc.rpt
