@@ -36,8 +36,17 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC    A
 12K   (trial)   route      +1.3 (grt)  0          +10.0       0         14,169 6,404         12_route_closure
 12H   289b21a   route      +0.2 (grt)  0          +10.0       0         19     6,404         12_route_closure
 12N   289b21a   sign-off   +11.3       0          -3.9        0         14,744 6,406         12_route_closure
+13    0e35ec8   route      not timed   n/a        not timed   0         19     n/a           13_routed_repair
+13B   (trial)   repair     +10.7       0          +0.6        n/a       15,080 n/a           13_routed_repair
+13C   (trial)   repair     +10.7       0          +0.6        n/a       15,080 n/a           13_routed_repair
+13D   (trial)   repair     +12.1       0          +4.2        n/a       14,929 n/a           13_routed_repair
 ====  ========  =========  ==========  =========  ==========  ========  =====  ============  ====================
 
+Run 13 routed run 12N's clock-tree database to pass 7 with 12 threads and
+left no database (runs/13). Rows 13B to 13D are trials of the routed
+repair on run 12N's layout, with its ECO route stopped after the first
+pass; their DRC column counts the router's markers, most of them 12N's
+own, and their timing is the flow's on its own extraction.
 Runs 08 to 12 time propagated clocks. The rows of run 12 are trials of the
 placement, grid and global-route settings on one netlist, with markers after
 the router's first pass (12H after pass 7, and still running). Row 12N is

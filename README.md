@@ -16,9 +16,11 @@ The table below sets each target of the specification against the latest measure
 block has been taken through every stage to a GDS, and the whole sign-off run (runs/12) read its
 routed layout at commit 289b21a. Detailed routing is not finished there: the layout of run 12N
 stops after the router's first pass with 14,744 markers, so routing, drc and lvs fail, and the
-timing figures rest on the extraction of that layout. An uncapped route of the same flow (12H)
-was down to 19 markers after pass 7 and still running, so it has no database yet. Open sign-off
-items are listed in signoff/pending.
+timing figures rest on the extraction of that layout. The same flow reached 19 markers after
+pass 7 twice (trial 12H and run 13), but neither left a database: 12H was still running when its
+session ended, and run 13's session broke after the router (runs/13). The routed repair, which
+also routes the nets at the last markers again, has run only as a trial on run 12N's layout.
+Open sign-off items are listed in signoff/pending.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -33,7 +35,7 @@ items are listed in signoff/pending.
 | Cells | about 48,000 | 41,210 placed; 45,304 routed (39,289 logic cells by sign-off's count) | runs/12, 289b21a |
 | Outline | 1.4:1, 46% starting utilization | 1.400; 45.48% by the own script; die 158.652 x 115.560 um | runs/12, 289b21a |
 | Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check | make check, 81bdd13 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; 14,744 markers after the router's first pass, 19 after pass 7 (12H, still running) | runs/12, 289b21a |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; 14,744 markers after the router's first pass, 19 after pass 7 (12H and run 13, no database) | runs/12, runs/13, 0e35ec8 |
 | Clock skew | 80 ps in the core domain, every corner | 62.8 ps SS, 46.2 ps FF, 50.8 ps TT (extracted) | runs/12, 289b21a |
 | Port registers | within 30 ps of the mean core arrival, SS and FF | 22.1 ps SS, 17.3 ps FF (own script); 22.7 ps SS by sign-off | runs/12, 289b21a |
 | Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/12, 289b21a |
@@ -76,9 +78,20 @@ commit that makes it names that reason.
   fragment after a reset has been simulated at gate level.
 - The state and seed SRAMs are clocked from the ungated tree and draw most of the idle power
   (runs/10, runs/11).
-- The repair branch of flow/fal/route_repair.tcl (repair with margins, wires of the changed nets
-  removed, those nets routed again) runs only on a marker-free route, and no route has been
-  marker-free yet, so that branch has not run on this design.
+- The routed repair (flow/fal/route_repair.tcl) has not run on a finished route. It ran as a
+  trial on run 12N's unfinished layout, with its ECO route stopped after the first pass (runs/13):
+  hold went from -3.4 to +0.6 ps and the worst TT clock slew from 61.4 to 45.2 ps, but the moved
+  clock driver's registers were clocked 9 ps earlier than repair had seen. A hold repair on the
+  fresh extraction (trial 13D) then gave +4.2 ps, not the 10 ps margin, so the stage's second
+  round has not been seen to run in place, and the margin left after the ECO route is small.
+  Whether the ECO route clears the last 19 markers is not known.
+- The router's ECO mode stopped with DRT-1231 (a pin without access point) on nets that the
+  repair had not touched (u_seq.slot_q[31]_reg/SI, u_ahb.xfer_wdata[9]_reg/D), about 20% into
+  its first pass. The stage removes those nets' wires and runs it again, which costs one more
+  pass over the die (about 15 minutes at 12 threads). A separate pin access run found an access
+  point for the first pin, so the cause is not known.
+- The pin placer puts scan_en on the M5 track next to core_clk, whose root net has double
+  spacing; the routed repair moves it, but the floorplan does not yet.
 - Spreading the window select logic before legalization (flow/fal/place.tcl) took the density
   there from 46% to 37% but changed the markers after the router's first pass by 1% (runs/12).
 
