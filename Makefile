@@ -28,7 +28,7 @@ run = mkdir -p $(LOGS) && ( $(1) > $(LOGS)/$(2).log 2>&1 || ( tail -40 $(LOGS)/$
 
 # A stage runs from a copy of the scripts, constraints and RTL taken when it
 # starts, in $(BUILD)/scripts/STAGE, since OpenROAD reads a script as it runs
-# it: a route script changed on disk during run 13's route broke that session
+# it: a route script changed on disk during run 13's route broke that run
 # after three hours of routing. The copy's scripts find the build folder
 # through BUILD.
 copy = $(BUILD)/scripts/$(1)

@@ -33,9 +33,9 @@ router used about three of its twelve threads: each pass waits for a few
 regions whose searches take minutes each. The 19 markers after pass 7 were
 line for line those of trial 12H after pass 7.
 
-The session then stopped with a Tcl error in the line after the router,
+The OpenROAD run then stopped with a Tcl error in the line after the router,
 before the database was written: ``route.tcl`` had changed on disk while
-the session ran, and OpenROAD reads its script as it goes, so the rest of
+the run went on, and OpenROAD reads its script as it goes, so the rest of
 the file was read from a shifted offset. Run 13 has no routed database. The
 Makefile now runs each stage from a copy of ``flow/``, ``constraints/`` and
 ``rtl/`` taken when the stage starts.
@@ -53,7 +53,7 @@ driving eleven registers of ``u_skew`` at x = 119 to 125 um and y = 95 to
 not cure it. The routed repair now moves the driver of any clock net whose
 slowest pin reads over 57 ps at TT (5% under the limit) to the middle of its
 pins, and the net and the driver's input net are routed again. The repair
-session loads the TT corner for this.
+stage loads the TT corner for this.
 
 3. Clock Port Spacing
 =====================

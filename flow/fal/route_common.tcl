@@ -1,5 +1,5 @@
 # ============================================================================
-# route_common.tcl -- procedures of the sessions that route again on the
+# route_common.tcl -- procedures of the OpenROAD runs that route again on the
 # routed fal database (route_repair.tcl)
 # ============================================================================
 
@@ -30,7 +30,7 @@ proc load_routed_stage {database} {
 }
 
 # The same settings as the first global route in route.tcl (runs/12), set
-# again in each later session before global_route -start_incremental, so
+# again in each later run before global_route -start_incremental, so
 # that the nets routed again take the same layers and the same M2 and M3
 # budget
 proc set_route_layers {} {
@@ -44,7 +44,7 @@ proc set_route_layers {} {
 
 # The router's markers in a file that detailed_route -output_drc wrote: a
 # list of dicts with type, nets, insts, layer and box (microns). A line that
-# does not parse stops the session.
+# does not parse stops the run.
 proc read_markers {file} {
     set markers {}
     if {![file exists $file]} {

@@ -17,8 +17,8 @@ block has been taken through every stage to a GDS, and the whole sign-off run (r
 routed layout at commit 289b21a. Detailed routing is not finished there: the layout of run 12N
 stops after the router's first pass with 14,744 markers, so routing, drc and lvs fail, and the
 timing figures rest on the extraction of that layout. The same flow reached 19 markers after
-pass 7 twice (trial 12H and run 13), but neither left a database: 12H was still running when its
-session ended, and run 13's session broke after the router (runs/13). The routed repair, which
+pass 7 twice (trial 12H and run 13), but neither left a database: 12H was stopped before the
+router's end, and run 13's OpenROAD run broke after the router (runs/13). The routed repair, which
 also routes the nets at the last markers again, has run only as a trial on run 12N's layout.
 Open sign-off items are listed in signoff/pending.
 
