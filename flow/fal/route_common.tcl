@@ -130,6 +130,8 @@ proc route_again {names drc_file threads current} {
     # and it runs again once
     set_thread_count $threads
     for {set attempt 1} {1} {incr attempt} {
+        # a report left by an earlier call must not stand for this one
+        file delete -force $drc_file
         utl::teeStringBegin
         set failed [catch {
             detailed_route \
@@ -161,7 +163,25 @@ proc route_again {names drc_file threads current} {
         global_route -end_incremental
     }
     set_thread_count 4
-    return [list $count [read_markers $drc_file]]
+    return [list $count [route_markers $drc_file $log]]
+}
+
+# The markers of a finished detailed_route call: its -output_drc report, or
+# none when the report is missing and the call's last pass counted zero
+# violations in its log. Anything else stops the run.
+proc route_markers {drc_file log} {
+    if {[file exists $drc_file]} {
+        return [read_markers $drc_file]
+    }
+    set counts [regexp -all -inline -line {DRT-0199\]\s+Number of violations = ([0-9]+)} $log]
+    if {![llength $counts]} {
+        error "route_markers: no report $drc_file and no violation count in the router's log"
+    }
+    set last [lindex $counts end]
+    if {$last != 0} {
+        error "route_markers: no report $drc_file although the router's last pass counted $last violations"
+    }
+    return {}
 }
 
 # Every signal and clock net on a cell whose outline comes within margin
