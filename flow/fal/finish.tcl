@@ -81,10 +81,12 @@ foreach {- layer_length} [regexp -all -inline -line {^M\d+\s+([\d.]+)um} [utl::t
     set length [expr {$length + $layer_length}]
 }
 
-set drc 0
-if {[file exists $build/reports/5_2_repair_drc.rpt]} {
-    set drc [llength [regexp -all -inline -line {^violation type} [exec cat $build/reports/5_2_repair_drc.rpt]]]
+# The repair stage always leaves its markers here (an empty file for none),
+# so a missing file stops the stage rather than read as zero
+if {![file exists $build/reports/5_2_repair_drc.rpt]} {
+    error "finish: $build/reports/5_2_repair_drc.rpt is missing"
 }
+set drc [llength [regexp -all -inline -line {^violation type} [exec cat $build/reports/5_2_repair_drc.rpt]]]
 
 set file $build/reports/6_final.txt
 file copy -force $build/reports/5_route.txt $file

@@ -103,9 +103,10 @@ proc routable_net {name} {
 # Routes the named nets again: their wires are removed, the global router
 # (started with global_route -start_incremental before any edit) gives them
 # guides, and the router's ECO mode routes them with every other wire kept.
-# Returns the number of nets whose wires were removed and the markers left
-# (current, when no net had wires to remove).
-proc route_again {names drc_file threads current} {
+# The router stops after pass end_iter. Returns the number of nets whose
+# wires were removed and the markers left (current, when no net had wires
+# to remove).
+proc route_again {names drc_file threads current end_iter} {
     set count 0
     foreach name [lsort -unique $names] {
         set net [routable_net $name]
@@ -122,9 +123,12 @@ proc route_again {names drc_file threads current} {
         # no wire removed: nothing to route, and the markers stay
         return [list 0 $current]
     }
-    # The ECO route's first pass visits every region of the die, and its
-    # later passes only those with markers, which took 15 to 26 minutes each
-    # in the router's own late passes (runs/12): it stops after pass 3.
+    # On a routed database the router's passes 0 to 2 route only the nets
+    # without wires (its INCR mode) and every other wire stays fixed; pass 0
+    # visits every region of the die (26 minutes at 12 threads, runs/13),
+    # passes 1 and 2 only those with markers. Pass 3 would be the first to
+    # rip up wires that were kept, in the regions of the markers, at 15 to
+    # 29 minutes a pass in the router's own late passes (runs/13).
     # The ECO route can stop with DRT-1231 (a pin without access
     # point) on nets that were not touched: those nets lose their wires too,
     # and it runs again once
@@ -136,7 +140,7 @@ proc route_again {names drc_file threads current} {
         set failed [catch {
             detailed_route \
                 -output_drc $drc_file \
-                -droute_end_iter 3 \
+                -droute_end_iter $end_iter \
                 -verbose 1
         } message]
         set log [utl::teeStringEnd]
@@ -184,9 +188,9 @@ proc route_markers {drc_file log} {
     return {}
 }
 
-# Every signal and clock net on a cell whose outline comes within margin
-# microns of a marker
-proc nets_near {markers margin} {
+# Every net of the given types (signal and clock by default) on a cell
+# whose outline comes within margin microns of a marker
+proc nets_near {markers margin {types {SIGNAL CLOCK}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set boxes [lmap marker $markers {
@@ -202,7 +206,7 @@ proc nets_near {markers margin} {
             if {[$bbox xMax] >= $x1 && [$bbox xMin] <= $x2 && [$bbox yMax] >= $y1 && [$bbox yMin] <= $y2} {
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    if {$net ne "NULL" && [$net getSigType] in $types} {
                         dict set names [$net getName] 1
                     }
                 }
@@ -213,26 +217,23 @@ proc nets_near {markers margin} {
     return [dict keys $names]
 }
 
-# Rounds on the markers left, one for each margin: the nets named in each
-# marker and every net on the cells within the margin (um) of those still
-# left. Each round's lines go to the proc report.
-proc clear_markers {markers margins drc_file threads report} {
-    set round 0
-    while {[llength $markers] && $round < [llength $margins]} {
-        set margin [lindex $margins $round]
-        incr round
-        set names {}
-        foreach marker $markers {
-            lappend names {*}[dict get $marker nets]
-        }
-        if {$margin > 0} {
-            lappend names {*}[nets_near $markers $margin]
-        }
-        global_route -start_incremental
-        lassign [route_again $names $drc_file $threads $markers] count markers
-        $report [format "round %d: %d nets routed again (cells within %s um of the markers), %d markers left" \
-            $round $count $margin [llength $markers]]
+# Markers in the router's own report format, for read_markers
+proc write_markers {markers file} {
+    set handle [open $file w]
+    foreach marker $markers {
+        puts $handle "violation type: [dict get $marker type]"
+        set sources [concat [lmap net [dict get $marker nets] {string cat net: $net}] \
+                            [lmap inst [dict get $marker insts] {string cat inst: $inst}]]
+        puts $handle "\tsrcs: [join $sources " "]"
+        lassign [dict get $marker box] x1 y1 x2 y2
+        puts $handle "\tbbox = ($x1, $y1) - ($x2, $y2) on Layer [dict get $marker layer]"
     }
+    close $handle
+}
+
+# The first 20 markers, one line each, and a count of the others, to the
+# proc report
+proc list_markers {markers report} {
     foreach marker [lrange $markers 0 19] {
         $report [format "  left: %s on %s at %s (%s)" [dict get $marker type] [dict get $marker layer] \
             [dict get $marker box] [join [dict get $marker nets] " "]]
@@ -240,7 +241,6 @@ proc clear_markers {markers margins drc_file threads report} {
     if {[llength $markers] > 20} {
         $report [format "  and %d more" [expr {[llength $markers] - 20}]]
     }
-    return [list $round $markers]
 }
 
 # A line of the stage's report, also in the log

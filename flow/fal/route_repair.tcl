@@ -64,6 +64,14 @@ note [format "\n%-30s %10d" "router markers" [llength $markers]]
 # most of it again, so it goes on unrepaired and its markers stand
 set marker_limit 1000
 
+# The ECO route stops after pass 2, its last pass that keeps every wire not
+# removed here (route_again in route_common.tcl). Its pass 0 visits every
+# region of the die (26 minutes at 12 threads in trial 13D), and the
+# router's own late passes, like the pass 3 that would follow, took 15 to
+# 29 minutes each in run 13; markers left go to the next round instead,
+# with the nets around them
+set eco_end_iter 2
+
 # Master and place of every instance, and the pins of every signal and
 # clock net, to find what repair changed
 proc cell_states {} {
@@ -117,7 +125,7 @@ proc worst_hold {} {
 # rules, setup) or hold alone, then the ECO route of every changed net and
 # every net at a marker. Returns the markers left.
 proc repair_round {first markers} {
-    global block build route_threads
+    global block build route_threads eco_end_iter
     set cells_before [cell_states]
     set nets_before  [net_states]
     set_route_layers
@@ -161,23 +169,31 @@ proc repair_round {first markers} {
     }
     set changed [lsort -unique $changed]
     note [format "%-30s %10d" "nets changed by repair" [llength $changed]]
-    foreach marker $markers {
-        lappend changed {*}[dict get $marker nets]
+
+    # The nets named at the markers, and the signal nets of every cell
+    # within 1 um of them, are routed again in the same call, so that a
+    # marker between two wires finds both free. Clock nets near a marker
+    # keep their wires unless a marker names them: 120 of the 343 nets
+    # within 1 um of run 13's 19 markers were clock nets, whose new wiring
+    # would move the clock arrivals that repair has just timed.
+    set near {}
+    if {[llength $markers]} {
+        foreach marker $markers {
+            lappend changed {*}[dict get $marker nets]
+        }
+        set near [nets_near $markers 1 SIGNAL]
+        lappend changed {*}$near
     }
-    lassign [route_again $changed $build/reports/5_2_repair_drc.rpt $route_threads $markers] cleared left
+    note [format "%-30s %10d" "signal nets near markers" [llength $near]]
+    lassign [route_again $changed $build/reports/5_2_repair_drc.rpt $route_threads $markers $eco_end_iter] cleared left
     if {![file exists $build/reports/5_2_repair_drc.rpt]} {
-        # nothing was routed: the stage's markers are the router's
-        file copy $build/reports/5_route_drc.rpt $build/reports/5_2_repair_drc.rpt
+        # nothing was routed, or the router wrote no report for a route
+        # that it left clean: the stage's markers are those left
+        write_markers $left $build/reports/5_2_repair_drc.rpt
     }
     note [format "%-30s %10d" "nets with wires removed" $cleared]
     note [format "%-30s %10d" "markers left" [llength $left]]
-
-    # Markers that the ECO route leaves: one round that widens to the nets
-    # of the cells within 1 um of them
-    lassign [clear_markers $left {1} $build/reports/5_2_repair_drc.rpt $route_threads note] rounds left
-    if {$rounds} {
-        note [format "%-30s %10d" "markers after the round" [llength $left]]
-    }
+    list_markers $left note
     return $left
 }
 
@@ -190,14 +206,15 @@ if {[llength $markers] <= $marker_limit} {
     # the wiring is extracted again: a clock driver moved to its registers
     # (runs/13) clocked them 9 ps earlier on the new wiring than repair
     # had seen, and hold on paths from them fell from 10 to 0.6 ps. A second
-    # round repairs hold alone when less than half its margin is left.
+    # round repairs hold alone, and routes the markers left again, when less
+    # than half the hold margin is left or any marker is.
     note "\nRound 1"
     set left [repair_round 1 $markers]
     set antennas [check_antennas -report_file $build/reports/5_2_antenna.txt]
     note [format "%-30s %10d" "antenna violations" $antennas]
     extract_and_report "After round 1"
-    if {[worst_hold] < 5.0 && [llength $left] <= $marker_limit} {
-        note "\nRound 2: hold"
+    if {([worst_hold] < 5.0 || [llength $left]) && [llength $left] <= $marker_limit} {
+        note "\nRound 2: hold and markers left"
         set left [repair_round 0 $left]
         set antennas [check_antennas -report_file $build/reports/5_2_antenna.txt]
         note [format "%-30s %10d" "antenna violations" $antennas]
