@@ -41,7 +41,7 @@ stage = rm -rf $(call copy,$(1)) && mkdir -p $(call copy,$(1)) && cp -r flow con
 inputs = $(filter-out FORCE,$^)
 stamp  = @mkdir -p $(@D) && sha256sum $(inputs) | cmp -s - $@ || sha256sum $(inputs) > $@
 
-.PHONY: flow synth floorplan place cts route repair final summary picture check ci signoff clean FORCE
+.PHONY: flow synth floorplan place cts route repair final handoff summary picture check ci signoff clean FORCE
 
 flow: place
 
@@ -128,6 +128,37 @@ $(STAMPS)/finish: $(BUILD)/5_2_repair.odb flow/fal/finish.tcl $(LIBRARY) $(SDC) 
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
 	$(call stage,6_final,$(OPENROAD) $(call copy,6_final)/flow/fal/finish.tcl)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The abstract, the SS and FF timing models (each corner in an OpenROAD run
+# of its own, flow/fal/handoff.tcl), the netlist, parasitics, layout and
+# constraints by mode, for chip integration
+HANDOFF  := $(BUILD)/handoff
+VIEWS    := $(HANDOFF)/fal.lef $(HANDOFF)/fal_ss.lib $(HANDOFF)/fal_ff.lib \
+	$(HANDOFF)/fal.v $(HANDOFF)/fal.spef $(HANDOFF)/fal.gds \
+	$(HANDOFF)/fal.func.sdc $(HANDOFF)/fal.shift.sdc
+
+handoff: $(VIEWS)
+
+$(STAMPS)/handoff: $(BUILD)/6_final.odb flow/fal/handoff.tcl $(LIBRARY) constraints/fal.func.sdc FORCE
+	$(stamp)
+
+$(HANDOFF)/fal.lef: $(STAMPS)/handoff
+	$(call stage,handoff_lef,VIEW=lef $(OPENROAD) $(call copy,handoff_lef)/flow/fal/handoff.tcl)
+
+$(HANDOFF)/fal_%.lib: $(STAMPS)/handoff
+	$(call stage,handoff_$*,VIEW=$* $(OPENROAD) $(call copy,handoff_$*)/flow/fal/handoff.tcl)
+
+$(HANDOFF)/fal.v $(HANDOFF)/fal.spef $(HANDOFF)/fal.gds: $(HANDOFF)/fal.%: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final.$* $@
+
+$(HANDOFF)/fal.%.sdc: constraints/fal.%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ============================================================================
 # Reports
