@@ -126,8 +126,11 @@ floorplan check. `make signoff` builds every stage from synthesis to the GDS and
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make repair` (timing repair on the extracted routed design, clock drivers moved to their
-registers where the TT clock slew needs it, and the changed nets and the nets at the router's last
-markers routed again in its ECO mode), `make final` (fill, GDS, netlist and SPEF), `make check`
+registers where the TT clock slew needs it, and the changed nets, the nets at the router's last
+markers and the signal nets around them routed again in its ECO mode, in at most two rounds),
+`make final` (fill, GDS, netlist and SPEF), `make handoff` (the views for chip integration in
+build/fal/handoff: abstract LEF, SS and FF timing models, netlist, SPEF, GDS and both SDCs; see
+doc/integration.rst), `make check`
 (the floorplan and scan check), `make summary` (placed picture and timing excerpt) and
 `make clean`. `make route` and `make repair` take `ROUTE_THREADS` (8 by default); `make route`
 takes `ROUTE_END_ITER` (7 by default), the router's last pass, which is an input of the stage.
@@ -147,5 +150,5 @@ can change while a stage runs. `python3 model/make_cases.py` writes the test vec
 | flow/ | Tcl flow library and the block's synthesis, floorplan, placement, clock, routing and finishing scripts |
 | checks/ | the project's own checks of the final netlist and database |
 | signoff/ | locked limits, sign-off configuration and the pending list |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, design review and integration notes |
 | runs/ | table of runs, run records and the layout picture |
