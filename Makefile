@@ -117,11 +117,21 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb flow/fal/route.tcl $(BUILD)/route_parameters
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call stage,5_route,ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) $(call copy,5_route)/flow/fal/route.tcl)
 
-$(STAMPS)/repair: $(BUILD)/5_route.odb flow/fal/route_repair.tcl flow/fal/route_common.tcl $(LIBRARY) $(SDC) FORCE
+# REPAIR_ROUNDS=0 passes the route through the repair stage unchanged, after
+# its extraction and report: run 14's first ECO route broke the routed
+# database (runs/14), so the finish and sign-off can run on the route as
+# the router left it. The count is an input of the stage.
+REPAIR_ROUNDS ?= 2
+
+$(BUILD)/repair_parameters: FORCE
+	@mkdir -p $(BUILD)
+	@echo "REPAIR_ROUNDS=$(REPAIR_ROUNDS)" | cmp -s - $@ || echo "REPAIR_ROUNDS=$(REPAIR_ROUNDS)" > $@
+
+$(STAMPS)/repair: $(BUILD)/5_route.odb flow/fal/route_repair.tcl flow/fal/route_common.tcl $(BUILD)/repair_parameters $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/5_2_repair.odb: $(STAMPS)/repair
-	$(call stage,5_2_repair,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(call copy,5_2_repair)/flow/fal/route_repair.tcl)
+	$(call stage,5_2_repair,ROUTE_THREADS=$(ROUTE_THREADS) REPAIR_ROUNDS=$(REPAIR_ROUNDS) $(OPENROAD) $(call copy,5_2_repair)/flow/fal/route_repair.tcl)
 
 $(STAMPS)/finish: $(BUILD)/5_2_repair.odb flow/fal/finish.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)

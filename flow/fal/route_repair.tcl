@@ -197,7 +197,17 @@ proc repair_round {first markers} {
     return $left
 }
 
-if {[llength $markers] <= $marker_limit} {
+# REPAIR_ROUNDS (Makefile): 2 by default, 0 to pass the route through
+set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 2}]
+if {$rounds ni {0 2}} {
+    error "route_repair: REPAIR_ROUNDS must be 0 or 2, not '$rounds'"
+}
+
+if {$rounds == 0} {
+    note [format "%-30s %10s" "nets routed again" "none: REPAIR_ROUNDS=0"]
+    file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_repair_drc.rpt
+    file copy -force $build/5_route.odb $build/5_2_repair.odb
+} elseif {[llength $markers] <= $marker_limit} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set vt_barred {R}
     bar_cells
