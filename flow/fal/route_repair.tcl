@@ -197,6 +197,16 @@ proc repair_round {first markers} {
     return $left
 }
 
+# The route and its markers become the stage's output unchanged. Tcl's file
+# copy keeps the source's date, which would leave the output older than the
+# stage's stamp and run the stage again at every make, so it is dated now.
+proc pass_route_through {} {
+    global build
+    file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_repair_drc.rpt
+    file copy -force $build/5_route.odb $build/5_2_repair.odb
+    file mtime $build/5_2_repair.odb [clock seconds]
+}
+
 # REPAIR_ROUNDS (Makefile): 2 by default, 0 to pass the route through
 set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 2}]
 if {$rounds ni {0 2}} {
@@ -205,8 +215,7 @@ if {$rounds ni {0 2}} {
 
 if {$rounds == 0} {
     note [format "%-30s %10s" "nets routed again" "none: REPAIR_ROUNDS=0"]
-    file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_repair_drc.rpt
-    file copy -force $build/5_route.odb $build/5_2_repair.odb
+    pass_route_through
 } elseif {[llength $markers] <= $marker_limit} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set vt_barred {R}
@@ -232,7 +241,6 @@ if {$rounds == 0} {
     }
 } else {
     note [format "%-30s %10s" "nets routed again" "none: over $marker_limit markers"]
-    file copy -force $build/reports/5_route_drc.rpt $build/reports/5_2_repair_drc.rpt
-    file copy -force $build/5_route.odb $build/5_2_repair.odb
+    pass_route_through
 }
 puts [exec cat $file]
