@@ -13,35 +13,40 @@ otherwise. Hold is at FF. Figures that rest on the typical-only SRAM views are
 estimates. A record of each run that decided something is linked in the last
 column.
 
-====  ========  =========  ==========  =========  ==========  ========  =====  ============  ====================
-Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC    Area (um2)    Record
-====  ========  =========  ==========  =========  ==========  ========  =====  ============  ====================
-01a   cd6f683   synthesis  -152        n/a        n/a         n/a       n/a    4,101         01_first_synthesis
-01b   3898250   synthesis  +110        0          n/a         n/a       n/a    5,486         01_first_synthesis
-02a   3898250   placement  -83.7       -1,029     not read    n/a       n/a    6,077         02_nco_select
-02b   1a22dfc   placement  +61.8       0          -23.0       n/a       n/a    6,154         02_nco_select
-03    1218647   placement  +75.6       0          -24.2       n/a       n/a    6,162         03_floorplan_46
-06    (trial)   cts        -181.6      -528       +7.1        n/a       n/a    6,518         06_clock_tree_trial
-07    96152ab   placement  +63.8       0          -21.3       n/a       n/a    5,927         06_clock_tree_trial
-08    e31fb78   cts        +3.0        0          +7.7        n/a       n/a    6,568         08_clock_tree
-09a   e31fb78   route      +0.1 (grt)  0          +10.0       0         26,042 6,575         09_route_trials
-09b   e6f4f99   route      +2.8 (grt)  0          +10.0       0         21,816 6,575         09_route_trials
-10    e6f4f99   sign-off   not timed   n/a        not timed   n/a       n/a    6,568         10_first_signoff
-11a   b28b1e5   cts        +1.9        0          +8.5        n/a       n/a    6,407         11_scan_order_route
-11b   81bdd13   route      +1.3 (grt)  0          +10.1       0         21,122 6,431         11_scan_order_route
-11b   f902e6e   sign-off   +22.9       0          -0.5        0         21,122 6,431         11_scan_order_route
-12E   (trial)   route      +2.6 (grt)  0          +10.0       0         20,377 6,407         12_route_closure
-12G   (trial)   route      +1.2 (grt)  0          +10.1       0         20,161 6,404         12_route_closure
-12J   (trial)   route      +1.1 (grt)  0          +10.1       0         16,021 6,404         12_route_closure
-12K   (trial)   route      +1.3 (grt)  0          +10.0       0         14,169 6,404         12_route_closure
-12H   289b21a   route      +0.2 (grt)  0          +10.0       0         19     6,404         12_route_closure
-12N   289b21a   sign-off   +11.3       0          -3.9        0         14,744 6,406         12_route_closure
-13    0e35ec8   route      not timed   n/a        not timed   0         19     n/a           13_routed_repair
-13B   (trial)   repair     +10.7       0          +0.6        n/a       15,080 n/a           13_routed_repair
-13C   (trial)   repair     +10.7       0          +0.6        n/a       15,080 n/a           13_routed_repair
-13D   (trial)   repair     +12.1       0          +4.2        n/a       14,929 n/a           13_routed_repair
-====  ========  =========  ==========  =========  ==========  ========  =====  ============  ====================
+====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
+Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC     Area (um2)    Record
+====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
+01a   cd6f683   synthesis  -152        n/a        n/a         n/a       n/a     4,101         01_first_synthesis
+01b   3898250   synthesis  +110        0          n/a         n/a       n/a     5,486         01_first_synthesis
+02a   3898250   placement  -83.7       -1,029     not read    n/a       n/a     6,077         02_nco_select
+02b   1a22dfc   placement  +61.8       0          -23.0       n/a       n/a     6,154         02_nco_select
+03    1218647   placement  +75.6       0          -24.2       n/a       n/a     6,162         03_floorplan_46
+06    (trial)   cts        -181.6      -528       +7.1        n/a       n/a     6,518         06_clock_tree_trial
+07    96152ab   placement  +63.8       0          -21.3       n/a       n/a     5,927         06_clock_tree_trial
+08    e31fb78   cts        +3.0        0          +7.7        n/a       n/a     6,568         08_clock_tree
+09a   e31fb78   route      +0.1 (grt)  0          +10.0       0         26,042  6,575         09_route_trials
+09b   e6f4f99   route      +2.8 (grt)  0          +10.0       0         21,816  6,575         09_route_trials
+10    e6f4f99   sign-off   not timed   n/a        not timed   n/a       n/a     6,568         10_first_signoff
+11a   b28b1e5   cts        +1.9        0          +8.5        n/a       n/a     6,407         11_scan_order_route
+11b   81bdd13   route      +1.3 (grt)  0          +10.1       0         21,122  6,431         11_scan_order_route
+11b   f902e6e   sign-off   +22.9       0          -0.5        0         21,122  6,431         11_scan_order_route
+12E   (trial)   route      +2.6 (grt)  0          +10.0       0         20,377  6,407         12_route_closure
+12G   (trial)   route      +1.2 (grt)  0          +10.1       0         20,161  6,404         12_route_closure
+12J   (trial)   route      +1.1 (grt)  0          +10.1       0         16,021  6,404         12_route_closure
+12K   (trial)   route      +1.3 (grt)  0          +10.0       0         14,169  6,404         12_route_closure
+12H   289b21a   route      +0.2 (grt)  0          +10.0       0         19      6,404         12_route_closure
+12N   289b21a   sign-off   +11.3       0          -3.9        0         14,744  6,406         12_route_closure
+13    0e35ec8   route      not timed   n/a        not timed   0         19      n/a           13_routed_repair
+13B   (trial)   repair     +10.7       0          +0.6        n/a       15,080  n/a           13_routed_repair
+13C   (trial)   repair     +10.7       0          +0.6        n/a       15,080  n/a           13_routed_repair
+13D   (trial)   repair     +12.1       0          +4.2        n/a       14,929  n/a           13_routed_repair
+14    d53231a   sign-off   +12.8       0          -4.4        0         7       6,406         14_finished_route
+====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
 
+Run 14 routed run 12N's clock-tree database to pass 7 (19 markers), and
+its routed repair broke in the ECO route, so its row is the whole sign-off
+run on the route as the router left it: DRC counts sign-off's routing
+violations (the DRC deck found none), area is sign-off's cell area.
 Run 13 routed run 12N's clock-tree database to pass 7 with 12 threads and
 left no database (runs/13). Rows 13B to 13D are trials of the routed
 repair on run 12N's layout, with its ECO route stopped after the first

@@ -10,11 +10,11 @@ fal,core_area_um2,17492.7
 fal,die_area_um2,18333.8
 fal,excepted_endpoints,324
 fal,exceptions,18
-fal,hold_slack_ns,-0.003885
+fal,hold_slack_ns,-0.004443
 fal,max_delays_ns,0.941
 fal,period_ns,0.941
-fal,power_mw,49.9039
-fal,setup_slack_ns,0.011337
+fal,power_mw,49.8954
+fal,setup_slack_ns,0.0128
 fal,synth_cells,42953
 fal,timed_endpoints,22946
-fal,wire_length_um,321630
+fal,wire_length_um,320827

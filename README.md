@@ -8,42 +8,42 @@ with six SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the por
 are in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout, router stopped after its first pass (run 12N)](runs/layout.png)
+![Routed layout of run 14, router stopped after pass 7](runs/layout.png)
 
 ## Targets and results
 
 The table below sets each target of the specification against the latest measured figure. The
-block has been taken through every stage to a GDS, and the whole sign-off run (runs/12) read its
-routed layout at commit 289b21a. Detailed routing is not finished there: the layout of run 12N
-stops after the router's first pass with 14,744 markers, so routing, drc and lvs fail, and the
-timing figures rest on the extraction of that layout. The same flow reached 19 markers after
-pass 7 twice (trial 12H and run 13), but neither left a database: 12H was stopped before the
-router's end, and run 13's OpenROAD run broke after the router (runs/13). The routed repair, which
-also routes the nets at the last markers again, has run only as a trial on run 12N's layout.
-Open sign-off items are listed in signoff/pending.
+block has been taken through every stage to a GDS, and the whole sign-off run on run 14's finished
+route (runs/14, flow of commit d53231a) gave SIGNOFF FAIL: 23 checks passed, the DRC deck found
+no violation, and drc failed only on a stale pending row, now removed. The router left 19 markers
+after pass 7, which sign-off counts as 7 violations at two places, with 2 shorts in the layout
+check; hold at FF misses by 4.4 ps, and the clock slew at TT is 61.0 ps against 60. The routed
+repair, which was to clear all three, broke in its ECO route (1,472,220 violations after its first
+pass), so run 14 went to the finish with the route as the router left it. The design is not
+signed off. Open sign-off items are listed in signoff/pending.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS | +11.3 ps (sign-off, both modes, every corner) | runs/12, 289b21a |
-| Fabric clock | 2.0 ns at SS | +709.0 ps (flow's report on the extracted layout) | runs/12, 289b21a |
-| Scan shift | 100 MHz | +743.1 ps setup at SS (sign-off, shift mode) | runs/12, 289b21a |
-| Hold | 8 ps uncertainty, FF | -3.9 ps at 5 endpoints (fe1_sample[12] to u_stitch1.sample_q[12]_reg/D), both modes, on the unfinished route without routed repair | runs/12, 289b21a |
-| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/12, 289b21a |
+| Core clock | 941 ps (1.0625 GHz) at SS | +12.8 ps (sign-off, both modes, every corner) | runs/14, d53231a |
+| Fabric clock | 2.0 ns at SS | +708.1 ps (flow's report on the extracted layout) | runs/14, d53231a |
+| Scan shift | 100 MHz | +741.4 ps setup at SS (sign-off, shift mode) | runs/14, d53231a |
+| Hold | 8 ps uncertainty, FF | -4.4 ps at 8 endpoints (fe1_sample[12] to u_stitch1.sample_q[12]_reg/D), both modes, on the finished route without routed repair | runs/14, d53231a |
+| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/14, d53231a |
 | Timing loop latency | at most 11 cycles | 10 | model self-test, b9307f4 |
 | Skew loop latency | at most 8 cycles | 6 | model self-test, b9307f4 |
 | Window depth | 48 to 96, nearest 48,000 placed cells | 96 | runs/01, 3898250 |
-| Cells | about 48,000 | 41,210 placed; 45,304 routed (39,289 logic cells by sign-off's count) | runs/12, 289b21a |
-| Outline | 1.4:1, 46% starting utilization | 1.400; 45.48% by the own script; die 158.652 x 115.560 um | runs/12, 289b21a |
+| Cells | about 48,000 | 41,210 placed; 45,304 routed (39,289 logic cells by sign-off's count) | runs/14, d53231a |
+| Outline | 1.4:1, 46% starting utilization | 1.400; 45.48% by the own script; die 158.652 x 115.560 um | runs/14, d53231a |
 | Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check | make check, 81bdd13 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; 14,744 markers after the router's first pass, 19 after pass 7 (12H and run 13, no database) | runs/12, runs/13, 0e35ec8 |
-| Clock skew | 80 ps in the core domain, every corner | 62.8 ps SS, 46.2 ps FF, 50.8 ps TT (extracted) | runs/12, 289b21a |
-| Port registers | within 30 ps of the mean core arrival, SS and FF | 22.1 ps SS, 17.3 ps FF (own script); 22.7 ps SS by sign-off | runs/12, 289b21a |
-| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/12, 289b21a |
-| Idle power | at most 15% of sustained at TT | 9.55% (estimate: typical-only SRAM views) | runs/12, 289b21a |
-| SLVT share | at most 35% of cells | 0.03% (15 of 45,304) | runs/12, 289b21a |
-| Static IR drop | 3% per rail | VDD 1.59%, VSS 1.50%, at the state and seed SRAMs (estimate: typical-only SRAM views) | runs/12, 289b21a |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/12, 289b21a |
-| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | runs/12, 289b21a |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 320,827 um; 19 router markers after pass 7, 7 violations and 2 shorts at two places by sign-off; DRC deck clean | runs/14, d53231a |
+| Clock skew | 80 ps in the core domain, every corner | 62.5 ps SS, 45.5 ps FF, 49.7 ps TT (extracted, own script) | runs/14, d53231a |
+| Port registers | within 30 ps of the mean core arrival, SS and FF | 21.0 ps SS, 17.8 ps FF (own script); 22.1 ps SS by sign-off | runs/14, d53231a |
+| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/14, d53231a |
+| Idle power | at most 15% of sustained at TT | 9.55% (estimate: typical-only SRAM views) | runs/14, d53231a |
+| SLVT share | at most 35% of cells | 0.03% (15 of 45,304) | runs/14, d53231a |
+| Static IR drop | 3% per rail | 1.59% (11.1 mV) on the worst rail by sign-off (estimate: typical-only SRAM views) | runs/14, d53231a |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/14, d53231a |
+| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | runs/14, d53231a |
 
 Timing includes the 5% derates, 10% on the SRAMs, uncertainty, scan flops and clock gates.
 Figures that rest on the SRAMs' typical-only views are estimates.
@@ -78,18 +78,19 @@ commit that makes it names that reason.
   fragment after a reset has been simulated at gate level.
 - The state and seed SRAMs are clocked from the ungated tree and draw most of the idle power
   (runs/10, runs/11).
-- The routed repair (flow/fal/route_repair.tcl) has not run on a finished route. It ran as a
-  trial on run 12N's unfinished layout, with its ECO route stopped after the first pass (runs/13):
-  hold went from -3.4 to +0.6 ps and the worst TT clock slew from 61.4 to 45.2 ps, but the moved
-  clock driver's registers were clocked 9 ps earlier than repair had seen. A hold repair on the
-  fresh extraction (trial 13D) then gave +4.2 ps, not the 10 ps margin, so the stage's second
-  round has not been seen to run in place, and the margin left after the ECO route is small.
-  Whether the ECO route clears the last 19 markers is not known.
+- The routed repair (flow/fal/route_repair.tcl) broke on run 14's finished route: after its
+  first round (a moved clock driver, a moved pin, 2 slew buffers, 273 hold buffers, 1,314 changed
+  nets and 223 signal nets near the markers with their wires removed), the router's ECO route
+  counted 1,472,220 violations after pass 0 and stopped on a connectivity break (runs/14). The
+  cause is not known. Run 14 was finished with REPAIR_ROUNDS=0, which passes the route through.
+- Repair's own hold figure can overstate the result: in trial 13D it reported +10.075 ps while
+  the seed SRAM input u_seed_mem.u_macro/wd_in[62] stayed at +4.2 ps on the extraction, because
+  repair had estimated a net with unchanged pins again, at 9.46 fF against 6.52 fF extracted
+  (runs/14). Why it did so was not found. Only the figure on a fresh extraction counts.
 - The router's ECO mode stopped with DRT-1231 (a pin without access point) on nets that the
-  repair had not touched (u_seq.slot_q[31]_reg/SI, u_ahb.xfer_wdata[9]_reg/D), about 20% into
-  its first pass. The stage removes those nets' wires and runs it again, which costs one more
-  pass over the die (about 15 minutes at 12 threads). A separate pin access run found an access
-  point for the first pin, so the cause is not known.
+  repair had not touched (u_seq.slot_q[31]_reg/SI, u_ahb.xfer_wdata[9]_reg/D) in the trials on
+  run 12N's layout (runs/13), but not on run 14's route. The stage removes those nets' wires and
+  runs it again; the cause is not known.
 - The pin placer puts scan_en on the M5 track next to core_clk, whose root net has double
   spacing; the routed repair moves it, but the floorplan does not yet.
 - Spreading the window select logic before legalization (flow/fal/place.tcl) took the density
@@ -100,7 +101,8 @@ commit that makes it names that reason.
 The build needs the machine's EDA tools: Yosys (with `read_slang`), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. The installed `signoff` command is
 the project's sign-off: only its SIGNOFF PASS counts as signed off, and the design is not signed
-off yet: routing is unfinished, and the whole sign-off run on the routed layout (runs/12) failed. Flat timing across
+off yet: the whole sign-off run on run 14's finished route (runs/14) failed on two router violations, a
+4.4 ps hold miss and the TT clock slew. Flat timing across
 a hierarchy does not apply, because the block is one flat level.
 
 ## Use
