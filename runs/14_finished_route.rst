@@ -94,6 +94,18 @@ markers after pass 7, not at 14,744 after pass 0), in the two slew buffers,
 in the 223 signal nets near the markers whose wires were removed, and in
 stopping after pass 2 rather than pass 0.
 
+Trial 14B then ran the ECO route alone on run 14's route (no repair, no
+moved cell or pin): only the wires of the 17 nets named at the 19 markers
+were removed, with the stage's procedures (``route_again``, passes 0 to 2,
+12 threads). It did not break, but it left 1,240 violations after pass 0
+(521 M1 and 531 M2 metal spacing), 1,098 after pass 1 and 1,083 after
+pass 2, where the route had 19. The first ones listed are M1 and M2
+spacing between clock nets such as ``clknet_0__34520_`` and the VDD and
+VSS rails, around x = 14 to 24 um. So the ECO route of this flow makes new
+markers at the rails even for a few nets, and the repair's round of
+several thousand changed pins and cells made many more; why, is the next
+question.
+
 So that the finished route could be signed off as the router left it, the
 repair stage takes ``REPAIR_ROUNDS``: with 0 it extracts and reports the
 route and passes it through unchanged. The finish stage and the sign-off
