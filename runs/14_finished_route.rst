@@ -103,7 +103,7 @@ pass 2, where the route had 19. The first ones listed are M1 and M2
 spacing between clock nets such as ``clknet_0__34520_`` and the VDD and
 VSS rails, around x = 14 to 24 um. So the ECO route of this flow makes new
 markers at the rails even for a few nets, and the repair's round of
-several thousand changed pins and cells made many more; why, is the next
+about 1,500 nets routed again made many more; why is the next
 question.
 
 So that the finished route could be signed off as the router left it, the

@@ -82,7 +82,10 @@ commit that makes it names that reason.
   first round (a moved clock driver, a moved pin, 2 slew buffers, 273 hold buffers, 1,314 changed
   nets and 223 signal nets near the markers with their wires removed), the router's ECO route
   counted 1,472,220 violations after pass 0 and stopped on a connectivity break (runs/14). The
-  cause is not known. Run 14 was finished with REPAIR_ROUNDS=0, which passes the route through.
+  cause is not known. Even with only the 17 marker nets routed again and no other edit (trial
+  14B), the ECO route left 1,083 markers where the route had 19, mostly M1 and M2 spacing between
+  clock nets and the supply rails. Run 14 was finished with REPAIR_ROUNDS=0, which passes the
+  route through.
 - Repair's own hold figure can overstate the result: in trial 13D it reported +10.075 ps while
   the seed SRAM input u_seed_mem.u_macro/wd_in[62] stayed at +4.2 ps on the extraction, because
   repair had estimated a net with unchanged pins again, at 9.46 fF against 6.52 fF extracted
