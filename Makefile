@@ -118,20 +118,26 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(call stage,5_route,ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) $(call copy,5_route)/flow/fal/route.tcl)
 
 # REPAIR_ROUNDS=0 passes the route through the repair stage unchanged, after
-# its extraction and report: run 14's first ECO route broke the routed
-# database (runs/14), so the finish and sign-off can run on the route as
-# the router left it. The count is an input of the stage.
+# its extraction and report, so that the finish and sign-off can run on the
+# route as the router left it (run 14). The counts are inputs of the stage.
 REPAIR_ROUNDS ?= 2
+
+# The ECO route of each round stops after pass REPAIR_END_ITER, and the
+# signal nets within REPAIR_NEAR um of a marker lose their wires with the
+# nets named at it (0: none); see flow/fal/route_round.tcl
+REPAIR_END_ITER ?= 10
+REPAIR_NEAR     ?= 0
+REPAIR_SET      := REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_END_ITER=$(REPAIR_END_ITER) REPAIR_NEAR=$(REPAIR_NEAR)
 
 $(BUILD)/repair_parameters: FORCE
 	@mkdir -p $(BUILD)
-	@echo "REPAIR_ROUNDS=$(REPAIR_ROUNDS)" | cmp -s - $@ || echo "REPAIR_ROUNDS=$(REPAIR_ROUNDS)" > $@
+	@echo "$(REPAIR_SET)" | cmp -s - $@ || echo "$(REPAIR_SET)" > $@
 
-$(STAMPS)/repair: $(BUILD)/5_route.odb flow/fal/route_repair.tcl flow/fal/route_common.tcl $(BUILD)/repair_parameters $(LIBRARY) $(SDC) FORCE
+$(STAMPS)/repair: $(BUILD)/5_route.odb flow/fal/route_repair.tcl flow/fal/route_round.tcl flow/fal/route_extract.tcl flow/fal/route_common.tcl $(BUILD)/repair_parameters $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/5_2_repair.odb: $(STAMPS)/repair
-	$(call stage,5_2_repair,ROUTE_THREADS=$(ROUTE_THREADS) REPAIR_ROUNDS=$(REPAIR_ROUNDS) $(OPENROAD) $(call copy,5_2_repair)/flow/fal/route_repair.tcl)
+	$(call stage,5_2_repair,ROUTE_THREADS=$(ROUTE_THREADS) $(REPAIR_SET) $(OPENROAD) $(call copy,5_2_repair)/flow/fal/route_repair.tcl)
 
 $(STAMPS)/finish: $(BUILD)/5_2_repair.odb flow/fal/finish.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)

@@ -104,34 +104,43 @@ proc routable_net {name} {
 # (started with global_route -start_incremental before any edit) gives them
 # guides, and the router's ECO mode routes them with every other wire kept.
 # The router stops after pass end_iter. Returns the number of nets whose
-# wires were removed and the markers left (current, when no net had wires
-# to remove).
+# wires were removed and the markers left (current, when no signal or clock
+# net was named).
 proc route_again {names drc_file threads current end_iter} {
     set count 0
+    set routable 0
+    set cleared [dict create]
     foreach name [lsort -unique $names] {
         set net [routable_net $name]
         if {$net eq "NULL"} continue
+        incr routable
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            dict set cleared $name 1
             incr count
         }
     }
     global_route -end_incremental
     global_connect
-    if {$count == 0} {
-        # no wire removed: nothing to route, and the markers stay
+    if {$routable == 0} {
+        # no signal or clock net named: nothing to route, and the markers
+        # stay. A net that repair added has no wire to remove and is
+        # routed all the same (trial 15B: a round of 12 hold nets that
+        # skipped the route left them open).
         return [list 0 $current]
     }
     # On a routed database the router's passes 0 to 2 route only the nets
     # without wires (its INCR mode) and every other wire stays fixed; pass 0
-    # visits every region of the die (26 minutes at 12 threads, runs/13),
-    # passes 1 and 2 only those with markers. Pass 3 would be the first to
-    # rip up wires that were kept, in the regions of the markers, at 15 to
-    # 29 minutes a pass in the router's own late passes (runs/13).
+    # visits every region of the die, passes 1 and 2 only those with
+    # markers, and from pass 3 on it rips up kept wires in the regions of
+    # the markers. Pass 0 took 26 minutes at 12 threads in runs/13, when
+    # the session had extracted the wiring first and so dropped its
+    # patches; on the fresh database it took 3 min 19 s (runs/15).
     # The ECO route can stop with DRT-1231 (a pin without access
     # point) on nets that were not touched: those nets lose their wires too,
     # and it runs again once
+    set rules [lift_ndrs]
     set_thread_count $threads
     for {set attempt 1} {1} {incr attempt} {
         # a report left by an earlier call must not stand for this one
@@ -160,6 +169,7 @@ proc route_again {names drc_file threads current end_iter} {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
+                dict set cleared [$net getName] 1
                 incr count
             }
             puts "route_again: wires of [$net getName] removed for $pin"
@@ -167,7 +177,45 @@ proc route_again {names drc_file threads current end_iter} {
         global_route -end_incremental
     }
     set_thread_count 4
+    restore_ndrs $rules $cleared
     return [list $count [route_markers $drc_file $log]]
+}
+
+# The tree's root nets carry a non-default rule of double spacing, also on
+# M1 and M2 (36 nm against 18). The router's ECO mode reads their kept pin
+# access with it, where the main route had accepted the default spacing to
+# the rails: trial 14B, an ECO route of 17 nets on run 14's route, counted
+# 1,052 M1 and M2 spacing markers of 18 nm between root clock nets and the
+# VDD and VSS rails, where the route had left 19 markers and sign-off's
+# own check found 7 (runs/14). So every rule is lifted for the ECO call,
+# and given back to the nets whose wires it kept. A root net routed again
+# keeps the default spacing of its new wires.
+proc lift_ndrs {} {
+    set rules {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend rules $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    return $rules
+}
+
+proc restore_ndrs {rules cleared} {
+    set restored 0
+    set dropped {}
+    foreach {net rule} $rules {
+        if {[dict exists $cleared [$net getName]]} {
+            lappend dropped [$net getName]
+        } else {
+            $net setNonDefaultRule $rule
+            incr restored
+        }
+    }
+    note [format "%-30s %10d" "clock rules given back" $restored]
+    note [format "%-30s %10d%s" "routed again without rule" [llength $dropped] \
+        [expr {[llength $dropped] ? ": [join [lrange $dropped 0 9] { }]" : ""}]]
 }
 
 # The markers of a finished detailed_route call: its -output_drc report, or
