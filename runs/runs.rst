@@ -41,8 +41,18 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC     
 13C   (trial)   repair     +10.7       0          +0.6        n/a       15,080  n/a           13_routed_repair
 13D   (trial)   repair     +12.1       0          +4.2        n/a       14,929  n/a           13_routed_repair
 14    d53231a   sign-off   +12.8       0          -4.4        0         7       6,406         14_finished_route
+15A   (trial)   repair     +12.2       0          +1.6        n/a       0       n/a           15_routed_repair
+15B   (trial)   repair     +12.5       0          +1.6        n/a       0       n/a           15_routed_repair
+15    ab53646   sign-off   +12.5       0          +9.9        0         0       6,427         15_routed_repair
 ====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
 
+Run 15 is the routed repair of run 14's route in two rounds, with the
+finish and the whole sign-off run (SIGNOFF PASS); its DRC column counts
+sign-off's routing violations (the DRC deck found none) and its area is
+sign-off's cell area. Rows 15A and 15B are trials of the repair's first
+round on copies of the same route, with and without the nets near the
+markers routed again; their timing is the flow's on its extraction after
+round 1 and their DRC column the router's markers.
 Run 14 routed run 12N's clock-tree database to pass 7 (19 markers), and
 its routed repair broke in the ECO route, so its row is the whole sign-off
 run on the route as the router left it: DRC counts sign-off's routing

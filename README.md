@@ -8,42 +8,39 @@ with six SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the por
 are in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of run 14, router stopped after pass 7](runs/layout.png)
+![Routed layout of run 15, after the routed repair](runs/layout.png)
 
 ## Targets and results
 
 The table below sets each target of the specification against the latest measured figure. The
-block has been taken through every stage to a GDS, and the whole sign-off run on run 14's finished
-route (runs/14, flow of commit d53231a) gave SIGNOFF FAIL: 23 checks passed, the DRC deck found
-no violation, and drc failed only on a stale pending row, now removed. The router left 19 markers
-after pass 7, which sign-off counts as 7 violations at two places, with 2 shorts in the layout
-check; hold at FF misses by 4.4 ps, and the clock slew at TT is 61.0 ps against 60. The routed
-repair, which was to clear all three, broke in its ECO route (1,472,220 violations after its first
-pass), so run 14 went to the finish with the route as the router left it. The design is not
-signed off. Open sign-off items are listed in signoff/pending.
+block has been taken through every stage to a GDS, and the whole sign-off run on run 15 (runs/15,
+flow of commit ab53646: run 14's route, then the routed repair in two rounds and the finish) gave
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable). signoff/pending is empty. The project's own checks passed on the same netlist and
+database.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS | +12.8 ps (sign-off, both modes, every corner) | runs/14, d53231a |
-| Fabric clock | 2.0 ns at SS | +708.1 ps (flow's report on the extracted layout) | runs/14, d53231a |
-| Scan shift | 100 MHz | +741.4 ps setup at SS (sign-off, shift mode) | runs/14, d53231a |
-| Hold | 8 ps uncertainty, FF | -4.4 ps at 8 endpoints (fe1_sample[12] to u_stitch1.sample_q[12]_reg/D), both modes, on the finished route without routed repair | runs/14, d53231a |
-| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/14, d53231a |
+| Core clock | 941 ps (1.0625 GHz) at SS | +12.5 ps (sign-off, both modes, every corner) | runs/15, ab53646 |
+| Fabric clock | 2.0 ns at SS | +708.1 ps (flow's report on the extracted layout) | runs/15, ab53646 |
+| Scan shift | 100 MHz | +741.4 ps setup at SS (sign-off, shift mode) | runs/15, ab53646 |
+| Hold | 8 ps uncertainty, FF | +9.9 ps at FF (sign-off, both modes; +24.0 ps SS, +15.6 ps TT) | runs/15, ab53646 |
+| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/15, ab53646 |
 | Timing loop latency | at most 11 cycles | 10 | model self-test, b9307f4 |
 | Skew loop latency | at most 8 cycles | 6 | model self-test, b9307f4 |
 | Window depth | 48 to 96, nearest 48,000 placed cells | 96 | runs/01, 3898250 |
-| Cells | about 48,000 | 41,210 placed; 45,304 routed (39,289 logic cells by sign-off's count) | runs/14, d53231a |
-| Outline | 1.4:1, 46% starting utilization | 1.400; 45.48% by the own script; die 158.652 x 115.560 um | runs/14, d53231a |
+| Cells | about 48,000 | 41,210 placed; 45,585 routed (39,289 logic cells by sign-off's count) | runs/15, ab53646 |
+| Outline | 1.4:1, 46% starting utilization | 1.400; 45.48% by the own script; die 158.652 x 115.560 um | runs/15, ab53646 |
 | Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check | make check, 81bdd13 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 320,827 um; 19 router markers after pass 7, 7 violations and 2 shorts at two places by sign-off; DRC deck clean | runs/14, d53231a |
-| Clock skew | 80 ps in the core domain, every corner | 62.5 ps SS, 45.5 ps FF, 49.7 ps TT (extracted, own script) | runs/14, d53231a |
-| Port registers | within 30 ps of the mean core arrival, SS and FF | 21.0 ps SS, 17.8 ps FF (own script); 22.1 ps SS by sign-off | runs/14, d53231a |
-| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/14, d53231a |
-| Idle power | at most 15% of sustained at TT | 9.55% (estimate: typical-only SRAM views) | runs/14, d53231a |
-| SLVT share | at most 35% of cells | 0.03% (15 of 45,304) | runs/14, d53231a |
-| Static IR drop | 3% per rail | 1.59% (11.1 mV) on the worst rail by sign-off (estimate: typical-only SRAM views) | runs/14, d53231a |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/14, d53231a |
-| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | runs/14, d53231a |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 321,070 um, 529,330 vias; 0 router violations, opens and shorts by sign-off; DRC deck clean | runs/15, ab53646 |
+| Clock skew | 80 ps in the core domain, every corner | 62.6 ps SS, 45.7 ps FF, 49.9 ps TT (extracted, own script); TT clock slew 46.4 ps (sign-off) | runs/15, ab53646 |
+| Port registers | within 30 ps of the mean core arrival, SS and FF | 20.9 ps SS, 17.7 ps FF (own script); 22.0 ps SS by sign-off | runs/15, ab53646 |
+| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/15, ab53646 |
+| Idle power | at most 15% of sustained at TT | 9.65% (estimate: typical-only SRAM views) | runs/15, ab53646 |
+| SLVT share | at most 35% of cells | 0.04% (17 of 45,585) | runs/15, ab53646 |
+| Static IR drop | 3% per rail | 1.59% (11.1 mV) on the worst rail by sign-off (estimate: typical-only SRAM views) | runs/15, ab53646 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/15, ab53646 |
+| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | runs/15, ab53646 |
 
 Timing includes the 5% derates, 10% on the SRAMs, uncertainty, scan flops and clock gates.
 Figures that rest on the SRAMs' typical-only views are estimates.
@@ -78,14 +75,14 @@ commit that makes it names that reason.
   fragment after a reset has been simulated at gate level.
 - The state and seed SRAMs are clocked from the ungated tree and draw most of the idle power
   (runs/10, runs/11).
-- The routed repair (flow/fal/route_repair.tcl) broke on run 14's finished route: after its
-  first round (a moved clock driver, a moved pin, 2 slew buffers, 273 hold buffers, 1,314 changed
-  nets and 223 signal nets near the markers with their wires removed), the router's ECO route
-  counted 1,472,220 violations after pass 0 and stopped on a connectivity break (runs/14). The
-  cause is not known. Even with only the 17 marker nets routed again and no other edit (trial
-  14B), the ECO route left 1,083 markers where the route had 19, mostly M1 and M2 spacing between
-  clock nets and the supply rails. Run 14 was finished with REPAIR_ROUNDS=0, which passes the
-  route through.
+- The router's ECO mode counts the root clock nets' pin access at 18 nm from the supply rails
+  against their double-spacing rule, where the main route and sign-off do not (trial 14B: 1,052
+  such markers). The routed repair lifts every such rule for its ECO call and gives it back to the
+  nets whose wires were kept; the 8 root nets that run 15's repair routed again, `core_clk` among
+  them, keep the default spacing (runs/15). Why the two modes of the router differ was not found.
+- Run 15's result comes from the build folder for synthesis to the route (their stamps match the
+  committed inputs); `make signoff` was not run from a clean checkout in one go for it. The route
+  itself repeats: runs 13 and 14 left marker reports byte for byte trial 12H's.
 - Repair's own hold figure can overstate the result: in trial 13D it reported +10.075 ps while
   the seed SRAM input u_seed_mem.u_macro/wd_in[62] stayed at +4.2 ps on the extraction, because
   repair had estimated a net with unchanged pins again, at 9.46 fF against 6.52 fF extracted
@@ -103,9 +100,8 @@ commit that makes it names that reason.
 
 The build needs the machine's EDA tools: Yosys (with `read_slang`), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. The installed `signoff` command is
-the project's sign-off: only its SIGNOFF PASS counts as signed off, and the design is not signed
-off yet: the whole sign-off run on run 14's finished route (runs/14) failed on two router violations, a
-4.4 ps hold miss and the TT clock slew. Flat timing across
+the project's sign-off: only its SIGNOFF PASS counts as signed off. The whole sign-off run on run
+15 (runs/15) gave SIGNOFF PASS. Flat timing across
 a hierarchy does not apply, because the block is one flat level.
 
 ## Use
@@ -131,14 +127,18 @@ floorplan check. `make signoff` builds every stage from synthesis to the GDS and
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make repair` (timing repair on the extracted routed design, clock drivers moved to their
-registers where the TT clock slew needs it, and the changed nets, the nets at the router's last
-markers and the signal nets around them routed again in its ECO mode, in at most two rounds),
+registers where the TT clock slew needs it, and the changed nets and the nets at the router's last
+markers routed again in its ECO mode, in at most two rounds; each extraction and each round is an
+OpenROAD session of its own, since extraction drops the router's patches),
 `make final` (fill, GDS, netlist and SPEF), `make handoff` (the views for chip integration in
 build/fal/handoff: abstract LEF, SS and FF timing models, netlist, SPEF, GDS and both SDCs; see
 doc/integration.rst), `make check`
 (the floorplan and scan check), `make summary` (placed picture and timing excerpt) and
 `make clean`. `make route` and `make repair` take `ROUTE_THREADS` (8 by default); `make route`
-takes `ROUTE_END_ITER` (7 by default), the router's last pass, which is an input of the stage.
+takes `ROUTE_END_ITER` (7 by default), the router's last pass, which is an input of the stage;
+`make repair` takes `REPAIR_ROUNDS` (2, or 0 to pass the route through), `REPAIR_END_ITER` (10,
+the ECO route's last pass) and `REPAIR_NEAR` (0 um: no nets near the markers cleared), inputs of
+the stage.
 Each stage runs from a copy of `flow/`, `constraints/` and `rtl/` taken when it starts
 (`build/fal/scripts/STAGE`), since OpenROAD reads a script as it runs it, so the working tree
 can change while a stage runs. `python3 model/make_cases.py` writes the test vectors again.
