@@ -197,7 +197,11 @@ did not change).
   routed again (``core_clk``, ``_34494_``, ``_34501_``, ``clknet_0__01467_``,
   ``clknet_0__40002_``, ``clknet_0__40005_``, ``clknet_0__20637_``,
   ``clknet_0__39988_``) keep the default spacing.
-* The whole flow was not run from a clean checkout in one go for this run:
-  synthesis to the route come from the build folder, whose stamps match
-  the committed inputs. The route is repeatable: runs 13 and 14 left
-  marker reports byte for byte trial 12H's.
+* The whole flow was not run from a clean checkout to the end for this
+  run: synthesis to the route come from the build folder, whose stamps
+  match the committed inputs. ``make signoff`` in a clean checkout of
+  commit 1caa931 rebuilt ``1_synth.v``, ``2_floorplan.odb``,
+  ``3_place.odb``, ``4_cts.odb`` and ``chains.txt`` byte for byte as the
+  build folder holds them (compared with ``cmp``), and the route is
+  repeatable: runs 13 and 14 left marker reports byte for byte trial
+  12H's.

@@ -81,8 +81,10 @@ commit that makes it names that reason.
   nets whose wires were kept; the 8 root nets that run 15's repair routed again, `core_clk` among
   them, keep the default spacing (runs/15). Why the two modes of the router differ was not found.
 - Run 15's result comes from the build folder for synthesis to the route (their stamps match the
-  committed inputs); `make signoff` was not run from a clean checkout in one go for it. The route
-  itself repeats: runs 13 and 14 left marker reports byte for byte trial 12H's.
+  committed inputs); `make signoff` was not run from a clean checkout to the end for it. A clean
+  checkout of commit 1caa931 rebuilt synthesis, floorplan, placement and the clock tree byte for
+  byte as the build folder holds them (1_synth.v, 2_floorplan.odb, 3_place.odb, 4_cts.odb,
+  chains.txt), and the route repeats: runs 13 and 14 left marker reports byte for byte trial 12H's.
 - Repair's own hold figure can overstate the result: in trial 13D it reported +10.075 ps while
   the seed SRAM input u_seed_mem.u_macro/wd_in[62] stayed at +4.2 ps on the extraction, because
   repair had estimated a net with unchanged pins again, at 9.46 fF against 6.52 fF extracted
