@@ -116,3 +116,10 @@ load_ff    = 10.0
 [[goal]]
 figure = "bench_aligned_samples_per_cycle"
 min    = 2.0
+
+# Outline fixed at RTL freeze: 158.652 x 115.560 um die (core 156.492 x
+# 111.780 um, 1.4:1, 46% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min    = 18333.0
+max    = 18334.5

@@ -372,6 +372,30 @@ rule pin_order {
             [microns $ahb_low] [microns $desc_high] [expr {100 * $offset}]]}]
 }
 
+# No other pin within three M5 tracks of core_clk on the south edge
+set clock_pin_tracks 3
+set m5_pitch         0.048
+
+rule clock_pin_gap {
+    lassign [box [$block findBTerm core_clk]] clock_x0 - clock_x1
+    set clock_x [expr {($clock_x0 + $clock_x1) / 2.0}]
+    set nearest ""
+    set gap 1e9
+    foreach term [$block getBTerms] {
+        if {[$term getName] eq "core_clk" || [side $term] ne "south"} continue
+        lassign [box $term] x0 - x1
+        set distance [microns [expr {abs(($x0 + $x1) / 2.0 - $clock_x)}]]
+        if {$distance < $gap} {
+            set gap $distance
+            set nearest [$term getName]
+        }
+    }
+    set tracks [expr {$gap / $m5_pitch}]
+    list [expr {$tracks >= $clock_pin_tracks - 0.01}] \
+        [format "nearest pin %s %.3f um from core_clk (%.1f M5 tracks, at least %d)" \
+            $nearest $gap $tracks $clock_pin_tracks]
+}
+
 # ============================================================================
 # Routing layers
 # ============================================================================

@@ -171,26 +171,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core 1.4 times wider than tall, at 46% utilization of the area left for
-# cells
-set aspect      1.4
-set utilization 0.46
-set height [expr {sqrt($cell_area / $utilization / $aspect)}]
-for {set step 0} {$step < 50} {incr step} {
-    set width  [expr {$aspect * $height}]
-    set needed [expr {$cell_area / $utilization + $width * $height - [free_area $width $height]}]
-    set height [expr {sqrt($needed / $aspect)}]
-}
-
-# The height is rounded to whole rows. The bottom margin, at least 1.08 um
-# and a whole number of rows, puts the core top on a 2.16 um grid from the
-# die origin, so the SRAM pins of a row flush with it fall on M4 tracks
-# (pitch 0.048) while the rows stay on their 0.27 um grid.
+# Outline frozen with the RTL: core 156.492 x 111.780 um (1.4:1), sized
+# for 46% starting utilization of the area left for cells at the freeze.
+# The starting utilization is reported against it.
 set row_h     0.27
 set site_w    0.054
 set margin    1.08
-set height    [expr {round($height / $row_h) * $row_h}]
-set width     [expr {round($aspect * $height / $site_w) * $site_w}]
+set width     156.492
+set height    111.780
+
+# The bottom margin, at least 1.08 um and a whole number of rows, puts the
+# core top on a 2.16 um grid from the die origin, so the SRAM pins of a row
+# flush with it fall on M4 tracks (pitch 0.048) while the rows stay on their
+# 0.27 um grid.
 set bottom    $margin
 while {abs(fmod($bottom + $height + 1e-6, 2.16)) > 2e-6} {
     set bottom [expr {$bottom + $row_h}]
@@ -199,10 +192,8 @@ set core_top  [expr {$bottom + $height}]
 set die_w     [expr {$width + 2 * $margin}]
 set die_h     [expr {$core_top + $margin}]
 
-# The outline comes from the utilization alone, so an SRAM arrangement that
-# does not fit stops the flow rather than widening the core
 if {$width < $least_width} {
-    error [format "core width %.3f um at 46%% is below the %.3f um that the SRAMs and channels need" \
+    error [format "core width %.3f um is below the %.3f um that the SRAMs and channels need" \
         $width $least_width]
 }
 set east_channel [expr {$width - $column_width - $row_end}]
@@ -314,9 +305,16 @@ set_io_pin_constraint -group -order -region [edge_span bottom [expr {0.60 * $die
 
 place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_w / 2}] 0] \
     -pin_size {0.024 0.096} -force_to_die_boundary
+# place_pins does not keep its distance from a pin placed by hand, and put
+# scan_en on the M5 track beside core_clk (runs 01 to 15). The 0.34 um gap
+# keeps every other pin at least three M5 tracks (0.144 um) from it.
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set clock_x   [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+set keep_out  [format "bottom:%.3f-%.3f" [expr {$clock_x - 0.17}] [expr {$clock_x + 0.17}]]
+
 # Pins stand at least 0.6 um apart, so that each group spreads along its
 # edge and the port buffers behind it do not pile up on one spot
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.6
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.6 -exclude $keep_out
 
 # ============================================================================
 # Power grid
