@@ -96,9 +96,9 @@ $(STAMPS)/cts: $(BUILD)/3_place.odb $(CLOCK) $(LIBRARY) $(SDC) FORCE
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call stage,4_cts,$(OPENROAD) $(call copy,4_cts)/flow/fal/clock.tcl)
 
-# Detailed routing takes eight threads of its own, in routing and in the
-# repair that routes the changed nets again
-ROUTE_THREADS ?= 8
+# Detailed routing takes twelve threads of its own, in routing and in the
+# repair that routes the changed nets again (runs 15 and 16)
+ROUTE_THREADS ?= 12
 
 # The router stops after pass 7 (its passes count from 0). Its late passes
 # took 15 to 26 minutes each on one thread for a few dozen markers
@@ -214,14 +214,21 @@ FINAL    := $(BUILD)/6_final
 own_checks = \
 	scan_shift "python3 checks/scan_shift.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/scan_shift" \
 	reset_x    "python3 checks/reset_x.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/reset_x" \
+	reset_fragment "python3 checks/reset_fragment.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/reset_fragment" \
 	measure    "python3 checks/measure.py --odb $(FINAL).odb --spef $(FINAL).spef --placed $(BUILD)/3_place.odb --out $(CHECKS)/measure" \
-	power      "python3 checks/power.py --netlist $(FINAL).v --odb $(FINAL).odb --spef $(FINAL).spef --out $(CHECKS)/power"
+	power      "python3 checks/power.py --netlist $(FINAL).v --odb $(FINAL).odb --spef $(FINAL).spef --out $(CHECKS)/power" \
+	clock_rules "TREE=$(BUILD)/4_cts.odb FINAL=$(FINAL).odb openroad -no_init -exit checks/clock_rules.tcl" \
+	timing_record "python3 checks/timing_record.py build/signoff/fal"
+
+# Sign-off's own thread count; SIGNOFF_ARGS="-j 10 --record" writes the
+# run's figures into runs/signoff.csv
+SIGNOFF_ARGS ?= -j 10
 
 signoff: $(BUILD)/6_final.odb
 	@mkdir -p $(CHECKS)
 	@failed=0; \
 	echo "== signoff"; \
-	$(SIGNOFF) > $(CHECKS)/signoff.log 2>&1 || failed=1; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) > $(CHECKS)/signoff.log 2>&1 || failed=1; \
 	grep -E "^(PASS|FAIL|OPEN|N/A|SKIP)|^SIGNOFF" $(CHECKS)/signoff.log; \
 	set -- $(own_checks); \
 	while [ $$# -gt 0 ]; do \

@@ -405,9 +405,20 @@ def case_first_cycle():
     return case
 
 
+# Registers at their reset values, so config.hex is empty and a fragment can
+# start in the first cycle after a core reset
+def case_reset_start():
+    case = Case("reset_start")
+    track = Track(1201, ppm=-600, delay=0.6)
+    case.add(track, 24, 0, model.pack_desc(0xD0, coarse=1), flags=model.FLAG_RESET)
+    case.add(track, 40, 120, model.pack_desc(0xD1, coarse=1))
+    return case
+
+
 CASES = (
     case_workload, case_idle, case_split, case_seeds, case_skew_ends, case_overrun,
     case_backpressure, case_ahb, case_reset_core, case_reset_fabric, case_first_cycle,
+    case_reset_start,
 )
 
 

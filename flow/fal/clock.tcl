@@ -191,12 +191,12 @@ proc branch_nets {name} {
     return $found
 }
 
-# Net of a branch whose latency plus a delay comes nearest to a target
-proc sram_source {net_name pin delay target} {
+# Nets of a branch ranked by how near their latency plus a delay comes to
+# a target, preferring nets near the pin: the best count of them
+proc sram_candidates {net_name pin delay target count} {
     global dbu
     lassign [$pin getAvgXY] found pin_x pin_y
-    set best ""
-    set best_cost 1e9
+    set ranked {}
     foreach net [branch_nets $net_name] {
         set load [lindex [input_pins $net] 0]
         if {$load eq "" || [$load getInst] eq [$pin getInst]} continue
@@ -204,34 +204,52 @@ proc sram_source {net_name pin delay target} {
         if {![dict exists $latency ss]} continue
         lassign [$load getAvgXY] found x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set cost [expr {abs([dict get $latency ss] + $delay - $target) + 0.5 * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best [list $net [dict get $latency ss]]
-        }
+        lappend ranked [list $net [expr {abs([dict get $latency ss] + $delay - $target) + 0.5 * $distance}]]
     }
-    return $best
+    return [lmap entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]] {lindex $entry 0}]
 }
 
-# The first choice assumes 30 ps for the SRAM buffer. The second uses the
-# delay that the first one showed.
-set mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] ss] * 1e12}]
-set sram_buffers {}
-dict for {name net_name} $sram_nets {
-    set pin [[$block findInst $name] findITerm clk]
-    lassign [sram_source $net_name $pin 30.0 $mean] net latency
-    set buffer [clock_buffer $net [list $pin] BUFx4_ASAP7_75t_L clock_sram_[string map {. _} $name]]
-    dict set sram_buffers $name [list $buffer $latency]
+# Latency in ps at SS of a pin, or of the first load of a net
+proc latency_ss {pin} {
+    dict get [pin_latency $pin core_clk] ss
 }
-estimate_parasitics -placement
-dict for {name entry} $sram_buffers {
-    lassign $entry buffer latency
-    set delay [expr {[dict get [pin_latency $name/clk core_clk] ss] - $latency}]
-    set input [$buffer findITerm A]
-    set pin   [[$block findInst $name] findITerm clk]
-    lassign [sram_source [dict get $sram_nets $name] $pin $delay $mean] net
+
+proc net_latency_ss {net} {
+    set load [lindex [input_pins $net] 0]
+    latency_ss [[$load getInst] getName]/[[$load getMTerm] getName]
+}
+
+# The estimate above misses the wire from the branch to the buffer at the
+# SRAM pin. Corrected once by the delay that the first choice showed, as
+# in run 15, it still left two SRAMs 39 and 49 ps after the mean register
+# arrival in trial 16A (runs/16). So the buffer's delay is measured on the
+# first choice, the nets are ranked again with it, and the buffer is tried
+# on each of the eight best and stays on the one whose measured SRAM
+# latency comes nearest to the mean.
+set mean [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] ss] * 1e12}]
+dict for {name net_name} $sram_nets {
+    set pin    [[$block findInst $name] findITerm clk]
+    set first  [lindex [sram_candidates $net_name $pin 30.0 $mean 1] 0]
+    set buffer [clock_buffer $first [list $pin] BUFx4_ASAP7_75t_L clock_sram_[string map {. _} $name]]
+    set input  [$buffer findITerm A]
+    estimate_parasitics -placement
+    set delay  [expr {[latency_ss $name/clk] - [net_latency_ss $first]}]
+
+    set best     ""
+    set best_off 1e9
+    foreach net [sram_candidates $net_name $pin $delay $mean 8] {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set off [expr {[latency_ss $name/clk] - $mean}]
+        if {abs($off) < abs($best_off)} {
+            set best     $net
+            set best_off $off
+        }
+    }
     $input disconnect
-    $input connect $net
+    $input connect $best
+    puts [format "SRAM %-24s buffer %5.1f ps, on %-34s %+6.1f ps from the mean" $name $delay [$best getName] $best_off]
 }
 estimate_parasitics -placement
 

@@ -103,44 +103,84 @@ proc routable_net {name} {
 # Routes the named nets again: their wires are removed, the global router
 # (started with global_route -start_incremental before any edit) gives them
 # guides, and the router's ECO mode routes them with every other wire kept.
-# The router stops after pass end_iter. Returns the number of nets whose
-# wires were removed and the markers left (current, when no signal or clock
-# net was named).
+# Nets without a non-default rule are routed in a first call, the clock
+# nets that carry the tree's rule in a second call of their own, with the
+# rule. The router stops after pass end_iter. Returns the number of nets
+# whose wires were removed and the markers left (current, when no signal or
+# clock net was named).
 proc route_again {names drc_file threads current end_iter} {
-    set count 0
-    set routable 0
-    set cleared [dict create]
+    set plain {}
+    set ruled {}
     foreach name [lsort -unique $names] {
         set net [routable_net $name]
         if {$net eq "NULL"} continue
-        incr routable
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            dict set cleared $name 1
-            incr count
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            lappend plain $net
+        } else {
+            lappend ruled $net
         }
     }
+    set count [clear_wires $plain]
     global_route -end_incremental
     global_connect
-    if {$routable == 0} {
+    if {![llength $plain] && ![llength $ruled]} {
         # no signal or clock net named: nothing to route, and the markers
         # stay. A net that repair added has no wire to remove and is
         # routed all the same (trial 15B: a round of 12 hold nets that
         # skipped the route left them open).
         return [list 0 $current]
     }
-    # On a routed database the router's passes 0 to 2 route only the nets
-    # without wires (its INCR mode) and every other wire stays fixed; pass 0
-    # visits every region of the die, passes 1 and 2 only those with
-    # markers, and from pass 3 on it rips up kept wires in the regions of
-    # the markers. Pass 0 took 26 minutes at 12 threads in runs/13, when
-    # the session had extracted the wiring first and so dropped its
-    # patches; on the fresh database it took 3 min 19 s (runs/15).
-    # The ECO route can stop with DRT-1231 (a pin without access
-    # point) on nets that were not touched: those nets lose their wires too,
-    # and it runs again once
-    set rules [lift_ndrs]
+    set markers $current
+    if {[llength $plain]} {
+        lassign [eco_route {} $drc_file $threads $end_iter] markers rerouted
+        incr count [llength $rerouted]
+        foreach net $rerouted {
+            if {[$net getNonDefaultRule] ne "NULL" && $net ni $ruled} {
+                lappend ruled $net
+            }
+        }
+    }
+    note [format "%-30s %10d" "clock nets routed with rule" [llength $ruled]]
+    if {[llength $ruled]} {
+        global_route -start_incremental
+        incr count [clear_wires $ruled]
+        global_route -end_incremental
+        global_connect
+        lassign [eco_route $ruled $drc_file $threads $end_iter] markers rerouted
+        incr count [llength $rerouted]
+    }
+    return [list $count $markers]
+}
+
+# Removes the wires of the given nets, returns how many had wires
+proc clear_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# One call of the router's ECO mode, with the rules of every net but the
+# kept ones lifted. Returns the markers left and the nets that lost their
+# wires to DRT-1231.
+#
+# On a routed database the router's passes 0 to 2 route only the nets
+# without wires (its INCR mode) and every other wire stays fixed; pass 0
+# visits every region of the die, passes 1 and 2 only those with markers,
+# and from pass 3 on it rips up kept wires in the regions of the markers.
+# Pass 0 took 26 minutes at 12 threads in runs/13, when the session had
+# extracted the wiring first and so dropped its patches; on the fresh
+# database it took 3 min 19 s (runs/15). The ECO route can stop with
+# DRT-1231 (a pin without access point) on nets that were not touched:
+# those nets lose their wires too, and it runs again once.
+proc eco_route {kept drc_file threads end_iter} {
+    set rules [lift_ndrs $kept]
+    set rerouted {}
     set_thread_count $threads
     for {set attempt 1} {1} {incr attempt} {
         # a report left by an earlier call must not stand for this one
@@ -156,6 +196,7 @@ proc route_again {names drc_file threads current end_iter} {
         if {!$failed} break
         set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} "$log\n$message"]
         if {![llength $pins] || $attempt == 2} {
+            restore_ndrs $rules
             error "route_again: detailed_route failed: $message"
         }
         global_route -start_incremental
@@ -163,38 +204,36 @@ proc route_again {names drc_file threads current end_iter} {
             set cut [string last / $pin]
             set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$cut - 1}]]]
             if {$inst eq "NULL"} {
+                restore_ndrs $rules
                 error "route_again: no cell for pin $pin"
             }
             set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                dict set cleared [$net getName] 1
-                incr count
+            if {[clear_wires [list $net]]} {
+                lappend rerouted $net
             }
             puts "route_again: wires of [$net getName] removed for $pin"
         }
         global_route -end_incremental
     }
     set_thread_count 4
-    restore_ndrs $rules $cleared
-    return [list $count [route_markers $drc_file $log]]
+    restore_ndrs $rules
+    return [list [route_markers $drc_file $log] $rerouted]
 }
 
 # The tree's root nets carry a non-default rule of double spacing, also on
-# M1 and M2 (36 nm against 18). The router's ECO mode reads their kept pin
-# access with it, where the main route had accepted the default spacing to
-# the rails: trial 14B, an ECO route of 17 nets on run 14's route, counted
-# 1,052 M1 and M2 spacing markers of 18 nm between root clock nets and the
-# VDD and VSS rails, where the route had left 19 markers and sign-off's
-# own check found 7 (runs/14). So every rule is lifted for the ECO call,
-# and given back to the nets whose wires it kept. A root net routed again
-# keeps the default spacing of its new wires.
-proc lift_ndrs {} {
+# M1 and M2 (36 nm against 18). The router's ECO mode reads the kept pin
+# access of every such net with it, where the main route had accepted the
+# default spacing to the rails: trial 14B, an ECO route of 17 nets on run
+# 14's route, counted 1,052 M1 and M2 spacing markers of 18 nm between root
+# clock nets and the VDD and VSS rails, where the route had left 19 markers
+# and sign-off's own check found 7 (runs/14). So each ECO call lifts the
+# rule of every net whose wires it keeps, and gives it back afterwards. The
+# nets that it routes keep theirs.
+proc lift_ndrs {kept} {
     set rules {}
     foreach net [[ord::get_db_block] getNets] {
         set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL"} {
+        if {$rule ne "NULL" && $net ni $kept} {
             lappend rules $net $rule
             $net setNonDefaultRule NULL
         }
@@ -202,20 +241,10 @@ proc lift_ndrs {} {
     return $rules
 }
 
-proc restore_ndrs {rules cleared} {
-    set restored 0
-    set dropped {}
+proc restore_ndrs {rules} {
     foreach {net rule} $rules {
-        if {[dict exists $cleared [$net getName]]} {
-            lappend dropped [$net getName]
-        } else {
-            $net setNonDefaultRule $rule
-            incr restored
-        }
+        $net setNonDefaultRule $rule
     }
-    note [format "%-30s %10d" "clock rules given back" $restored]
-    note [format "%-30s %10d%s" "routed again without rule" [llength $dropped] \
-        [expr {[llength $dropped] ? ": [join [lrange $dropped 0 9] { }]" : ""}]]
 }
 
 # The markers of a finished detailed_route call: its -output_drc report, or

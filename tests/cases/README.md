@@ -86,10 +86,12 @@ bounds the affected steps to these 4.
 
 ## 5. Cases
 
-The cases below are written for the default window depth of rtl/fal.sv (DEPTH = 96). Every case sets its own
-loop gains (KP = 2, KI = 10, SKP = 5, SKI = 0) and equalizer taps in config.hex, and the timing
-and skew loops lock on every fragment of more than a few hundred steps while both readers carry
-samples. The small-signal fragments of skew_ends stay below the slicer threshold, so the timing
+The cases below are written for the default window depth of rtl/fal.sv (DEPTH = 96). Every case
+except reset_start sets its own loop gains (KP = 2, KI = 10, SKP = 5, SKI = 0) and equalizer taps
+in config.hex, and the timing and skew loops lock on every fragment of more than a few hundred
+steps while both readers carry samples. The config.hex of reset_start holds no writes, so the
+registers keep their reset values and a fragment of that case can start in the first cycle after
+a core reset. The small-signal fragments of skew_ends stay below the slicer threshold, so the timing
 loop makes no correction there and the NCO steps at the seeded FR.
 
 | Case | Fragments | Stream cycles | Content |
@@ -105,6 +107,7 @@ loop makes no correction there and the NCO steps at the seeded FR.
 | reset_core | 6 | 3,696 | two core resets, each after or within a fragment with bit 3 |
 | reset_fabric | 5 | 2,420 | traffic with restore and save for fabric resets at any time, and one core reset |
 | first_cycle | 7 | 2,886 | fragments of 2 to 64 pairs separated by 300 to 500 idle cycles |
+| reset_start | 2 | 184 | a fragment of 24 pairs from the reset state, then one of 40 pairs that runs on from it |
 
 In the ahb case, state slots 1 and 2 and seed zone 1 are in use. The testbench may read any
 entry at any time, and may write any entry except these. Reads of slots 1 and 2 return either the
