@@ -41,7 +41,7 @@ stage = rm -rf $(call copy,$(1)) && mkdir -p $(call copy,$(1)) && cp -r flow con
 inputs = $(filter-out FORCE,$^)
 stamp  = @mkdir -p $(@D) && sha256sum $(inputs) | cmp -s - $@ || sha256sum $(inputs) > $@
 
-.PHONY: flow synth floorplan place cts route repair final handoff summary picture check ci signoff clean FORCE
+.PHONY: flow synth floorplan place cts route repair final handoff integration summary picture check ci signoff release clean FORCE
 
 flow: place
 
@@ -172,9 +172,35 @@ $(HANDOFF)/fal.v $(HANDOFF)/fal.spef $(HANDOFF)/fal.gds: $(HANDOFF)/fal.%: $(BUI
 	@mkdir -p $(@D)
 	cp $(BUILD)/6_final.$* $@
 
-$(HANDOFF)/fal.%.sdc: constraints/fal.%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Integrator constraints by mode (flow/fal/handoff_sdc.tcl). The block's own
+# SDC is read at SS and at FF, each corner in an OpenROAD run of its own,
+# which records the reference registers' clock arrivals and the worst
+# slacks. The SDC is then written with plain port delays and read back in
+# plain OpenSTA, and the target fails unless it gives the same slacks.
+STA      := sta -no_init -no_splash -threads 4 -exit
+RECORDS  := $(BUILD)/reports/handoff
+
+$(STAMPS)/handoff_sdc: $(BUILD)/6_final.odb flow/fal/handoff_sdc.tcl $(LIBRARY) $(SDC) FORCE
+	$(stamp)
+
+# The records stay beside the SDCs that they produced
+.SECONDARY: $(foreach mode,func shift,$(foreach corner,ss ff,$(RECORDS)/$(mode).$(corner).txt))
+
+$(RECORDS)/%.txt: $(STAMPS)/handoff_sdc
+	$(call stage,handoff_sdc_$*,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) STEP=measure $(OPENROAD) $(call copy,handoff_sdc_$*)/flow/fal/handoff_sdc.tcl)
+
+$(HANDOFF)/fal.%.sdc: $(RECORDS)/%.ss.txt $(RECORDS)/%.ff.txt
+	$(call stage,handoff_sdc_$*,MODE=$* STEP=write $(STA) $(call copy,handoff_sdc_$*)/flow/fal/handoff_sdc.tcl)
+	@grep -E "^(corner|ss|ff) " $(LOGS)/handoff_sdc_$*.log
+
+# Integration trial: two blocks in a small top, one mirrored, from the
+# hand-off abstract, models and constraints alone
+integration: $(VIEWS)
+	python3 checks/integration_trial.py --threads 3 $(HANDOFF) $(CHECKS)/integration
+
+# Pin table of the integration notes, from the hand-off abstract
+doc/integration_pins.rst: $(HANDOFF)/fal.lef flow/fal/pin_table.py
+	python3 flow/fal/pin_table.py $< $@
 
 # ============================================================================
 # Reports
@@ -191,6 +217,15 @@ $(BUILD)/reports/3_place.png: $(STAMPS)/picture
 $(BUILD)/reports/3_place_timing.txt: $(BUILD)/3_place.odb
 	grep -E "^  cells|cell area|^Setup|^Hold|^worst slack|^tns|^Startpoint|^Endpoint|data arrival|data required|slack \(" \
 	    $(BUILD)/reports/3_place.rpt | grep -v -- "-[0-9.]* *data arrival" | uniq > $@
+
+# Picture of the final cells by RTL unit, for the README
+$(STAMPS)/units: $(BUILD)/6_final.odb flow/fal/picture_units.tcl flow/fal/picture_units.py FORCE
+	$(stamp)
+
+$(BUILD)/reports/6_units.png: $(STAMPS)/units
+	$(call stage,6_units,$(OPENROAD) $(call copy,6_units)/flow/fal/picture_units.tcl)
+	klayout -zz -rd boxes=$(BUILD)/reports/6_units.boxes -rd image=$@ \
+	    -rd title="fal, final layout of commit $$(git rev-parse --short HEAD)" -r flow/fal/picture_units.py
 
 # Picture of the routed layout from its GDS
 $(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb flow/fal/picture_routed.py
@@ -238,6 +273,14 @@ signoff: $(BUILD)/6_final.odb
 	    shift 2; \
 	done; \
 	exit $$failed
+
+# Release: the views, the integration trial, the pictures, and sign-off's
+# release run, in which nothing may be open
+release: $(VIEWS) $(BUILD)/reports/6_units.png $(BUILD)/reports/6_final.png
+	@mkdir -p $(CHECKS)
+	$(MAKE) --no-print-directory integration
+	$(SIGNOFF) --release $(SIGNOFF_ARGS) --out build/signoff/release > $(CHECKS)/release.log 2>&1; \
+	    status=$$?; tail -3 $(CHECKS)/release.log; exit $$status
 
 # ============================================================================
 # Continuous integration

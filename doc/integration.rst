@@ -1,66 +1,494 @@
 .. ============================================================================
-.. integration.rst -- hand-off views and integration notes of fal
+.. integration.rst -- integration datasheet of the fal block
 .. ============================================================================
 
-=================================
-Brive-FAL Integration Notes
-=================================
+============================================
+Brive-FAL Integration Datasheet, Release 1.0
+============================================
+
+``fal`` is the Brive-FAL fragment aligner hardened as one flat ASAP7 block of
+158.652 x 115.560 um with six SRAM macros. It runs ``core_clk`` at 941 ps and
+``fabric_clk`` at 2.0 ns in functional mode, and shifts nine scan chains at
+100 MHz in shift mode. Each figure below names the run that produced it.
+Figures that rest on the SRAMs' typical-only views are estimates.
+
 
 1. Views
 ========
 
-``make handoff`` writes the views below into ``build/fal/handoff``, from the
-final database of ``make final``. None of them is committed: each is built
-again from the repository.
+1.1 Files
+---------
 
-==================  ================================  ==================================================
-File                Made by                           Content
-==================  ================================  ==================================================
-fal.lef             write_abstract_lef                outline 158.652 x 115.560 um, pins, supply pins on
-                                                      M9, every used layer bloated to one blockage
-fal_ss.lib          write_timing_model, SS alone      timing model at SS (0.63 V, 100 C)
-fal_ff.lib          write_timing_model, FF alone      timing model at FF (0.77 V, 25 C)
-fal.v               finish stage                      final netlist, fillers and taps left out
-fal.spef            finish stage                      parasitics extracted from the final layout
-fal.gds             finish stage                      layout; the six SRAMs are empty cells
-fal.func.sdc        constraints/                      functional mode
-fal.shift.sdc       constraints/                      scan shift mode
-==================  ================================  ==================================================
+``make handoff`` builds the views into ``build/fal/handoff`` from the final
+database of ``make final``. None of them is committed, because each one is
+built again from the repository. The files are listed below.
 
-2. Timing Models
-================
+==============  ===============================  ==============================================
+File            Made by                          Content
+==============  ===============================  ==============================================
+fal.lef         flow/fal/handoff.tcl             abstract: outline, signal pins, supply pins on
+                (``VIEW=lef``)                   M9, every layer used by the block bloated to
+                                                 one blockage
+fal_ss.lib      flow/fal/handoff.tcl             timing model at SS (0.63 V, 100 C)
+                (``VIEW=ss``)
+fal_ff.lib      flow/fal/handoff.tcl             timing model at FF (0.77 V, 25 C)
+                (``VIEW=ff``)
+fal.v           flow/fal/finish.tcl              final netlist with the clock tree and the
+                                                 stitched scan chains, fillers and taps left out
+fal.spef        flow/fal/finish.tcl              parasitics extracted from the final layout
+fal.gds         flow/fal/finish.tcl              layout with fillers, the six SRAMs as empty
+                                                 cells
+fal.func.sdc    flow/fal/handoff_sdc.tcl         functional mode constraints
+                (``MODE=func``)
+fal.shift.sdc   flow/fal/handoff_sdc.tcl         scan shift mode constraints
+                (``MODE=shift``)
+==============  ===============================  ==============================================
 
-Each corner's model is written by an OpenROAD run of its own
-(``flow/fal/handoff.tcl``), with only that corner's libraries loaded, so the
-fast model holds the fast clock-to-output and hold at the top is timed on
-it. Both are timed from the functional SDC without its ``set_driving_cell``
-line, so no arc includes the delay of the port driver that sign-off
-assumes; the integrator's own drivers take its place. The SDC's derates were
-loaded while the models were written; whether write_timing_model folds them
-into the arcs has not been checked.
+A top that uses the netlist and parasitics also needs the kit's views of the
+standard cells and of ``fakeram_256x64`` and ``fakeram7_128x64``.
 
-The six SRAMs have typical views only. Every arc that passes through an SRAM
-is an estimate at both corners, as is every figure of the block that rests on
-those views.
+1.2 Constraints
+---------------
 
-The models describe the functional mode. Scan shift is timed at the block
-level only (``fal.shift.sdc``, 100 MHz).
+The block's own SDCs set every port delay against the mean clock arrival at
+the block's registers, through a procedure of the sign-off tool. The hand-off
+SDCs are written from them by ``flow/fal/handoff_sdc.tcl``, one per mode, and
+source no file. Each port delay counts from the clock edge at the block's
+clock port. It holds the arrival at the register that the block's SDC takes as
+reference, the late arrival at SS in every ``-max`` delay and the early
+arrival at FF in every ``-min`` delay, and the file header lists those
+arrivals. The script reads the written file back in OpenSTA with the final
+netlist and parasitics and requires the block's own worst setup and hold
+slacks from it within 0.05 ps. Setup at FF or hold at SS is off by the
+difference between the two corners' arrivals.
 
-3. Clocks, Resets and Modes
+1.3 Timing Models
+-----------------
+
+Each corner's model is written by an OpenROAD run of its own, with only that
+corner's libraries loaded. Both models describe the functional mode and are
+timed from the functional SDC without its ``set_driving_cell`` and
+``set_load`` lines, so no arc includes the port driver or load that sign-off
+assumes, and the SoC's own drivers and loads take their place. Every arc that
+passes through an SRAM rests on the SRAM's typical view and is an estimate at
+both corners. The clocks are propagated through the final tree, so every
+clock-to-output and check arc includes the tree's insertion delay.
+
+``write_timing_model`` sets the SDC's derates aside while it times the block,
+together with the port delays and loads, so its arcs would carry neither the
+5% cell and net derates nor the 10% derates of the SRAMs. The run therefore
+writes every delay of the block to SDF, multiplies each min value by its
+early factor and each max value by its late one, and reads the file back
+before the model is written. Timing checks are annotated on the SRAMs only,
+since no other check is derated.
+
+Each model serves one check at the top. An output of the SS model carries
+the latest arrival of its paths, for setup. The FF model serves hold, so each
+of its clock-to-output tables is moved down to the earliest arrival at that
+output, early derates included. The load dependence of each clock-to-output
+table is that of the output's driving cell and is not derated.
+
+The table below compares a few arcs with the flat block, timed at the same
+corner with the same SDC, the input delay set to 0 and the output unloaded.
+Figures are in ps, rising data, from trials of the hand-off scripts on the
+final layout of run 15. The earlier models were written with ideal clocks and
+lacked the tree's insertion delay. Written with propagated clocks but without
+the annotation, the models matched the underated block to 0.1 fs on the check
+arcs of the table, which shows that ``write_timing_model`` does not fold the
+derates.
+
+=============================  ======  ========  =========  =======  =======
+Arc                            Corner  Earlier   Block,     Block,   Model
+                                       model     underated  derated
+=============================  ======  ========  =========  =======  =======
+fe0_sample[0] setup            SS      136.4     -338.0     -309.0   -309.0
+fe0_sample[0] hold             SS      -115.2    367.2      396.5    396.5
+aln_sample0[0], latest         SS      303.8     796.4      836.2    836.2
+ahb_hresp, latest              SS      131.8     262.9      276.0    276.0
+fe0_sample[0] setup            FF      74.9      -210.3     -193.1   -193.1
+fe0_sample[0] hold             FF      -64.5     225.6      243.0    243.0
+aln_sample0[0], earliest       FF      154.0     425.7      404.4    404.4
+ahb_hresp, earliest            FF      66.4      141.8      134.8    134.8
+=============================  ======  ========  =========  =======  =======
+
+Because one arc per output serves one check, the SS model is too kind for
+hold at SS and the FF model for setup at FF. The SoC times setup on the SS
+model and hold on the FF model.
+
+
+2. Outline and Placement
+========================
+
+2.1 Outline
+-----------
+
+The outline was fixed at the RTL freeze. The core holds every cell, and the
+margin between core and outline holds only pins, their wires and the edges of
+the supply grid. The figures are listed below (run 15).
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Outline (die)               158.652 x 115.560 um, 18,333.8 um2
+Core                        156.492 x 111.780 um, from (1.080, 2.700)
+                            to (157.572, 114.480)
+Margin                      1.080 um west, east and north, 2.700 um
+                            south
+SRAMs                       six, along the north edge of the core
+Signal wires                M2 to M7, with M8 and M9 for supply only
+Class                       BLOCK, no SYMMETRY statement
+==========================  ==========================================
+
+2.2 Orientation and grid
+------------------------
+
+The block may be placed R0, mirrored (MY, MX) or turned by 180 degrees (R180).
+Rotations by 90 degrees are not allowed, because they would turn the M4 pins
+and the M9 straps across their layers' directions. The abstract states no
+SYMMETRY, so the orientation is set in the SoC floorplan.
+
+Every signal pin of run 15's abstract is centred on a routing track of its
+layer, 0.012 um plus a whole number of 0.048 um pitches from the block's
+origin, on M4 (y) and M5 (x) alike. The pins stay on the SoC's M4 and M5
+tracks with the kit's track definition (0.048 um pitch, first track 0.012 um
+from the SoC origin) and on its 0.054 x 0.270 um site grid when the lower-left
+corner of the placed outline stands as listed below. The width (158.652 um) is
+a quarter pitch off the 0.048 um grid, so the mirrored orientations in x need
+an offset of 0.108 um.
+
+===========  ========================  ==============================  ====================
+Orientation  Pin edges (R0 west,       x of the lower-left corner      y of the lower-left
+             east, south)              (um)                            corner (um)
+===========  ========================  ==============================  ====================
+R0           west, east, south         multiple of 0.432               multiple of 2.160
+MY           east, west, south         0.108 plus a multiple of 0.432  multiple of 2.160
+MX           west, east, north         multiple of 0.432               multiple of 2.160
+R180         east, west, north         0.108 plus a multiple of 0.432  multiple of 2.160
+===========  ========================  ==============================  ====================
+
+2.3 Keep-outs and halo
+----------------------
+
+The abstract blocks every layer that the block uses, M1 to M9 and the
+threshold implants, with one rectangle from (0, 0) to (158.652, 114.503) in
+run 15's abstract. The SoC therefore routes nothing over the block on M1 to
+M9. The kit's technology LEF defines V9 and a Pad layer above M9, which the
+abstract leaves free, so supply bumps or Pad-layer straps may cross the block.
+The blockage ends where the layout ends, at y = 114.503 um, and the strip of
+1.057 um above it along the north edge holds no shape of the block (run 15's
+GDS). It is still inside the outline, and the SoC should treat it as occupied.
+
+A halo of 2 um around the outline is recommended for the SoC's cells, as the
+block keeps around its own SRAMs. It leaves room for the end caps and taps of
+the SoC's rows and keeps cells out of the pin escapes on M4 and M5. The port
+budgets of section 6.2 leave the SoC 40% to 50% of each period, so the SoC's
+port registers and drivers should stand close to their pins.
+
+
+3. Signal Pins
+==============
+
+The block has 239 signal pins, 151 inputs and 88 outputs (run 15's abstract).
+Of them 36 stand on the west edge, 43 on the east edge and 160 on the south
+edge, and none on the north edge, where the SRAMs stand. Each pin is a
+rectangle 0.024 um wide that reaches 0.084 um into the block (``core_clk``
+0.096 um), on M4 on the west and east edges and on M5 on the south edge. Pins
+of a group stand 0.624 um apart (13 tracks). ``core_clk`` enters near the
+centre of the south edge among the scan outputs, with ``scan_en`` 0.144 um
+(three M5 tracks) east of it.
+
+The pin groups of run 15's abstract are listed below, each edge in block
+coordinates at R0. Order and span run from bottom to top on the west and east
+edges and from west to east on the south edge. The order gives the bus bits in
+that direction, and the span gives the centres of the first and last pin.
+
+.. include:: integration_pins.rst
+
+
+4. Supply Pins
+==============
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid
+(Specification, section 13). They run vertically over the whole core and
+alternate between the two nets. The straps of run 15's abstract are listed
+below, with x at the left edge of each strap.
+
+=====  =====  ======  ======  ==============================  ==================
+Net    Layer  Straps  Width   x (um)                          y (um)
+=====  =====  ======  ======  ==============================  ==================
+VDD    M9     7       1.6 um  13.08 + 21.6 k, k = 0 to 6      2.691 to 114.489
+VSS    M9     8       1.6 um  2.28 + 21.6 k, k = 0 to 7       2.691 to 114.489
+=====  =====  ======  ======  ==============================  ==================
+
+Neighbouring straps of the two nets are 10.8 um apart from centre to centre.
+In MY and R180 placements the straps mirror with the block, so that the left
+edge of each lies at 157.052 um less its x at R0. Below M9 the grid has
+horizontal M8 straps, 1.6 um wide at 21.6 um pitch for each net, and the
+layers down to the rails listed in Specification, section 13.
+
+M9 is the highest metal of the block, and the kit defines V9 and a Pad layer
+above it. The layout's M9 holds nothing but the 15 straps (run 15's GDS), so
+the SoC can join them in two ways:
+
+* from above, with V9 vias from Pad-layer straps or bumps onto the strap
+  shapes, since the abstract blocks neither V9 nor Pad,
+* on M9, with straps of the SoC laid over the block's straps at the same x
+  and width. Such a strap is clean against the block's own M9, but the
+  abstract does not show it, because its M9 blockage covers the whole
+  outline, the pin shapes and the 2.691 um below them included.
+
+Sign-off feeds each rail over the whole area of its pin shapes (section 5), so
+the SoC must feed the straps along their length. A strap fed only at its ends
+adds its own drop, which the block's figure does not contain.
+
+
+5. Static IR Drop
+=================
+
+The static drop of each rail is at most 3% of the 0.7 V supply (21 mV) from
+the SoC's supply to the block's cells. The block's own drop is computed by
+sign-off at the power of the bench workload (49.9 mW at TT, run 15), with each
+rail held at the ideal supply over its M9 pin shapes. The SRAMs count with
+their typical views and the estimates of Specification, section 13, so the
+block's drop is an estimate. The drops of the two levels add, so the SoC's
+grid from its supply to the M9 pins may drop what remains of the 3%. The
+figures are listed below (run 15, sign-off).
+
+=====  ===============  ======================================  ================
+Rail   Block drop       Worst point (block coordinates)         Left for the SoC
+=====  ===============  ======================================  ================
+VDD    1.59% (11.1 mV)  u_state_mem.u_macro (149.212, 78.048)   1.41% (9.9 mV)
+VSS    1.50% (10.5 mV)  u_seed_mem.u_macro (149.212, 103.296)   1.50% (10.5 mV)
+=====  ===============  ======================================  ================
+
+At that power the block draws about 71 mA (49.9 mW at 0.7 V, run 15).
+
+
+6. Clocks, Resets and Modes
 ===========================
 
-The clocks, resets and modes are those of Specification, section 11.1:
-``core_clk`` at 941 ps and ``fabric_clk`` at 2.0 ns, asynchronous to each
-other, each with a synchronous active-low reset. Every crossing between them
-is inside the block (Interface, section 10). In functional mode ``scan_en``
-is held at 0; in shift mode at 1, with both clocks at 10 ns.
+6.1 Clocks
+----------
 
-4. Pins and Supplies
-====================
+The two clocks are asynchronous to each other (Specification, section 11.1),
+and every crossing between them is inside the block, through two-flop
+synchronizers (Interface, section 10.4). The SoC needs no timing relation
+between them. ``core_clk`` drives a tree from the centre of the south edge to
+the root clock gates at the centre of the logic area, and ``fabric_clk`` a
+small tree at the south-east. The insertion delay is the mean clock arrival at
+the block's registers, against which the port budgets count. The clocks are
+listed below (run 15, sign-off, skew by the project's own measurement).
 
-The pin edges are those of Specification, section 12.3: samples on the
-west edge, aligned samples on the east edge, descriptors, AHB, clocks,
-resets and scan on the south edge, and no pins on the north edge, where the
-SRAMs stand. Signal pins are on M4 and M5. The supply pins ``VDD`` and
-``VSS`` are the M9 straps of the grid (Specification, section 13); the
-block uses M1 to M9.
+==============  ==========  ===================  =====================  =============
+Clock           Period      Uncertainty (setup,  Insertion delay, SS /  Core skew
+                            hold)                TT / FF                (SS / TT / FF)
+==============  ==========  ===================  =====================  =============
+core_clk        941 ps      28 ps, 8 ps          528.2 / 385.0 /        62.6 / 49.9 /
+                                                 304.2 ps               45.7 ps
+fabric_clk      2.0 ns      60 ps, 8 ps          179.3 / 127.9 /
+                                                 100.0 ps
+==============  ==========  ===================  =====================  =============
+
+The core registers on port paths stand within 30 ps of the mean core arrival
+at SS and FF (20.9 ps at SS and 17.7 ps at FF, run 15).
+
+6.2 Port budgets
+----------------
+
+The budget of a port is the part of its clock period used outside the block in
+functional mode (Interface, section 1). It counts from the mean clock arrival
+at the block's registers, so with the SoC's registers balanced to that arrival
+it is the time from the SoC's launching clock edge to the input pin, or from
+the output pin to the SoC's capturing edge. Every ``-min`` delay is 0.
+Sign-off drove every input, the clock ports included, from a BUFx4_ASAP7_75t_R
+and loaded every output with 10 fF. The budgets are listed below.
+
+==================  =======================================  ====  ======  ================  =====
+Interface           Ports                                    Dir   Clock   Budget            Share
+==================  =======================================  ====  ======  ================  =====
+Reader front ends   fe0_sample, fe0_start, fe0_end, fe1\_     in    core    376 ps            40%
+Descriptors         desc_valid, desc_data                    in    core    470 ps            50%
+Descriptors         desc_ready                               out   core    470 ps            50%
+Aligned samples     aln_valid, aln_sample0, aln_sample1,     out   core    424 ps            45%
+                    aln_first, aln_last, aln_tag
+Core reset          core_rst_n                               in    core    470 ps            50%
+AHB-Lite            ahb_hsel, ahb_haddr, ahb_htrans,         in    fabric  1.0 ns            50%
+                    ahb_hwrite, ahb_hsize, ahb_hwdata,
+                    ahb_hready
+AHB-Lite            ahb_hrdata, ahb_hreadyout, ahb_hresp,    out   fabric  1.0 ns            50%
+                    ahb_irq
+Fabric reset        fabric_rst_n                             in    fabric  1.0 ns            50%
+Scan enable         scan_en                                  in    both    470.5 ps, 1.0 ns  50%
+Scan chains 0 to 7  scan_in[7:0], scan_out[7:0]              both  core    470.5 ps          50%
+Scan chain 8        scan_in[8], scan_out[8]                  both  fabric  1.0 ns            50%
+==================  =======================================  ====  ======  ================  =====
+
+Every output comes straight from a flip-flop, except ``ahb_hreadyout``, the
+AND of two flip-flops, and ``scan_out``, which comes from the last flop of its
+chain through a buffer. Every input is captured by a port register without
+reset (Interface, section 2).
+
+6.3 Resets
+----------
+
+``core_rst_n`` and ``fabric_rst_n`` are synchronous and active low, each to
+its own clock, so the SoC asserts and releases each one within its budget. A
+pulse of one cycle is a complete reset. A domain is in reset in every cycle
+that follows an edge at which its reset port was sampled low (Interface,
+section 10.1). A reset of one domain leaves the other running. Its effect at
+the ports is listed below (Interface, sections 10.2, 10.3 and 10.5).
+
+==================  ==========================================  ==========================================
+Ports               Core reset alone                            Fabric reset alone
+==================  ==========================================  ==========================================
+fe0\_, fe1\_        Starts are ignored and an open fragment is  Unaffected.
+                    abandoned while the port is low. A start
+                    in the last cycle of reset is dropped with
+                    no_desc. After reset, pairs without a
+                    start are ignored.
+desc\_              ``desc_ready`` is low in every cycle of     Unaffected.
+                    reset and high in the first cycle after.
+                    The slot is emptied, and the formatter
+                    presents again the descriptor of every
+                    fragment that had not started.
+aln\_               ``aln_valid`` is low from the first cycle   Unaffected.
+                    of reset. An interrupted fragment ends
+                    without ``aln_last``. The held ports are
+                    undefined until the first step after
+                    reset.
+ahb\_ transfers     Transfers end with ERROR while the core is  The port shows ready and OKAY in every
+                    in reset and in the restart that follows    cycle of reset and ignores transfers. A
+                    (a few fabric cycles), then with OKAY. A    transfer taken in the last cycle of reset
+                    transfer that the core had answered may     or after waits for the restart and is
+                    still end with OKAY.                        executed. One that the core was executing
+                                                                is abandoned, with undefined effect.
+ahb_irq             Falls after synchronization, then follows   Low in reset, then follows STATUS after
+                    STATUS.                                     synchronization.
+==================  ==========================================  ==========================================
+
+6.4 Modes
+---------
+
+In functional mode ``scan_en`` is held at 0, and both clocks run at speed. In
+shift mode ``scan_en`` is 1, which selects the scan input of every flop and
+opens every clock gate, and both clocks run at 10 ns (100 MHz). The block has
+no other mode, and no capture mode of its own is constrained.
+
+
+7. Scan
+=======
+
+Every flop is an SDFHx1, whose only output QN drives the next scan input, so
+each stage of a chain inverts. After N shift cycles ``scan_out`` shows the bit
+applied at ``scan_in`` N cycles earlier, inverted when N is odd. Chains 0 to 7
+are on ``core_clk`` and chain 8 on ``fabric_clk``, so no chain crosses a clock
+domain and none has a lockup latch. The chains are stitched by location after
+global placement. The chains of run 15 are listed below, as the project's scan
+shift simulation of the final netlist checked them.
+
+=====  ==========  ======  ==================  ================
+Chain  Clock       Flops   Ports               scan_out against
+                                               scan_in
+=====  ==========  ======  ==================  ================
+0      core_clk    660     scan_in[0],         same
+                           scan_out[0]
+1      core_clk    661     scan_in[1],         inverted
+                           scan_out[1]
+2      core_clk    661     scan_in[2],         inverted
+                           scan_out[2]
+3      core_clk    661     scan_in[3],         inverted
+                           scan_out[3]
+4      core_clk    660     scan_in[4],         same
+                           scan_out[4]
+5      core_clk    661     scan_in[5],         inverted
+                           scan_out[5]
+6      core_clk    661     scan_in[6],         inverted
+                           scan_out[6]
+7      core_clk    661     scan_in[7],         inverted
+                           scan_out[7]
+8      fabric_clk  105     scan_in[8],         inverted
+                           scan_out[8]
+=====  ==========  ======  ==================  ================
+
+A flop at position k from ``scan_in`` holds the applied bit inverted when k is
+even. A full load takes 661 cycles of ``core_clk`` and 105 cycles of
+``fabric_clk``.
+
+``fal.shift.sdc`` runs both clocks at 10 ns with the functional uncertainties,
+holds ``scan_en`` at 1 by case analysis and gives every port a budget of 50%
+of the period (5.0 ns) and a ``-min`` delay of 0, with the same driver and
+load as in functional mode. ``scan_en`` is timed against both clocks. The
+crossings keep their functional bound of 941 ps. Run 15 met shift setup by
++741.4 ps at SS and hold by +9.9 ps at FF (sign-off).
+
+
+8. Power
+========
+
+The figures below come from the bench's workload and idle runs on the final
+netlist at TT, at 941 ps and 2.0 ns. The activity comes from a simulation
+without cell delays, so glitch power is left out. Sign-off adds the
+specification's estimate of 16 mW for the six SRAMs (3 mW for each
+fakeram_256x64 and 2 mW for each fakeram7_128x64, Specification, section 13)
+to what their typical views state, while the project's power check takes the
+views alone. Every figure that includes the SRAMs is an estimate.
+
+======================================  ==========================  ======================
+Figure                                  Value                       Source
+======================================  ==========================  ======================
+Block, workload                         49.9 mW, 33.2 mW of it in   run 15, sign-off
+                                        the SRAMs (estimate)
+Standard cells, workload (sustained)    17.98 mW                    run 15, power check
+Standard cells, idle                    1.73 mW, 9.65% of           run 15, power check
+                                        sustained (at most 15%)
+SRAMs, workload, typical views          17.96 mW (estimate)         run 15, power check
+SRAMs, idle, typical views              6.49 mW (estimate)          run 15, power check
+Flops behind clock gates                95.4% (5,142 of 5,391,      run 15, measure
+                                        at least 92%)
+======================================  ==========================  ======================
+
+The state and seed SRAMs are clocked from the ungated tree, so they draw most
+of the idle power.
+
+
+9. Omissions, Estimates and Known Weaknesses
+============================================
+
+The views leave out or estimate the following:
+
+* The SRAMs have typical views only. Every timing arc through an SRAM, the
+  hold margin at its inputs (10% derate at every corner), the block's power
+  and its IR drop rest on those views and are estimates.
+* The GDS holds the six SRAMs as empty cells, since the kit has no layout for
+  them. Sign-off's DRC and LVS took them as black boxes with their LEF pins.
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins (no opens, no shorts in run 15) and extracted no device.
+* One set of extraction rules serves the slow and the fast corner, in the
+  SPEF and in both timing models.
+* The timing models describe the functional mode only, and no TT model is
+  written. Scan shift is timed at the block level only.
+* The abstract carries no antenna values, and the kit has no antenna rules,
+  so no antenna check covers the nets that cross the block's edge.
+* No scan chain description is among the views. The chain order is in the
+  flow's chain list of the build folder.
+* Glitch power is not counted (section 8).
+
+The known weaknesses that matter at the top are these:
+
+* The DRC deck ran on 39 of the 192 windows of the layout in run 15 and found
+  no violation in the rules it judges. A further 15,629 markers lie in 16
+  rules that stock blocks break too and were not judged, and a full-chip DRC
+  will meet them.
+* The logic equivalence check compared the netlists with ``scan_en`` at 0
+  only, and the scan outputs not at all. The chains are covered by the
+  project's own shift simulation of the final netlist (section 7).
+* Sign-off checked the clock-domain crossings for structure only and did not
+  search shift mode.
+* After a core reset, three registers of the address generator are loaded
+  with unknown values during the gate linger cycles. They are loaded again at
+  every fragment start, and no fragment after a reset has been simulated at
+  gate level.
+* Run 15's routed repair routed 8 root clock nets again, ``core_clk`` among
+  them, with the default spacing in place of their double-spacing rule.
+* The abstract leaves the 1.057 um strip along the north edge unblocked
+  (section 2.3).

@@ -660,36 +660,74 @@ The idle state (no fragment in flight, between wedges and during seeks) must
 draw at most 15% of the sustained standard-cell power at TT, and at least 92%
 of the flops must be behind clock gates. Three root gates, each a
 fal_clock_gate (ICGx1_ASAP7_75t_L), stop whole parts of the core domain. They
-are listed below.
+are listed below with the busy term of each enable.
 
-==========  ==============================================  =====================================
-Gate        Clocks                                          Busy term of the enable
-==========  ==============================================  =====================================
-gate_r0     stitcher 0 (gated part), fill 0, window 0,      registered start flag, fragment open
-            interpolator 0                                  or stored pairs not yet written to
-                                                            the buffer (stitcher), sequencer
-                                                            not idle
-gate_r1     the same parts of reader 1                      as gate_r0, for reader 1
-gate_align  fal_addr_gen, fal_timing_loop, fal_skew_loop    sequencer not idle or alignment in
-                                                            progress
-==========  ==============================================  =====================================
+============  ============================================  ====================================
+Enable        Clocks                                        Busy term
+============  ============================================  ====================================
+gate_reader0  stitcher 0 (gated part), fill 0, window 0,    registered start flag s0, fragment
+              interpolator 0                                open, pairs of reader 0 stored but
+                                                            not yet written to the buffer,
+                                                            sequencer busy
+gate_reader1  the same parts of reader 1                    as gate_reader0, with s1 and the
+                                                            pairs of reader 1
+gate_align    fal_addr_gen, fal_timing_loop, fal_skew_loop  sequencer busy
+============  ============================================  ====================================
 
-The sequencer is not idle from the moment a fragment is queued until its
-state load, alignment, drain and save are done. The enable of each root gate
-is ``reset_q | busy | linger``, where ``reset_q`` is the core reset port
-registered on the ungated clock and linger holds the gate open for three
-cycles after its busy term falls. The linger lets the last buffer write and
-the SRAM wrapper registers behind it complete before the clock stops. The
-gated units reset from the same ``reset_q`` (``core_reset``), so every gated
-control flop sees an edge in reset, at the edges that follow those at which
-the port was sampled low. The port itself never reaches a gate enable,
+The enable of each root gate is ``reset_q | busy | linger``. ``reset_q`` is
+the core reset port registered on the ungated clock, and linger is a
+three-stage shift register of the busy term. Cycle n is the core clock cycle
+that begins with rising edge n, and a term is present in cycle n when it holds
+between edges n and n + 1. Each enable is asserted in every cycle in which
+``reset_q`` or its busy term is present and in the three cycles that follow,
+and it is deasserted in all other cycles. It therefore rises in the cycle of
+its first cause, in time for the edge that ends that cycle, and falls in the
+fourth cycle after its last cause. Causes separated by three idle cycles or
+fewer keep the gate open throughout. The linger lets the last buffer write and
+the SRAM wrapper registers behind it complete before the clock stops.
+
+``reset_q`` is present in each cycle whose first edge samples ``core_rst_n``
+low. The start flag s0 is present in the cycle after the pair with
+``fe0_start`` is presented, which is the cycle in which the sequencer decides
+on the fragment (Interface, section 3.1). The sequencer is busy from the
+second cycle after the start flags of an accepted fragment until its state
+load, alignment, drain and save are done. This is the sixth cycle after the
+cycle in which the fragment's last step is presented (``aln_valid`` and
+``aln_last`` high), or the seventh when its descriptor sets the save bit. A
+fragment queued behind another keeps the sequencer busy, apart from one idle
+cycle between the two, which the linger bridges. A core reset ends the busy
+sequence and closes an open fragment. A fragment is open, and its pairs wait
+to be written, only from the cycle after its start flags until it closes, and
+from the cycle after that on the sequencer is busy with it or with an earlier
+fragment.
+
+The resulting enable timing for single events in an otherwise idle block is
+listed below. Cycle n is the first cycle of the event, and L is the cycle in
+which the fragment's last step is presented.
+
+=========================================  ==========================  ========================
+Event from cycle n                         gate_reader0, gate_reader1  gate_align
+=========================================  ==========================  ========================
+core reset, ``core_rst_n`` sampled low at  asserted n to m + 3         asserted n to m + 3
+edges n to m
+start flags of a dropped fragment          asserted n to n + 3 on      not asserted
+                                           each reader with a flag
+start flags of an accepted fragment        asserted n to L + 9         asserted n + 2 to L + 9
+the same with the save bit set             asserted n to L + 10        asserted n + 2 to L + 10
+=========================================  ==========================  ========================
+
+A reader enable thus equals ``gate_align`` in every cycle except the cycle of
+that reader's start flag and the three that follow, in which it is asserted.
+The gated units reset from the same ``reset_q`` (``core_reset``), so every
+gated control flop sees an edge in reset, at the edges that follow those at
+which the port was sampled low. The port itself never reaches a gate enable,
 because the gate latches at the tree root are clocked about 165 ps ahead of
 the registers and its budget leaves no time for that. The address generator
 also clears ``aln_valid`` from the port, so the output is low from the first
-cycle of a reset. The
-port registers of each reader (16 sample and 2 flag bits) stay on the ungated
-clock, and the reader's gate opens from the registered start flag, so the
-first pair of a fragment that starts from idle is kept.
+cycle of a reset. The port registers of each reader (16 sample and 2 flag
+bits) stay on the ungated clock, and the reader's gate opens from the
+registered start flag, so the first pair of a fragment that starts from idle
+is kept.
 
 Below the root gates synthesis infers register-level gates from clean enables
 (``if (adv) q <= d;``). The descriptor slot, the state staging register and
@@ -759,9 +797,12 @@ A_core                              sum                                         
 ==================================  ==========================================  ==========
 
 This gives H = 111.9 um and W = 156.6 um, so the core is about 157 x 112 um.
-The flow recomputes the outline with the same steps from the cell area of the
-netlist it reads, rounds it to the row (0.270 um) and site (0.054 um) grid and
-adds the die margin. The outline of the block is recorded below.
+At the RTL freeze the flow computed the outline with the same steps from the
+cell area of the netlist, rounded it to the row (0.270 um) and site
+(0.054 um) grid and added the die margin. The outline has been fixed since
+then: the floorplan takes the frozen core and die and reports the starting
+utilization against them, so a later RTL change cannot move the outline. The
+outline of the block is recorded below.
 
 ========================  ====================  ====================
 Item                      Derived above         Floorplan report
@@ -978,8 +1019,19 @@ The same runs check the gate-level netlists with the project's SRAM models.
 
 The project's own scripts cover the following:
 
-* a four-state reset simulation (Icarus), in which no control output is
-  unknown after a reset while idle and after a scan shift sequence (planned),
+* a four-state reset simulation (Icarus) of the final netlist, in which no
+  control output is unknown after a reset while idle and after a scan shift
+  sequence,
+* a four-state simulation of fragments after core resets (while idle, in
+  mid-fragment and straight after a shift sequence), in which every
+  ``aln_*`` output is known and equal to the model's from the first cycles
+  allowed,
+* the root gate rule of section 11.2, checked cycle by cycle in every
+  testbench run on the RTL with the enables tapped at the gate cells, and
+  shown to fail on the two linger mutants that the sign-off bench, which
+  sees only the ports, cannot catch,
+* a check that every clock net keeps the spacing rule of the clock tree in
+  the final database,
 * a scan shift simulation through every chain,
 * the gated-flop share and the idle-to-sustained power ratio, from the idle
   and workload runs on the final netlist,
