@@ -240,20 +240,21 @@ check: $(BUILD)/3_place.odb
 # ============================================================================
 
 # The sign-off command and the project's own checks of the final netlist and
-# database. Every check runs even when an earlier one fails, and the target
-# fails when any of them did. SIGNOFF OPEN (every miss on the pending list)
-# exits 0.
+# database. The own checks run while sign-off does, and the timing excerpt
+# of sign-off's reports after it. Every check runs even when an earlier one
+# fails, and the target fails when any of them did. SIGNOFF OPEN (every miss
+# on the pending list) exits 0.
 CHECKS   := build/checks
 FINAL    := $(BUILD)/6_final
 
 own_checks = \
-	scan_shift "python3 checks/scan_shift.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/scan_shift" \
-	reset_x    "python3 checks/reset_x.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/reset_x" \
+	scan_shift     "python3 checks/scan_shift.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/scan_shift" \
+	reset_x        "python3 checks/reset_x.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/reset_x" \
 	reset_fragment "python3 checks/reset_fragment.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/reset_fragment" \
-	measure    "python3 checks/measure.py --odb $(FINAL).odb --spef $(FINAL).spef --placed $(BUILD)/3_place.odb --out $(CHECKS)/measure" \
-	power      "python3 checks/power.py --netlist $(FINAL).v --odb $(FINAL).odb --spef $(FINAL).spef --out $(CHECKS)/power" \
-	clock_rules "TREE=$(BUILD)/4_cts.odb FINAL=$(FINAL).odb openroad -no_init -exit checks/clock_rules.tcl" \
-	timing_record "python3 checks/timing_record.py build/signoff/fal"
+	measure        "python3 checks/measure.py --odb $(FINAL).odb --spef $(FINAL).spef --placed $(BUILD)/3_place.odb --out $(CHECKS)/measure" \
+	power          "python3 checks/power.py --netlist $(FINAL).v --odb $(FINAL).odb --spef $(FINAL).spef --out $(CHECKS)/power" \
+	clock_rules    "TREE=$(BUILD)/4_cts.odb FINAL=$(FINAL).odb openroad -no_init -exit checks/clock_rules.tcl" \
+	root_gates     "python3 checks/root_gates.py --jobs 3 --build $(CHECKS)/root_gates"
 
 # Sign-off's own thread count; SIGNOFF_ARGS="-j 10 --record" writes the
 # run's figures into runs/signoff.csv
@@ -261,10 +262,9 @@ SIGNOFF_ARGS ?= -j 10
 
 signoff: $(BUILD)/6_final.odb
 	@mkdir -p $(CHECKS)
-	@failed=0; \
-	echo "== signoff"; \
-	$(SIGNOFF) $(SIGNOFF_ARGS) > $(CHECKS)/signoff.log 2>&1 || failed=1; \
-	grep -E "^(PASS|FAIL|OPEN|N/A|SKIP)|^SIGNOFF" $(CHECKS)/signoff.log; \
+	@rm -f $(CHECKS)/signoff.rc; \
+	( $(SIGNOFF) $(SIGNOFF_ARGS) > $(CHECKS)/signoff.log 2>&1; echo $$? > $(CHECKS)/signoff.rc ) & \
+	failed=0; \
 	set -- $(own_checks); \
 	while [ $$# -gt 0 ]; do \
 	    echo "== $$1"; \
@@ -272,6 +272,13 @@ signoff: $(BUILD)/6_final.odb
 	    tail -1 $(CHECKS)/$$1.log; \
 	    shift 2; \
 	done; \
+	wait; \
+	echo "== signoff"; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|SKIP)|^SIGNOFF" $(CHECKS)/signoff.log; \
+	[ "$$(cat $(CHECKS)/signoff.rc 2>/dev/null)" = 0 ] || failed=1; \
+	echo "== timing_record"; \
+	python3 checks/timing_record.py build/signoff/fal > $(CHECKS)/timing_record.txt 2>&1 || failed=1; \
+	head -12 $(CHECKS)/timing_record.txt; \
 	exit $$failed
 
 # Release: the views, the integration trial, the pictures, and sign-off's
@@ -299,6 +306,7 @@ ci:
 	exit $$(( flow || checks ))
 	time $(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/ci-early
 	time $(MAKE) --no-print-directory check
+	time python3 checks/root_gates.py --jobs 3 --build $(CHECKS)/root_gates
 
 clean:
 	rm -rf $(BUILD)

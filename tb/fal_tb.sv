@@ -183,6 +183,8 @@ module fal_tb;
   endfunction
 
   function automatic void finish_bench();
+    if (root_gate_check)
+      check_root_gates();
     $display("RUN %s: %0d steps compared, %0d AHB transfers, %0d core resets, %0d fabric resets, %0d core cycles, %0d misses",
              run_name, compared_steps, ahb_transfers, core_resets, fabric_resets, core_cycle, misses);
     $display("FIGURE cycles %0d", core_cycle);
@@ -425,6 +427,7 @@ module fal_tb;
   int          received     [FRAG_LIMIT];
   longint      first_seen   [FRAG_LIMIT];
   longint      last_seen    [FRAG_LIMIT];
+  bit          last_given   [FRAG_LIMIT];
   logic [41:0] received_mem [EXPECT_WORDS];
   int          monitor_current = -1;
   int          monitor_next = 0;
@@ -439,6 +442,7 @@ module fal_tb;
   always @(negedge core_clk) begin
     core_cycle++;
     core_monitor();
+    record_gates();
     if (core_cycle > watchdog_cycles) begin
       miss("watchdog: run did not finish");
       finish_bench();
@@ -569,8 +573,10 @@ module fal_tb;
     last_seen[f] = core_cycle;
     if (!frag_flags[f][3])
       compare_step(f, pos, 1'b1, 1'b1);
-    if (aln_last)
+    if (aln_last) begin
+      last_given[f] = 1'b1;
       close_fragment(f, 1'b1, 1'b0);
+    end
   endfunction
 
   // first cycle of a core reset: everything in flight is gone
@@ -659,6 +665,162 @@ module fal_tb;
     aligned_prev = aligned_now;
     desc_ready_prev = desc_ready;
     core_reset_q_prev = in_reset;
+  endfunction
+
+  // ==========================================================================
+  // Root clock gates
+  // ==========================================================================
+
+  localparam int GATE_READER0    = 0;
+  localparam int GATE_READER1    = 1;
+  localparam int GATE_ALIGN      = 2;
+  localparam int LINGER          = 3;
+  localparam int SEQUENCER_START = 2;
+  localparam int SEQUENCER_TAIL  = 6;
+  localparam int GATE_RESET      = 3;
+  localparam int GATE_START0     = 4;
+
+  // enables as the taps in the gate cells see them, with +root_gates only
+  bit          root_gate_check = 1'b0;
+  logic [2:0]  root_enable;
+  int          root_taps [3] = '{0, 0, 0};
+
+  // per core cycle: start flags, reset, enables
+  logic [5:0]  gate_record [$];
+  int          gate_mismatches = 0;
+
+  function automatic void record_gates();
+    if (root_gate_check)
+      gate_record.push_back({fe1_start, fe0_start, !core_rst_n, root_enable});
+  endfunction
+
+  function automatic string gate_name(input int gate);
+    case (gate)
+      GATE_READER0: return "gate_reader0";
+      GATE_READER1: return "gate_reader1";
+      default:      return "gate_align";
+    endcase
+  endfunction
+
+  function automatic void gate_miss(input int gate, input bit value, input longint from, input longint to);
+    gate_mismatches++;
+    miss($sformatf("root gate enable %s %s in cycles %0d to %0d, want %s",
+                   gate_name(gate), choose(value, "high", "low"), from, to, choose(value, "low", "high")));
+  endfunction
+
+  // Each enable is high in the cycles of its causes and the LINGER cycles
+  // after them, and low in all others. The sequencer is busy from
+  // SEQUENCER_START cycles after a fragment is accepted until SEQUENCER_TAIL
+  // cycles after its last step, one more with a save, or until a core reset.
+  // A fragment is taken as accepted when it gave a step. One that gave none
+  // and may have been cut by a reset before its first step leaves gate_align
+  // free until that reset; the readers are then held to gate_align as seen.
+  function automatic void check_root_gates();
+    int      cycles = gate_record.size();
+    bit      reset_at [] = new[cycles + 2];
+    bit      busy_must [] = new[cycles + 2];
+    bit      busy_may [] = new[cycles + 2];
+    longint  first_cycle = 0;
+    longint  last_reset = -100;
+    longint  last_busy = -100;
+    longint  last_may = -100;
+    longint  last_start [2] = '{-100, -100};
+    longint  wrong_from [3] = '{0, 0, 0};
+    bit      wrong_value [3];
+    longint  open_cycles [3] = '{0, 0, 0};
+    longint  checked = 0;
+    logic [5:0] entry;
+    bit      align_want;
+    bit      align_known;
+    bit      want [3];
+
+    for (int gate = 0; gate < 3; gate++)
+      if (root_taps[gate] != 1) begin
+        miss($sformatf("root gate %s found %0d times in the design, want once", gate_name(gate), root_taps[gate]));
+        return;
+      end
+
+    for (int c = 1; c <= cycles; c++) begin
+      reset_at[c] = gate_record[c - 1][GATE_RESET];
+      if (reset_at[c] && first_cycle == 0)
+        first_cycle = c;
+    end
+    if (first_cycle == 0) begin
+      miss("no core reset recorded, root gates not checked");
+      return;
+    end
+
+    // sequencer busy from the fragments
+    for (int f = 0; f < frag_count; f++) begin
+      longint accepted;
+      longint cut;
+      longint busy_end;
+      if (!started[f])
+        continue;
+      accepted = start_cycle[f] + 1;
+      cut = cycles;
+      for (longint c = accepted + 1; c <= cycles; c++)
+        if (reset_at[c]) begin
+          cut = c;
+          break;
+        end
+      if (received[f] > 0) begin
+        busy_end = last_given[f] ? last_seen[f] + SEQUENCER_TAIL + longint'(frag_desc[f][10]) : cut;
+        if (busy_end > cut)
+          busy_end = cut;
+        for (longint c = accepted + SEQUENCER_START; c <= busy_end; c++)
+          busy_must[c] = 1'b1;
+      end else if (frag_flags[f][3] && cut < cycles) begin
+        busy_end = cut;
+        for (int g = f + 1; g < frag_count; g++)
+          if (started[g] && received[g] > 0 && first_seen[g] < busy_end)
+            busy_end = first_seen[g];
+        if (busy_end == cut)
+          for (longint c = accepted + SEQUENCER_START; c <= busy_end; c++)
+            busy_may[c] = 1'b1;
+      end
+    end
+
+    // cycle by cycle from the first reset
+    for (longint c = first_cycle; c <= cycles; c++) begin
+      entry = gate_record[c - 1];
+      if (reset_at[c])
+        last_reset = c;
+      if (busy_must[c])
+        last_busy = c;
+      if (busy_may[c])
+        last_may = c;
+      for (int r = 0; r < 2; r++)
+        if (entry[GATE_START0 + r])
+          last_start[r] = c;
+
+      align_want = (c - last_reset <= LINGER) || (c - last_busy <= LINGER);
+      align_known = align_want || (c - last_may > LINGER);
+      want[GATE_ALIGN] = align_known ? align_want : entry[GATE_ALIGN];
+      for (int r = 0; r < 2; r++)
+        want[r] = want[GATE_ALIGN] || (c - last_start[r] <= LINGER);
+
+      checked++;
+      for (int gate = 0; gate < 3; gate++) begin
+        bit wrong = entry[gate] != want[gate];
+        if (entry[gate])
+          open_cycles[gate]++;
+        if (wrong_from[gate] != 0 && (!wrong || entry[gate] != wrong_value[gate])) begin
+          gate_miss(gate, wrong_value[gate], wrong_from[gate], c - 1);
+          wrong_from[gate] = 0;
+        end
+        if (wrong && wrong_from[gate] == 0) begin
+          wrong_from[gate] = c;
+          wrong_value[gate] = entry[gate];
+        end
+      end
+    end
+    for (int gate = 0; gate < 3; gate++)
+      if (wrong_from[gate] != 0)
+        gate_miss(gate, wrong_value[gate], wrong_from[gate], cycles);
+
+    $display("root gates: %0d cycles checked, open %0d, %0d and %0d of them (reader 0, reader 1, align), %0d mismatches",
+             checked, open_cycles[GATE_READER0], open_cycles[GATE_READER1], open_cycles[GATE_ALIGN], gate_mismatches);
   endfunction
 
   // ==========================================================================
@@ -1412,6 +1574,7 @@ module fal_tb;
       start_cycle[f] = 0;
       first_seen[f] = 0;
       last_seen[f] = 0;
+      last_given[f] = 1'b0;
       desc_taken[f] = 1'b0;
       reset_done_before[f] = 1'b0;
       expect_steps[f] = 0;
@@ -1820,6 +1983,9 @@ module fal_tb;
     // +samples=0 checks framing and control only, to localize a datapath fault
     if ($test$plusargs("samples=0"))
       compare_samples = 1'b0;
+    // +root_gates checks the gate enables, through the taps of a separate bind file
+    if ($test$plusargs("root_gates"))
+      root_gate_check = 1'b1;
     power_up();
     case (run_name)
       "workload":     run_workload();
