@@ -22,82 +22,89 @@ changes the macro arrangement of the plan. Findings B1 to B3 were made while
 the units were built and tested, and each was fixed in the design and in the
 specification. No requirement was eased.
 
-The testbench runs are described in Specification, section 14.2. The findings
-are listed below with their severity, the fix and the test or run that covers
-each.
+The testbench runs (bench runs) are described in Specification, section 14.2.
+Run 16, the clean rebuild of release 1.0, is the latest whole sign-off run.
+In it every bench run passed on the RTL and on the synthesized and final
+netlists, and the project's own checks of make signoff passed on the final
+netlist and database. The findings are listed
+below with their severity, the fix and the test or run that covers each.
 
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
 | ID    | Failing case                             | Severity  | Fix, or reason for none                  | Covered by                   |
 +=======+==========================================+===========+==========================================+==============================+
-| R1    | A fragment that starts from idle loses   | serious   | The port registers (16 sample and 2 flag | Run split, whose             |
-|       | its first sample pair. With the reader's |           | bits per reader) are on the ungated      | continuations start from     |
-|       | root gate shut, the flag register        |           | clock with a matching delay stage. The   | idle after their gaps, and   |
-|       | catches the start but the gated sample   |           | root gate opens from the registered      | every fragment after an idle |
-|       | register gets no edge, so it first holds |           | start flag (Specification, section       | gap in run workload, all     |
-|       | the second pair. Every split sector      |           | 11.2).                                   | compared bit-exact.          |
+| R1    | A fragment that starts from idle loses   | serious   | The port registers (16 sample and 2 flag | Bench runs split (every      |
+|       | its first sample pair. With the reader's |           | bits per reader) are on the ungated      | continuation starts from     |
+|       | root gate shut, the flag register        |           | clock with a matching delay stage. The   | idle) and workload,          |
+|       | catches the start but the gated sample   |           | root gate opens from the registered      | bit-exact, run 16.           |
+|       | register gets no edge, so it first holds |           | start flag (Specification, section       |                              |
+|       | the second pair. Every split sector      |           | 11.2).                                   |                              |
 |       | joins two samples short.                 |           |                                          |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| R2    | Gated units never see a reset. A core    | serious   | The enable of every root gate is the OR  | Four-state reset simulation  |
-|       | reset while idle or straight after a     |           | of the core reset registered on the      | in Icarus, own script        |
-|       | scan shift finds the root gates shut, so |           | ungated clock and the busy term, and the | (planned), with a reset      |
-|       | the stitchers, fills and NCO keep        |           | gated units reset from that register, so | while idle and after a shift |
-|       | unknown control state, which the next    |           | every gate is open at the edges of a     | sequence. Run reset_core.    |
-|       | fragment uses.                           |           | reset (Specification, section 11.2).     |                              |
+| R2    | Gated units never see a reset. A core    | serious   | The enable of every root gate is the OR  | checks/reset_x.py,           |
+|       | reset while idle or straight after a     |           | of the core reset registered on the      | four-state reset while idle  |
+|       | scan shift finds the root gates shut, so |           | ungated clock and the busy term, and the | and after a shift sequence,  |
+|       | the stitchers, fills and NCO keep        |           | gated units reset from that register, so | an own check of make         |
+|       | unknown control state, which the next    |           | every gate is open at the edges of a     | signoff, run 16. Bench run   |
+|       | fragment uses.                           |           | reset (Specification, section 11.2).     | reset_core, run 16.          |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| R3    | A one-cycle core reset can pass unseen   | serious   | A core reset starts the restart          | Run reset_core (one-cycle    |
-|       | by the fabric side, which then waits for |           | handshake, and the fabric ends a pending | core reset during an AHB     |
-|       | an acknowledge forever with              |           | transfer with ERROR. Transfers during    | seed write and a register    |
-|       | ahb_hreadyout low. A seed write executed |           | the core reset and its restart end with  | read), then run first_cycle. |
-|       | just before the reset is kept while the  |           | ERROR and no effect. The interface gives |                              |
+| R3    | A one-cycle core reset can pass unseen   | serious   | A core reset starts the restart          | Bench runs reset_core        |
+|       | by the fabric side, which then waits for |           | handshake, and the fabric ends a pending | (one-cycle core reset during |
+|       | an acknowledge forever with              |           | transfer with ERROR. Transfers during    | an AHB seed write and a      |
+|       | ahb_hreadyout low. A seed write executed |           | the core reset and its restart end with  | register read) and           |
+|       | just before the reset is kept while the  |           | ERROR and no effect. The interface gives | first_cycle, run 16.         |
 |       | fabric answers ERROR.                    |           | the outcome of a transfer in flight      |                              |
 |       |                                          |           | across the reset, and a master treats    |                              |
 |       |                                          |           | one that ends with ERROR as having an    |                              |
 |       |                                          |           | undefined effect (Interface, sections    |                              |
 |       |                                          |           | 6.2, 10.4 and 10.5).                     |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| R4    | A short fabric reset clears the fabric's | serious   | A restart handshake follows either       | Run reset_fabric (one-cycle  |
-|       | acknowledge synchronizer while the core  |           | reset. The fabric raises a request only  | fabric reset in mid-read,    |
-|       | still holds the acknowledge high. The    |           | after the restart and after seeing the   | reads in the first cycles    |
-|       | next read ends with the previous read's  |           | acknowledge low (Interface, section      | after, data checked).        |
-|       | data, and every later read stays one     |           | 10.4).                                   |                              |
+| R4    | A short fabric reset clears the fabric's | serious   | A restart handshake follows either       | Bench run reset_fabric       |
+|       | acknowledge synchronizer while the core  |           | reset. The fabric raises a request only  | (one-cycle fabric reset in   |
+|       | still holds the acknowledge high. The    |           | after the restart and after seeing the   | mid-read, reads in the first |
+|       | next read ends with the previous read's  |           | acknowledge low (Interface, section      | cycles after, data checked), |
+|       | data, and every later read stays one     |           | 10.4).                                   | run 16.                      |
 |       | behind.                                  |           |                                          |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| R5    | With a deeper reset tree the logic       | serious   | Each unit registers its domain's reset   | Run first_cycle (an AHB      |
-|       | leaves reset one edge after the port     |           | once from the port. Port registers have  | access, a descriptor and a   |
-|       | while ahb_hreadyout is already high. An  |           | no reset. desc_ready is low in reset and | fragment start in the first  |
-|       | AHB transfer, a descriptor or a fragment |           | high from the first cycle after          | cycle after each reset).     |
-|       | start in the first cycle after reset is  |           | (Specification, section 10, and          |                              |
+| R5    | With a deeper reset tree the logic       | serious   | Each unit registers its domain's reset   | Bench run first_cycle (an    |
+|       | leaves reset one edge after the port     |           | once from the port. Port registers have  | AHB access, a descriptor and |
+|       | while ahb_hreadyout is already high. An  |           | no reset. desc_ready is low in reset and | a fragment start in the      |
+|       | AHB transfer, a descriptor or a fragment |           | high from the first cycle after          | first cycle after each       |
+|       | start in the first cycle after reset is  |           | (Specification, section 10, and          | reset), run 16.              |
 |       | accepted and lost.                       |           | Interface, section 10).                  |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| R6    | The platform's SRAM models are unusable. | moderate  | The project's behavioural models write   | Every run on RTL and         |
-|       | The fakeram_256x64 model ORs each write  |           | plainly and hold read data until the     | netlists. The buffer wraps   |
-|       | into the old word, so reads after a      |           | next read (Interface, section 9.3).      | in run workload.             |
-|       | buffer wrap return mixed data. The       |           |                                          |                              |
-|       | fakeram7_128x64 model is empty.          |           |                                          |                              |
+| R6    | The platform's SRAM models are unusable. | moderate  | The project's behavioural models write   | Every bench run, on the RTL  |
+|       | The fakeram_256x64 model ORs each write  |           | plainly and hold read data until the     | and both netlists with the   |
+|       | into the old word, so reads after a      |           | next read (Interface, section 9.3).      | project's models, run 16.    |
+|       | buffer wrap return mixed data. The       |           |                                          | The buffer wraps in bench    |
+|       | fakeram7_128x64 model is empty.          |           |                                          | run workload.                |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| R7    | A 15 um macro channel leaves 11 um       | moderate  | Channels are at least 18 um, pairs stand | Floorplan check in CI (keep- |
-|       | between the halos, less than the 14 um   |           | back to back, and slivers are blocked    | outs, utilization). Sign-off |
-|       | that tapped rows need, and the gaps      |           | and subtracted when the core is sized    | placement (taps).            |
-|       | between pairs are unusable. The real     |           | (Specification, section 12).             |                              |
-|       | utilization would be about 51%.          |           |                                          |                              |
+| R7    | A 15 um macro channel leaves 11 um       | moderate  | Channels are at least 18 um, pairs stand | make check, the floorplan    |
+|       | between the halos, less than the 14 um   |           | back to back, and slivers are blocked    | check (halos, channels,      |
+|       | that tapped rows need, and the gaps      |           | and subtracted when the core is sized    | utilization), in CI, failure |
+|       | between pairs are unusable. The real     |           | (Specification, section 12).             | trials in run 04. Sign-off   |
+|       | utilization would be about 51%.          |           |                                          | placement check (taps), run  |
+|       |                                          |           |                                          | 16.                          |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| R8    | Hold fails at FF by about 19 ps on all   | moderate  | Delay cells are budgeted at the SRAM     | Sign-off timing, hold at FF. |
-|       | 442 SRAM inputs, because the typical-    |           | inputs, with room kept in the macro      |                              |
+| R8    | Hold fails at FF by about 19 ps on all   | moderate  | Delay cells are budgeted at the SRAM     | Sign-off slack check, hold   |
+|       | 442 SRAM inputs, because the typical-    |           | inputs, with room kept in the macro      | at FF in both modes, run 16. |
 |       | only views give a 50 ps hold that takes  |           | channels (Specification, section 12.2).  |                              |
 |       | the 10% derate.                          |           |                                          |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| R9    | The ungated port registers sit one or    | moderate  | Port registers are held within 30 ps of  | Own clock-tree script. Sign- |
-|       | two gate delays ahead of the gated mean  |           | the mean arrival at SS and FF, and the   | off port skew.               |
-|       | arrival and can fall outside the sign-   |           | ungated branches are padded              |                              |
-|       | off window.                              |           | (Specification, section 11.3).           |                              |
+| R9    | The ungated port registers sit one or    | moderate  | Port registers are held within 30 ps of  | checks/measure.py (port      |
+|       | two gate delays ahead of the gated mean  |           | the mean arrival at SS and FF, and the   | registers at SS and FF), an  |
+|       | arrival and can fall outside the sign-   |           | ungated branches are padded              | own check of make signoff,   |
+|       | off window.                              |           | (Specification, section 11.3).           | and sign-off port skew, run  |
+|       |                                          |           |                                          | 16.                          |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| R10   | Only about 91% of the flops are gated,   | moderate  | These registers are gated by their load  | Own gated-flop script on the |
-|       | because the descriptor queue, the        |           | enables, which leaves about 100 flops    | final netlist, from runs     |
-|       | staging register and the AHB holding     |           | ungated (Specification, section 11.2).   | idle and workload.           |
-|       | registers were left on free clocks.      |           |                                          |                              |
+| R10   | Only about 91% of the flops are gated,   | moderate  | These registers are gated by their load  | checks/measure.py (gated     |
+|       | because the descriptor queue, the        |           | enables, which leaves about 100 flops    | flops of the final database) |
+|       | staging register and the AHB holding     |           | ungated (Specification, section 11.2).   | and checks/power.py (bench   |
+|       | registers were left on free clocks.      |           |                                          | runs idle and workload), own |
+|       |                                          |           |                                          | checks of make signoff, run  |
+|       |                                          |           |                                          | 16.                          |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| S1    | After a one-cycle reset of either domain | serious   | Fixed in the specification by a restart  | Run reset_fabric.            |
-|       | an old acknowledge can end a new         |           | handshake after either reset. Both sides |                              |
+| S1    | After a one-cycle reset of either domain | serious   | Fixed in the specification by a restart  | Bench run reset_fabric, run  |
+|       | an old acknowledge can end a new         |           | handshake after either reset. Both sides | 16.                          |
 |       | transfer. A fabric reset during read A   |           | abandon the old transfer, bring request  |                              |
 |       | drops the request while the core is      |           | and acknowledge low and confirm it, and  |                              |
 |       | still reading, and read B, raised once   |           | no request is raised or executed before  |                              |
@@ -110,15 +117,15 @@ each.
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
 | S2    | The last steps of a fragment need taps   | serious   | Fixed in the specification by the end-   | The padding rule is checked  |
 |       | beyond its end, and further beyond on    |           | of-fragment padding rule. A fragment     | bit-exact at every fragment  |
-|       | reader 1 with a skew. If the issue       |           | gives exactly L/2 steps, taps outside    | end in every run, at the     |
-|       | waited for them, the last outputs,       |           | the fragment read 0 on both readers, and | skew extremes in run         |
-|       | aln_last and the save would wait for the |           | padding past the end counts as known     | skew_ends.                   |
+|       | reader 1 with a skew. If the issue       |           | gives exactly L/2 steps, taps outside    | end in every bench run, at   |
+|       | waited for them, the last outputs,       |           | the fragment read 0 on both readers, and | the skew extremes in bench   |
+|       | aln_last and the save would wait for the |           | padding past the end counts as known     | run skew_ends, run 16.       |
 |       | next fragment and use its samples, and   |           | once the fragment is closed, so no step  |                              |
 |       | the root gates would stay open through a |           | waits for a later fragment               |                              |
 |       | seek.                                    |           | (Specification, sections 5.1 and 6.5).   |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| S3    | A core reset that clears an accepted     | serious   | Fixed in the specification. A descriptor | Runs backpressure and        |
-|       | descriptor before its fragment starts,   |           | binds at its fragment's start and every  | reset_core.                  |
+| S3    | A core reset that clears an accepted     | serious   | Fixed in the specification. A descriptor | Bench runs backpressure and  |
+|       | descriptor before its fragment starts,   |           | binds at its fragment's start and every  | reset_core, run 16.          |
 |       | or a start seen on one reader only,      |           | start empties the slot. A fragment       |                              |
 |       | could pair every later fragment with the |           | without a descriptor, or with a start on |                              |
 |       | wrong descriptor or the wrong partner    |           | one reader only, is dropped on both      |                              |
@@ -128,41 +135,64 @@ each.
 |       |                                          |           | of every fragment that has not started   |                              |
 |       |                                          |           | (Interface, sections 3.2 and 4.3).       |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| S4    | Two AHB reads of a 64-bit state entry    | moderate  | Fixed in the specification. A low word   | Run ahb.                     |
+| S4    | Two AHB reads of a 64-bit state entry    | moderate  | Fixed in the specification. A low word   | Bench run ahb, run 16.       |
 |       | can straddle a save by the sequencer and |           | read captures the high half of the same  |                              |
 |       | return halves of two different states,   |           | entry in a read holding register, and    |                              |
 |       | which software could write back.         |           | the next high word read returns it       |                              |
 |       |                                          |           | (Interface, section 8.2).                |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| F1    | The first synthesis gives about 6,000    | serious   | Reader 0's pair stands in the north-west | Floorplan check in CI (keep- |
-|       | um2 of cells at DEPTH 96, so the 46%     |           | corner with reader 1's pair back to back | outs, utilization). Sign-off |
-|       | outline is about 157 um wide. The plan's |           | beside it, and the state and seed        | placement.                   |
-|       | single row of six macros needs 166.3 um  |           | memories are stacked in one column in    |                              |
-|       | with its outer halos and does not fit,   |           | the north-east corner, facing west into  |                              |
+| F1    | The first synthesis gives about 6,000    | serious   | Reader 0's pair stands in the north-west | make check (macro places,    |
+|       | um2 of cells at DEPTH 96, so the 46%     |           | corner with reader 1's pair back to back | channels, utilization) in    |
+|       | outline is about 157 um wide. The plan's |           | beside it, and the state and seed        | CI, failure trials in run    |
+|       | single row of six macros needs 166.3 um  |           | memories are stacked in one column in    | 04. Sign-off placement and   |
+|       | with its outer halos and does not fit,   |           | the north-east corner, facing west into  | macro checks, run 16.        |
 |       | and a core widened to hold it starts     |           | a channel of 18 um or more. This needs   |                              |
 |       | near 40% utilization.                    |           | 141.6 um (Specification, section 12).    |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| B1    | Near the positive skew limit a look-     | serious   | Each fill takes its look-ahead limit     | Run skew_ends, with F held   |
-|       | ahead limit taken from reader 0's base   |           | from the base of its own reader in stage | at its upper limit.          |
-|       | stops reader 1's fill short of its next  |           | A (Specification, section 6.4).          |                              |
+| B1    | Near the positive skew limit a look-     | serious   | Each fill takes its look-ahead limit     | Bench run skew_ends, with F  |
+|       | ahead limit taken from reader 0's base   |           | from the base of its own reader in stage | held at its upper limit, run |
+|       | stops reader 1's fill short of its next  |           | A (Specification, section 6.4).          | 16.                          |
 |       | step. At DEPTH 64, with the fine skew at |           |                                          |                              |
 |       | G - 3 and a base of -1, the next step    |           |                                          |                              |
 |       | needs coordinate 35 while the fill stops |           |                                          |                              |
 |       | at 33, and the pipeline stalls for good. |           |                                          |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| B2    | A core reset after the fabric has        | serious   | The core holds a second level, awaiting, | Runs reset_core,             |
+| B2    | A core reset after the fabric has        | serious   | The core holds a second level, awaiting, | Bench runs reset_core,       |
 |       | dropped rst_req in a restart leaves the  |           | from its reset until it sees rst_req,    | reset_fabric and             |
-|       | fabric waiting for in_restart low, while |           | and the fabric raises rst_req again when | first_cycle.                 |
+|       | fabric waiting for in_restart low, while |           | and the fabric raises rst_req again when | first_cycle, run 16.         |
 |       | the core holds it high and waits for a   |           | it sees awaiting. A settle time after    |                              |
 |       | new rst_req pulse. Every later AHB       |           | raising rst_req keeps levels of an       |                              |
 |       | transfer waits forever. Both resets at   |           | earlier restart from ending the new one  |                              |
 |       | power-on, with core_rst_n released after |           | (Interface, section 10.4).               |                              |
 |       | the fabric has dropped rst_req, show it. |           |                                          |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
-| B3    | At the start of every fragment the first | moderate  | A valid bit travels with each step, and  | Hold check of the testbench  |
-|       | advances move a sample computed from the |           | the aligned sample registers load only   | in every run.                |
-|       | previous fragment's addresses over the   |           | at an advance with a valid step in stage |                              |
-|       | refilled window into stage I3, so        |           | I2 (Specification, section 3.1).         |                              |
+| B3    | At the start of every fragment the first | moderate  | A valid bit travels with each step, and  | The testbench's check that   |
+|       | advances move a sample computed from the |           | the aligned sample registers load only   | the aligned outputs hold     |
+|       | previous fragment's addresses over the   |           | at an advance with a valid step in stage | while aln_valid is low, in   |
+|       | refilled window into stage I3, so        |           | I2 (Specification, section 3.1).         | every bench run, run 16.     |
 |       | aln_sample changes while aln_valid is    |           |                                          |                              |
 |       | low.                                     |           |                                          |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
+
+
+2. Checks Added after Run 15
+============================
+
+Two checks were added for the review of runs 01 to 15 and cover the items
+below by name. Both pass in run 16.
+
++-------------------------------------------+----------+------------------------------------+
+| Item                                      | Findings | Covered by                         |
++===========================================+==========+====================================+
+| Fragments after each core reset (while    | R2       | checks/reset_fragment.py, four     |
+| idle, in mid-fragment and straight after  |          | states on the final netlist, an    |
+| a shift sequence) in four states, every   |          | own check of make signoff, run 16. |
+| aligned output known and equal to the     |          |                                    |
+| model's.                                  |          |                                    |
++-------------------------------------------+----------+------------------------------------+
+| Root clock gate rule. Each enable is      | R1, R2   | checks/root_gates.py, every bench  |
+| asserted while the registered core reset  |          | run on the RTL with the enables    |
+| or its busy term is present and for three |          | tapped at the gate cells, and four |
+| cycles after, and deasserted otherwise    |          | mutations that it must catch, in   |
+| (Specification, section 11.2).            |          | make ci and make signoff, run 16.  |
++-------------------------------------------+----------+------------------------------------+

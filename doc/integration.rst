@@ -124,7 +124,7 @@ model and hold on the FF model.
 
 The outline was fixed at the RTL freeze. The core holds every cell, and the
 margin between core and outline holds only pins, their wires and the edges of
-the supply grid. The figures are listed below (run 15).
+the supply grid. The figures are listed below (run 16).
 
 ==========================  ==========================================
 Item                        Value
@@ -147,7 +147,7 @@ Rotations by 90 degrees are not allowed, because they would turn the M4 pins
 and the M9 straps across their layers' directions. The abstract states no
 SYMMETRY, so the orientation is set in the SoC floorplan.
 
-Every signal pin of run 15's abstract is centred on a routing track of its
+Every signal pin of run 16's abstract is centred on a routing track of its
 layer, 0.012 um plus a whole number of 0.048 um pitches from the block's
 origin, on M4 (y) and M5 (x) alike. The pins stay on the SoC's M4 and M5
 tracks with the kit's track definition (0.048 um pitch, first track 0.012 um
@@ -170,13 +170,13 @@ R180         east, west, north         0.108 plus a multiple of 0.432  multiple 
 ----------------------
 
 The abstract blocks every layer that the block uses, M1 to M9 and the
-threshold implants, with one rectangle from (0, 0) to (158.652, 114.503) in
-run 15's abstract. The SoC therefore routes nothing over the block on M1 to
+threshold implants, with one rectangle from (0, 0) to (158.652, 114.611) in
+run 16's abstract. The SoC therefore routes nothing over the block on M1 to
 M9. The kit's technology LEF defines V9 and a Pad layer above M9, which the
 abstract leaves free, so supply bumps or Pad-layer straps may cross the block.
-The blockage ends where the layout ends, at y = 114.503 um, and the strip of
-1.057 um above it along the north edge holds no shape of the block (run 15's
-GDS). It is still inside the outline, and the SoC should treat it as occupied.
+The blockage ends where the layout ends, at y = 114.611 um, and the strip of
+0.949 um above it along the north edge holds no shape of the block (run 16's
+abstract). It is still inside the outline, and the SoC should treat it as occupied.
 
 A halo of 2 um around the outline is recommended for the SoC's cells, as the
 block keeps around its own SRAMs. It leaves room for the end caps and taps of
@@ -188,16 +188,16 @@ port registers and drivers should stand close to their pins.
 3. Signal Pins
 ==============
 
-The block has 239 signal pins, 151 inputs and 88 outputs (run 15's abstract).
+The block has 239 signal pins, 151 inputs and 88 outputs (run 16's abstract).
 Of them 36 stand on the west edge, 43 on the east edge and 160 on the south
 edge, and none on the north edge, where the SRAMs stand. Each pin is a
 rectangle 0.024 um wide that reaches 0.084 um into the block (``core_clk``
 0.096 um), on M4 on the west and east edges and on M5 on the south edge. Pins
 of a group stand 0.624 um apart (13 tracks). ``core_clk`` enters near the
-centre of the south edge among the scan outputs, with ``scan_en`` 0.144 um
-(three M5 tracks) east of it.
+centre of the south edge among the scan outputs, and no other pin stands
+within three M5 tracks of it (the nearest, ``scan_out[6]``, 0.576 um away).
 
-The pin groups of run 15's abstract are listed below, each edge in block
+The pin groups of run 16's abstract are listed below, each edge in block
 coordinates at R0. Order and span run from bottom to top on the west and east
 edges and from west to east on the south edge. The order gives the bus bits in
 that direction, and the span gives the centres of the first and last pin.
@@ -210,7 +210,7 @@ that direction, and the span gives the centres of the first and last pin.
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid
 (Specification, section 13). They run vertically over the whole core and
-alternate between the two nets. The straps of run 15's abstract are listed
+alternate between the two nets. The straps of run 16's abstract are listed
 below, with x at the left edge of each strap.
 
 =====  =====  ======  ======  ==============================  ==================
@@ -227,7 +227,7 @@ horizontal M8 straps, 1.6 um wide at 21.6 um pitch for each net, and the
 layers down to the rails listed in Specification, section 13.
 
 M9 is the highest metal of the block, and the kit defines V9 and a Pad layer
-above it. The layout's M9 holds nothing but the 15 straps (run 15's GDS), so
+above it. The layout's M9 holds nothing but the 15 straps (run 16's GDS), so
 the SoC can join them in two ways:
 
 * from above, with V9 vias from Pad-layer straps or bumps onto the strap
@@ -247,12 +247,12 @@ adds its own drop, which the block's figure does not contain.
 
 The static drop of each rail is at most 3% of the 0.7 V supply (21 mV) from
 the SoC's supply to the block's cells. The block's own drop is computed by
-sign-off at the power of the bench workload (49.9 mW at TT, run 15), with each
+sign-off at the power of the bench workload (49.8 mW at TT, run 16), with each
 rail held at the ideal supply over its M9 pin shapes. The SRAMs count with
 their typical views and the estimates of Specification, section 13, so the
 block's drop is an estimate. The drops of the two levels add, so the SoC's
 grid from its supply to the M9 pins may drop what remains of the 3%. The
-figures are listed below (run 15, sign-off).
+figures are listed below (run 16, sign-off).
 
 =====  ===============  ======================================  ================
 Rail   Block drop       Worst point (block coordinates)         Left for the SoC
@@ -261,7 +261,7 @@ VDD    1.59% (11.1 mV)  u_state_mem.u_macro (149.212, 78.048)   1.41% (9.9 mV)
 VSS    1.50% (10.5 mV)  u_seed_mem.u_macro (149.212, 103.296)   1.50% (10.5 mV)
 =====  ===============  ======================================  ================
 
-At that power the block draws about 71 mA (49.9 mW at 0.7 V, run 15).
+At that power the block draws about 71 mA (49.8 mW at 0.7 V, run 16).
 
 
 6. Clocks, Resets and Modes
@@ -277,20 +277,20 @@ between them. ``core_clk`` drives a tree from the centre of the south edge to
 the root clock gates at the centre of the logic area, and ``fabric_clk`` a
 small tree at the south-east. The insertion delay is the mean clock arrival at
 the block's registers, against which the port budgets count. The clocks are
-listed below (run 15, sign-off, skew by the project's own measurement).
+listed below (run 16, sign-off, skew by the project's own measurement).
 
 ==============  ==========  ===================  =====================  =============
 Clock           Period      Uncertainty (setup,  Insertion delay, SS /  Core skew
                             hold)                TT / FF                (SS / TT / FF)
 ==============  ==========  ===================  =====================  =============
-core_clk        941 ps      28 ps, 8 ps          528.2 / 385.0 /        62.6 / 49.9 /
-                                                 304.2 ps               45.7 ps
-fabric_clk      2.0 ns      60 ps, 8 ps          179.3 / 127.9 /
-                                                 100.0 ps
+core_clk        941 ps      28 ps, 8 ps          515.2 / 375.4 /        70.9 / 53.1 /
+                                                 296.7 ps               43.1 ps
+fabric_clk      2.0 ns      60 ps, 8 ps          179.6 / 127.8 /
+                                                 99.8 ps
 ==============  ==========  ===================  =====================  =============
 
 The core registers on port paths stand within 30 ps of the mean core arrival
-at SS and FF (20.9 ps at SS and 17.7 ps at FF, run 15).
+at SS and FF (26.7 ps at SS and 19.0 ps at FF, run 16).
 
 6.2 Port budgets
 ----------------
@@ -383,7 +383,7 @@ each stage of a chain inverts. After N shift cycles ``scan_out`` shows the bit
 applied at ``scan_in`` N cycles earlier, inverted when N is odd. Chains 0 to 7
 are on ``core_clk`` and chain 8 on ``fabric_clk``, so no chain crosses a clock
 domain and none has a lockup latch. The chains are stitched by location after
-global placement. The chains of run 15 are listed below, as the project's scan
+global placement. The chains of run 16 are listed below, as the project's scan
 shift simulation of the final netlist checked them.
 
 =====  ==========  ======  ==================  ================
@@ -436,14 +436,14 @@ views alone. Every figure that includes the SRAMs is an estimate.
 ======================================  ==========================  ======================
 Figure                                  Value                       Source
 ======================================  ==========================  ======================
-Block, workload                         49.9 mW, 33.2 mW of it in   run 15, sign-off
+Block, workload                         49.8 mW, 33.2 mW of it in   run 16, sign-off
                                         the SRAMs (estimate)
-Standard cells, workload (sustained)    17.98 mW                    run 15, power check
-Standard cells, idle                    1.73 mW, 9.65% of           run 15, power check
+Standard cells, workload (sustained)    17.87 mW                    run 16, power check
+Standard cells, idle                    1.62 mW, 9.09% of           run 16, power check
                                         sustained (at most 15%)
-SRAMs, workload, typical views          17.96 mW (estimate)         run 15, power check
-SRAMs, idle, typical views              6.49 mW (estimate)          run 15, power check
-Flops behind clock gates                95.4% (5,142 of 5,391,      run 15, measure
+SRAMs, workload, typical views          17.96 mW (estimate)         run 16, power check
+SRAMs, idle, typical views              6.49 mW (estimate)          run 16, power check
+Flops behind clock gates                95.4% (5,142 of 5,391,      run 16, measure
                                         at least 92%)
 ======================================  ==========================  ======================
 
@@ -462,7 +462,7 @@ The views leave out or estimate the following:
 * The GDS holds the six SRAMs as empty cells, since the kit has no layout for
   them. Sign-off's DRC and LVS took them as black boxes with their LEF pins.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins (no opens, no shorts in run 15) and extracted no device.
+  cells' pins (no opens, no shorts in run 16) and extracted no device.
 * One set of extraction rules serves the slow and the fast corner, in the
   SPEF and in both timing models.
 * The timing models describe the functional mode only, and no TT model is
@@ -475,8 +475,8 @@ The views leave out or estimate the following:
 
 The known weaknesses that matter at the top are these:
 
-* The DRC deck ran on 39 of the 192 windows of the layout in run 15 and found
-  no violation in the rules it judges. A further 15,629 markers lie in 16
+* The DRC deck ran on 39 of the 192 windows of the layout in run 16 and found
+  no violation in the rules it judges. A further 16,706 markers lie in 16
   rules that stock blocks break too and were not judged, and a full-chip DRC
   will meet them.
 * The logic equivalence check compared the netlists with ``scan_en`` at 0
@@ -484,11 +484,12 @@ The known weaknesses that matter at the top are these:
   project's own shift simulation of the final netlist (section 7).
 * Sign-off checked the clock-domain crossings for structure only and did not
   search shift mode.
-* After a core reset, three registers of the address generator are loaded
-  with unknown values during the gate linger cycles. They are loaded again at
-  every fragment start, and no fragment after a reset has been simulated at
-  gate level.
-* Run 15's routed repair routed 8 root clock nets again, ``core_clk`` among
-  them, with the default spacing in place of their double-spacing rule.
-* The abstract leaves the 1.057 um strip along the north edge unblocked
+* After the power-on reset, three registers of the address generator stay
+  unknown until the first fragment start reloads them. The project's
+  four-state simulation of fragments after every kind of core reset shows
+  the outputs known and equal to the model's (run 16), with one seed.
+* The input hold paths at FF have +3.2 ps of slack (run 16, with the 8 ps
+  uncertainty in). A SoC that drives the block's inputs from registers
+  balanced to the block's mean clock arrival keeps that margin.
+* The abstract leaves the 0.949 um strip along the north edge unblocked
   (section 2.3).

@@ -914,12 +914,24 @@ DEPTH  Cells   Area (um2)  With scan flops  Flops   Clock gates
 96     42,833  5,486       5,971            5,402   186
 =====  ======  ==========  ===============  ======  ===========
 
-The trial placement at DEPTH 96 holds about 41,200 cells before the clock
-tree and the hold cells, without taps and tie cells. Even the largest legal DEPTH stays below 48,000 placed cells, so
-DEPTH 96 is the value nearest to it and is the default of ``fal``. The fine
-skew range at DEPTH 96 is plus or minus 45 samples (section 6.6). The clock
-tree, the hold cells and the repair buffers add to the placed count, and the
-final count is taken from the sign-off run.
+The trial placement at DEPTH 96 held about 41,200 cells before the clock
+tree and the hold cells, without taps and tie cells. The final size at DEPTH 96
+is recorded below from the sign-off run of the clean rebuild (run 16), with
+the clock tree, the hold cells and the repair buffers in.
+
+==============================  ==========
+Figure at DEPTH 96, run 16      Value
+==============================  ==========
+Cells after synthesis           42,953
+Placed standard cells           46,070
+Logic cells (sign-off's count)  39,289
+Standard-cell area              6,460.3 um2
+==============================  ==========
+
+DEPTH 96 is the largest legal value, and even there the block stays below
+48,000 placed cells, so DEPTH 96 is the value nearest to 48,000 and is the
+default of ``fal``. The fine skew range at DEPTH 96 is plus or minus 45
+samples (section 6.6).
 
 
 13. Power Grid

@@ -44,8 +44,20 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC     
 15A   (trial)   repair     +12.2       0          +1.6        n/a       0       n/a           15_routed_repair
 15B   (trial)   repair     +12.5       0          +1.6        n/a       0       n/a           15_routed_repair
 15    ab53646   sign-off   +12.5       0          +9.9        0         0       6,427         15_routed_repair
+16A   (trial)   cts        +3.9        0          +8.9        n/a       n/a     n/a           16_clean_rebuild
+16B   (trial)   repair     n/a         n/a        n/a         n/a       0       n/a           16_clean_rebuild
+16C   (trial)   cts        +1.5        0          +8.7        n/a       n/a     n/a           16_clean_rebuild
+16    f87af17   sign-off   +12.0       0          +3.2        0         0       6,460         16_clean_rebuild
 ====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
 
+Run 16 is the clean rebuild of release 1.0: the flow of commit 3725a71
+from a fresh clone with an empty build folder, and the sign-off run and own
+checks of commit f87af17 (SIGNOFF PASS); its DRC column counts sign-off's
+routing violations and its area is sign-off's cell area. Rows 16A and 16C
+are the clock tree of the same placement before and after the SRAM clock
+buffers were chosen by measured latency, and 16B is round 1 of the routed
+repair with the rule nets routed in a call of their own, on a copy of run
+14's route (its DRC column the router's markers).
 Run 15 is the routed repair of run 14's route in two rounds, with the
 finish and the whole sign-off run (SIGNOFF PASS); its DRC column counts
 sign-off's routing violations (the DRC deck found none) and its area is

@@ -8,39 +8,70 @@ with six SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the por
 are in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of run 15, after the routed repair](runs/layout.png)
+![Final layout of run 16 by RTL unit](runs/layout.png)
+
+The picture is drawn from the final database by `make release` (flow/fal/picture_units.tcl and
+picture_units.py): each standard cell takes the colour of its RTL unit, and the six SRAMs stand
+along the north edge.
+
+## Release 1.0
+
+Release 1.0 is commit f87af17, signed off on run 16 (runs/16_clean_rebuild.rst). A fresh clone of
+commit 3725a71 with an empty build folder ran `make final`, synthesis to the GDS. A fresh clone of
+commit f87af17, with that build folder, then ran `make signoff SIGNOFF_ARGS="-j 10 --record"` and
+`make release`; the two commits differ in no input of a flow stage, so make rebuilt nothing, only
+checks, hand-off scripts and documents changed. The whole sign-off run gave **SIGNOFF PASS** (28
+passed, the locked die-area goal among the goals), and `signoff run signoff/fal.toml --release`
+gave **@@RELEASE**. signoff/pending is empty. Every own check passed.
+The hand-off views (doc/integration.rst) are built by `make release` from a clean checkout, and
+the integration trial placed two blocks, one mirrored, from them alone.
+
+Closed in this release:
+
+- The outline is frozen at the RTL freeze and held by the locked die-area goal.
+- No pin stands within three M5 tracks of `core_clk`, and every clock net keeps the tree's
+  spacing rule to the end (417 of 417 on the final database of run 16).
+- A fragment after each kind of core reset is simulated in four states on the final netlist and
+  matches the model.
+- The rule of the root clock gates is stated exactly and checked cycle by cycle; both linger
+  mutants that survived sign-off's mutant run are caught by that check.
+- The timing models carry the tree's insertion delay and the derates, and the integrator SDCs
+  need no sign-off helper.
+
+Open, each with its reason, in the list of known weaknesses below: the two linger mutants still
+survive sign-off's own mutant run, whose bench sees only the ports; the integration trial checks
+the supplies logically and exercises 15 of 241 pins per block; the models give one arc per
+output, so each serves one check; every figure that rests on the SRAMs' typical-only views is an
+estimate.
 
 ## Targets and results
 
-The table below sets each target of the specification against the latest measured figure. The
-block has been taken through every stage to a GDS, and the whole sign-off run on run 15 (runs/15,
-flow of commit ab53646: run 14's route, then the routed repair in two rounds and the finish) gave
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable). signoff/pending is empty. The project's own checks passed on the same netlist and
-database.
+The table below sets each target of the specification against the figure of run 16, the clean
+rebuild of release 1.0 (flow of commit 3725a71, sign-off and checks of commit f87af17).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS | +12.5 ps (sign-off, both modes, every corner) | runs/15, ab53646 |
-| Fabric clock | 2.0 ns at SS | +708.1 ps (flow's report on the extracted layout) | runs/15, ab53646 |
-| Scan shift | 100 MHz | +741.4 ps setup at SS (sign-off, shift mode) | runs/15, ab53646 |
-| Hold | 8 ps uncertainty, FF | +9.9 ps at FF (sign-off, both modes; +24.0 ps SS, +15.6 ps TT) | runs/15, ab53646 |
-| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/15, ab53646 |
+| Core clock | 941 ps (1.0625 GHz) at SS | +12.0 ps (sign-off, both modes, every corner) | runs/16, f87af17 |
+| Fabric clock | 2.0 ns at SS | +706.8 ps (sign-off, SS, fabric_clk paths) | runs/16, f87af17 |
+| Scan shift | 100 MHz | +761.1 ps setup at SS (sign-off, shift mode) | runs/16, f87af17 |
+| Hold | 8 ps uncertainty, FF | +3.2 ps at FF (sign-off, both modes; +24.2 ps SS, +15.3 ps TT) | runs/16, f87af17 |
+| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/16, f87af17 |
 | Timing loop latency | at most 11 cycles | 10 | model self-test, b9307f4 |
 | Skew loop latency | at most 8 cycles | 6 | model self-test, b9307f4 |
-| Window depth | 48 to 96, nearest 48,000 placed cells | 96 | runs/01, 3898250 |
-| Cells | about 48,000 | 41,210 placed; 45,585 routed (39,289 logic cells by sign-off's count) | runs/15, ab53646 |
-| Outline | 1.4:1, 46% starting utilization | 1.400; 45.48% by the own script; die 158.652 x 115.560 um | runs/15, ab53646 |
-| Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check | make check, 81bdd13 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 321,070 um, 529,330 vias; 0 router violations, opens and shorts by sign-off; DRC deck clean | runs/15, ab53646 |
-| Clock skew | 80 ps in the core domain, every corner | 62.6 ps SS, 45.7 ps FF, 49.9 ps TT (extracted, own script); TT clock slew 46.4 ps (sign-off) | runs/15, ab53646 |
-| Port registers | within 30 ps of the mean core arrival, SS and FF | 20.9 ps SS, 17.7 ps FF (own script); 22.0 ps SS by sign-off | runs/15, ab53646 |
-| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/15, ab53646 |
-| Idle power | at most 15% of sustained at TT | 9.65% (estimate: typical-only SRAM views) | runs/15, ab53646 |
-| SLVT share | at most 35% of cells | 0.04% (17 of 45,585) | runs/15, ab53646 |
-| Static IR drop | 3% per rail | 1.59% (11.1 mV) on the worst rail by sign-off (estimate: typical-only SRAM views) | runs/15, ab53646 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | runs/15, ab53646 |
-| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | runs/15, ab53646 |
+| Window depth | 48 to 96, nearest 48,000 placed cells | 96, the largest legal value | runs/01, 3898250 |
+| Cells | about 48,000 | 41,139 placed; 46,070 routed (39,289 logic cells by sign-off's count) | runs/16, f87af17 |
+| Outline | 1.4:1, 46% starting utilization, die 18,333.0 to 18,334.5 um2 | 1.400; 46.07% (floorplan), 45.43% of the placed cells (own script); die 158.652 x 115.560 um, 18,333.8 um2 | runs/16, f87af17 |
+| Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check; no pin within three M5 tracks of core_clk (nearest 12 tracks) | runs/16, f87af17 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 322,801 um, 533,799 vias; 0 router violations, opens and shorts by sign-off; DRC deck clean | runs/16, f87af17 |
+| Clock skew | 80 ps in the core domain, every corner | 70.9 ps SS, 43.1 ps FF, 53.1 ps TT (extracted, own script); TT clock slew 50.6 ps (sign-off) | runs/16, f87af17 |
+| Clock spacing rule | every clock net of the tree keeps its rule | 417 of 417 (own script) | runs/16, f87af17 |
+| Port registers | within 30 ps of the mean core arrival, SS and FF | 26.7 ps SS, 19.0 ps FF (own script) | runs/16, f87af17 |
+| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/16, f87af17 |
+| Idle power | at most 15% of sustained at TT | 9.09% (estimate: typical-only SRAM views) | runs/16, f87af17 |
+| SLVT share | at most 35% of cells | 0.02% (10 of 46,070) | runs/16, f87af17 |
+| Static IR drop | 3% per rail | 1.59% (11.1 mV) on the worst rail by sign-off (estimate: typical-only SRAM views) | runs/16, f87af17 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 by sign-off; both survivors caught by the root gate check | runs/16, f87af17 |
+| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | runs/16, f87af17 |
 
 Timing includes the 5% derates, 10% on the SRAMs, uncertainty, scan flops and clock gates.
 Figures that rest on the SRAMs' typical-only views are estimates.
@@ -49,7 +80,9 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 
 The RTL is frozen as of commit e31fb78, whose change opened the root clock gates from the
 registered core reset (runs/08). The outline is fixed with it, from the 46% starting utilization
-(cell area after scan insertion over the core less the SRAMs and their 2 um halos) at 1.4:1.
+(cell area after scan insertion over the core less the SRAMs and their 2 um halos) at 1.4:1. The
+floorplan takes this die and core and reports the starting utilization against them (46.07% in
+run 16), and the locked limits hold the die area as a goal.
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -61,40 +94,37 @@ commit that makes it names that reason.
 
 ## Known weaknesses
 
-- Two control mutants survive every mutant run: the enables of the reader linger counters in
-  rtl/fal_seq.sv (line 641 inverted, line 644 stuck at 0). After a core reset each mutant only
-  keeps one reader's root gate open longer. The RTL and both mutants were simulated side by side
-  on all 11 bench runs with the mutant check's seed and random start: the port outputs and the
-  reader pointers agreed in every cycle, while the gate enables differed in 965 to 7,070 cycles
-  a run. The check's prover starts from all zeros without a reset and did not decide either
-  mutant in its 20 s. They are taken as equivalent after reset on that argument and simulation,
-  which is not a proof. The condition itself adds nothing to the counter's next state, so no test
-  can kill these two.
-- After a reset, u_addr's closed_q, avail_q and last_q are loaded with unknown values from unreset
-  u_seq registers during the linger cycles. They are loaded again at every fragment start, and no
-  fragment after a reset has been simulated at gate level.
+- Two control mutants survive sign-off's mutant run: the enables of the reader linger counters
+  in rtl/fal_seq.sv (line 641 inverted, line 644 stuck at 0). They only keep one reader's root
+  gate open longer and change no port, and sign-off's bench may not reach inside the design.
+  checks/root_gates.py checks the root gate rule of Specification, section 11.2, with the enables
+  tapped at the gate cells, and catches both (tests/cases/root_gates). That check runs the bench
+  on the RTL only, and its timing constants (busy from the second cycle after the start flags to
+  the sixth after the last step) were measured on the RTL before they were written down.
+- After the power-on reset, u_addr's closed_q, last_q and 4 bits of avail_q stay unknown until
+  the next fragment start, which reloads them from known values. checks/reset_fragment.py shows
+  it harmless at gate level for fragments after every kind of core reset, with one seed and the
+  front end already closed when the mid-fragment reset falls.
 - The state and seed SRAMs are clocked from the ungated tree and draw most of the idle power
   (runs/10, runs/11).
-- The router's ECO mode counts the root clock nets' pin access at 18 nm from the supply rails
-  against their double-spacing rule, where the main route and sign-off do not (trial 14B: 1,052
-  such markers). The routed repair lifts every such rule for its ECO call and gives it back to the
-  nets whose wires were kept; the 8 root nets that run 15's repair routed again, `core_clk` among
-  them, keep the default spacing (runs/15). Why the two modes of the router differ was not found.
-- Run 15's result comes from the build folder for synthesis to the route (their stamps match the
-  committed inputs); `make signoff` was not run from a clean checkout to the end for it. A clean
-  checkout of commit 1caa931 rebuilt synthesis, floorplan, placement and the clock tree byte for
-  byte as the build folder holds them (1_synth.v, 2_floorplan.odb, 3_place.odb, 4_cts.odb,
-  chains.txt), and the route repeats: runs 13 and 14 left marker reports byte for byte trial 12H's.
-- Repair's own hold figure can overstate the result: in trial 13D it reported +10.075 ps while
-  the seed SRAM input u_seed_mem.u_macro/wd_in[62] stayed at +4.2 ps on the extraction, because
-  repair had estimated a net with unchanged pins again, at 9.46 fF against 6.52 fF extracted
-  (runs/14). Why it did so was not found. Only the figure on a fresh extraction counts.
-- The router's ECO mode stopped with DRT-1231 (a pin without access point) on nets that the
-  repair had not touched (u_seq.slot_q[31]_reg/SI, u_ahb.xfer_wdata[9]_reg/D) in the trials on
-  run 12N's layout (runs/13), but not on run 14's route. The stage removes those nets' wires and
-  runs it again; the cause is not known.
-- The pin placer puts scan_en on the M5 track next to core_clk, whose root net has double
-  spacing; the routed repair moves it, but the floorplan does not yet.
+- The router's ECO mode reads the kept pin access of a rule net against its double spacing where
+  the main route and sign-off do not (trial 14B). The routed repair therefore routes rule nets in
+  a call of their own with only their own rules in force (runs/16); why the two modes differ was
+  not found.
+- Repair's own hold figure can overstate the result (trial 13D, runs/14). In run 16 its last
+  extraction read +9.1 ps where sign-off found +3.2 ps at FF (desc_data[25] to
+  u_seq.slot_q[25]); why was not traced. Hold is met, but only sign-off's figure counts.
+- Core skew grew from 58.0 ps after the tree to 70.9 ps at SS on the extracted layout of run 16
+  (run 15: 62.6 ps); it meets 80 ps.
+- The router's ECO mode stopped with DRT-1231 (a pin without access point) on untouched nets in
+  the trials on run 12N's layout (runs/13). The stage removes those nets' wires and runs it
+  again; the cause is not known.
+- Each timing model gives one arc per output: the SS model serves setup and the FF model hold,
+  and each is too kind for the other check. In shift mode the kit's clock gate Liberty disables
+  the CLK to GCLK arc under the constant scan enable, so plain OpenSTA with the kit's views leaves
+  9,395 endpoints unconstrained with either SDC; sign-off reads the gates without that condition.
+- The integration trial joins the supply pins logically and builds no top grid, exercises 15 of
+  241 pins per block and times with ideal top clocks and placement parasitics.
 - Spreading the window select logic before legalization (flow/fal/place.tcl) took the density
   there from 46% to 37% but changed the markers after the router's first pass by 1% (runs/12).
 
@@ -102,9 +132,8 @@ commit that makes it names that reason.
 
 The build needs the machine's EDA tools: Yosys (with `read_slang`), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. The installed `signoff` command is
-the project's sign-off: only its SIGNOFF PASS counts as signed off. The whole sign-off run on run
-15 (runs/15) gave SIGNOFF PASS. Flat timing across
-a hierarchy does not apply, because the block is one flat level.
+the project's sign-off: only its SIGNOFF PASS counts as signed off. Flat timing across a
+hierarchy does not apply, because the block is one flat level.
 
 ## Use
 
@@ -113,34 +142,43 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-test, `signoff run signoff/fal.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with its checks, `signoff run --early` on the placed database and the
-floorplan check. `make signoff` builds every stage from synthesis to the GDS and then runs the whole
-`signoff run signoff/fal.toml` and the project's own checks on the final netlist and database:
+the flow through placement with its checks, `signoff run --early` on the placed database, the
+floorplan check and the root gate check. `make signoff` builds every stage from synthesis to the
+GDS and then runs the whole `signoff run signoff/fal.toml` and, beside it, the project's own
+checks on the final netlist and database:
 
 | Check | Script | Limit |
 |---|---|---|
 | Scan shift through all nine chains, parity included | checks/scan_shift.py | every bit out and in every flop as expected |
 | Four-state reset, idle and straight after a shift | checks/reset_x.py | no control output unknown after reset |
+| Four-state fragments after core resets (idle, mid-fragment, after a shift) | checks/reset_fragment.py | every aln_ output known and equal to the model's |
 | Clock skew, port registers, insertion delay | checks/measure.py | 80 ps at every corner, 30 ps at SS and FF |
 | Flops behind clock gates | checks/measure.py | at least 92% |
 | SLVT share of cells | checks/measure.py | at most 35% |
 | Starting utilization | checks/measure.py | 46% within one point |
 | Idle against sustained standard-cell power at TT | checks/power.py | at most 15% |
+| Clock nets with the tree's spacing rule | checks/clock_rules.tcl | every one in the final database |
+| Root gate enables against Specification, section 11.2 | checks/root_gates.py | every bench run on the RTL, and each mutation of tests/cases/root_gates caught |
+
+After sign-off, checks/timing_record.py writes an excerpt of its worst paths and endpoints into
+build/checks/timing_record.txt. `make signoff SIGNOFF_ARGS="-j 10 --record"` also writes the run's
+figures into runs/signoff.csv. `make release` builds the hand-off views, runs the integration
+trial (checks/integration_trial.py), draws both pictures and runs `signoff run --release`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make repair` (timing repair on the extracted routed design, clock drivers moved to their
 registers where the TT clock slew needs it, and the changed nets and the nets at the router's last
-markers routed again in its ECO mode, in at most two rounds; each extraction and each round is an
-OpenROAD session of its own, since extraction drops the router's patches),
-`make final` (fill, GDS, netlist and SPEF), `make handoff` (the views for chip integration in
-build/fal/handoff: abstract LEF, SS and FF timing models, netlist, SPEF, GDS and both SDCs; see
-doc/integration.rst), `make check`
-(the floorplan and scan check), `make summary` (placed picture and timing excerpt) and
-`make clean`. `make route` and `make repair` take `ROUTE_THREADS` (8 by default); `make route`
-takes `ROUTE_END_ITER` (7 by default), the router's last pass, which is an input of the stage;
-`make repair` takes `REPAIR_ROUNDS` (2, or 0 to pass the route through), `REPAIR_END_ITER` (10,
-the ECO route's last pass) and `REPAIR_NEAR` (0 um: no nets near the markers cleared), inputs of
-the stage.
+markers routed again in its ECO mode, the rule nets in a call of their own, in at most two
+rounds; each extraction and each round is an OpenROAD session of its own, since extraction drops
+the router's patches), `make final` (fill, GDS, netlist and SPEF), `make handoff` (the views for
+chip integration in build/fal/handoff: abstract LEF, SS and FF timing models, netlist, SPEF, GDS
+and the integrator SDC of each mode; see doc/integration.rst), `make integration`,
+`make check` (the floorplan and scan check), `make summary` (placed picture and timing excerpt)
+and `make clean`. `make route` and `make repair` take `ROUTE_THREADS` (12 by default, as in runs
+15 and 16); `make route` takes `ROUTE_END_ITER` (7 by default), the router's last pass, which is
+an input of the stage; `make repair` takes `REPAIR_ROUNDS` (2, or 0 to pass the route through),
+`REPAIR_END_ITER` (10, the ECO route's last pass) and `REPAIR_NEAR` (0 um: no nets near the
+markers cleared), inputs of the stage.
 Each stage runs from a copy of `flow/`, `constraints/` and `rtl/` taken when it starts
 (`build/fal/scripts/STAGE`), since OpenROAD reads a script as it runs it, so the working tree
 can change while a stage runs. `python3 model/make_cases.py` writes the test vectors again.
