@@ -195,9 +195,9 @@ and +8.1533 ps).
 ========================
 
 A fresh clone of commit 3725a71 with an empty build folder ran ``make final``
-at 12 router threads (``ROUTE_THREADS`` now 12 by default). Synthesis,
-floorplan, placement and the clock tree came out byte for byte as in trials
-16A and 16C (``cmp``), and synthesis as in run 15. Stage times:
+at 12 router threads (``ROUTE_THREADS`` now 12 by default). Placement and
+the clock tree came out byte for byte as in trials 16A and 16C (``cmp``),
+and the synthesized netlist as in run 15. Stage times:
 
 ==================  ============  ==============================================
 Stage               Time          Result

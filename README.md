@@ -23,8 +23,9 @@ commit f87af17, with that build folder, then ran `make signoff SIGNOFF_ARGS="-j 
 checks, hand-off scripts and documents changed. The whole sign-off run gave **SIGNOFF PASS** (28
 passed, the locked die-area goal among the goals), and `signoff run signoff/fal.toml --release`
 gave **SIGNOFF PASS** as well (29 passed, the record check among them). signoff/pending is
-empty. Every own check passed. The hand-off views (doc/integration.rst) are built by `make release` from a clean checkout, and
-the integration trial placed two blocks, one mirrored, from them alone.
+empty. Every own check passed. The hand-off views (doc/integration.rst) are built by
+`make release` from a clean checkout, and the integration trial placed two blocks, one mirrored,
+from them alone.
 
 Closed in this release:
 
