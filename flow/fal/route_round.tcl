@@ -107,7 +107,10 @@ proc repair_round {first markers} {
         # hold miss and slews up to 0.345 ns against 0.32, which this stage
         # had not counted)
         repair_design -slew_margin 15 -cap_margin 10
-        repair_timing -setup -hold -hold_margin 10 -repair_tns 100
+
+        # Setup keeps 12 ps, since the release holds +10 ps at SS at
+        # sign-off and the route can come out below it (run 18A: +5.1 ps)
+        repair_timing -setup -hold -setup_margin 12 -hold_margin 10 -repair_tns 100
     } else {
         repair_timing -hold -hold_margin 10
     }
