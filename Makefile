@@ -41,7 +41,7 @@ stage = rm -rf $(call copy,$(1)) && mkdir -p $(call copy,$(1)) && cp -r flow con
 inputs = $(filter-out FORCE,$^)
 stamp  = @mkdir -p $(@D) && sha256sum $(inputs) | cmp -s - $@ || sha256sum $(inputs) > $@
 
-.PHONY: flow synth floorplan place cts route repair final handoff integration summary picture check ci signoff release clean FORCE
+.PHONY: flow synth floorplan place cts route repair final handoff datasheet integration summary picture check ci signoff release clean FORCE
 
 flow: place
 
@@ -200,6 +200,19 @@ $(HANDOFF)/fal.%.sdc: $(RECORDS)/%.ss.txt $(RECORDS)/%.ff.txt
 integration: $(VIEWS)
 	python3 checks/integration_trial.py --threads 3 $(HANDOFF) $(CHECKS)/integration
 
+# Datasheet figures of the views: model arcs against the flat block, and
+# the shift reading with scan_en held on the port
+DATASHEET := $(RECORDS)/model_arcs_ss.txt $(RECORDS)/model_arcs_ff.txt \
+	$(RECORDS)/shift_port_case_ff.txt
+
+datasheet: $(DATASHEET)
+
+$(RECORDS)/model_arcs_ss.txt $(RECORDS)/model_arcs_ff.txt: $(RECORDS)/model_arcs_%.txt: $(HANDOFF)/fal_%.lib flow/fal/model_arcs.tcl
+	BUILD=$(abspath $(BUILD)) CORNER=$* $(STA) flow/fal/model_arcs.tcl
+
+$(RECORDS)/shift_port_case_ff.txt: $(RECORDS)/shift_port_case_%.txt: $(RECORDS)/shift.%.txt flow/fal/shift_port_case.tcl
+	BUILD=$(abspath $(BUILD)) CORNER=$* $(OPENROAD) flow/fal/shift_port_case.tcl
+
 # Pin table of the integration notes, from the hand-off abstract
 doc/integration_pins.rst: $(HANDOFF)/fal.lef flow/fal/pin_table.py
 	python3 flow/fal/pin_table.py $< $@
@@ -286,7 +299,7 @@ signoff: $(BUILD)/6_final.odb
 
 # Release: the views, the integration trial, the pictures, and sign-off's
 # release run, in which nothing may be open
-release: $(VIEWS) $(BUILD)/reports/6_units.png $(BUILD)/reports/6_final.png
+release: $(VIEWS) $(DATASHEET) $(BUILD)/reports/6_units.png $(BUILD)/reports/6_final.png
 	@mkdir -p $(CHECKS)
 	$(MAKE) --no-print-directory integration
 	$(SIGNOFF) --release $(SIGNOFF_ARGS) --out build/signoff/release > $(CHECKS)/release.log 2>&1; \
