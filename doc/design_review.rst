@@ -23,10 +23,10 @@ the units were built and tested, and each was fixed in the design and in the
 specification. No requirement was eased.
 
 The testbench runs (bench runs) are described in Specification, section 14.2.
-Run 16, the clean rebuild of release 1.0, is the latest whole sign-off run.
-In it every bench run passed on the RTL and on the synthesized and final
-netlists, and the project's own checks of make signoff passed on the final
-netlist and database. The findings are listed
+Run 18, the clean rebuild of release 1.1, is the latest whole sign-off run,
+as run 16 was for release 1.0. In both every bench run passed on the RTL and
+on the synthesized and final netlists, and the project's own checks of make
+signoff passed on the final netlist and database. The findings are listed
 below with their severity, the fix and the test or run that covers each.
 
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
@@ -179,7 +179,7 @@ below with their severity, the fix and the test or run that covers each.
 ============================
 
 Two checks were added for the review of runs 01 to 15 and cover the items
-below by name. Both pass in run 16.
+below by name. Both pass in runs 16 and 18.
 
 +-------------------------------------------+----------+------------------------------------+
 | Item                                      | Findings | Covered by                         |
@@ -256,36 +256,41 @@ checks/sram_cases.py forces them.
 ========================================
 
 The review of release 1.0 (run 16) reported four findings, listed below with
-their fix and the run or check that covers each.
+their fix and the run or check that covers each. Run 18 is the release 1.1
+run.
 
 +-------+------------------------------------------+------------------------------------------+------------------------------+
 | ID    | Finding                                  | Fix                                      | Covered by                   |
 +=======+==========================================+==========================================+==============================+
 | V1    | The routed repair read +9.1 ps of hold   | The SDC picks its reference register     | runs/17, section 4: the      |
-|       | on its last extraction where sign-off    | when it is read, and the repair read it  | repaired database of the     |
-|       | read +3.2 ps on the same database        | before the SPEF. load_routed_stage now   | release 1.0 rebuild read     |
-|       | (``desc_data[25]`` to                    | reads the parasitics first, in every     | +2.8 ps by the new order     |
-|       | ``u_seq.slot_q[25]_reg``).               | session of the repair stage.             | against sign-off's +3.157.   |
-|       |                                          |                                          | Routed trial 17G: +10.0 ps   |
-|       |                                          |                                          | against +10.003 ps.          |
+|       | on its last extraction where sign-off    | when it is read, and the repair read it  | release 1.0 rebuild's        |
+|       | read +3.2 ps on the same database        | before the SPEF. load_routed_stage now   | repaired database read +2.8  |
+|       | (``desc_data[25]`` to                    | reads the parasitics first, in every     | ps by the new order against  |
+|       | ``u_seq.slot_q[25]_reg``).               | session of the repair stage.             | sign-off's +3.157. Run 18:   |
+|       |                                          |                                          | +10.109 ps against sign-     |
+|       |                                          |                                          | off's +10.109 ps on the same |
+|       |                                          |                                          | path (runs/18, section 5).   |
 +-------+------------------------------------------+------------------------------------------+------------------------------+
-| V2    | The timing models describe the           | SS and FF models of the shift mode, with | make integration: scan links |
-|       | functional mode only, so the integrator  | the clock gates passing the clock as at  | of chains 0 and 8 between    |
-|       | cannot time the scan stitching between   | sign-off, and an integration trial that  | two blocks at SS and FF, 0   |
-|       | blocks, and plain OpenSTA leaves 9,395   | times a scan link from one block's       | unconstrained endpoints, and |
-|       | endpoints unconstrained in shift.        | scan_out to the next block's scan_in at  | a run without the scan arcs  |
-|       |                                          | 100 MHz (Integration Notes, section 7).  | that must fail.              |
+| V2    | The timing models describe the           | SS and FF models of the shift mode, with | make integration on run 18's |
+|       | functional mode only, so the integrator  | the clock gates passing the clock as at  | views: scan links of chains  |
+|       | cannot time the scan stitching between   | sign-off, and an integration trial that  | 0 and 8 between two blocks   |
+|       | blocks, and plain OpenSTA leaves 9,395   | times a scan link from one block's       | at SS and FF, 0              |
+|       | endpoints unconstrained in shift.        | scan_out to the next block's scan_in at  | unconstrained endpoints, and |
+|       |                                          | 100 MHz (Integration Notes, section 7).  | a run without the scan arcs  |
+|       |                                          |                                          | that must fail.              |
 +-------+------------------------------------------+------------------------------------------+------------------------------+
-| V3    | The datasheet's scan section quoted run  | The scan section gives the figures of    | Integration Notes, section 7 |
-|       | 15 in a release whose figures are run    | the release 1.0 rebuild and of run 16's  | (release 1.0). The datasheet |
-|       | 16's.                                    | sign-off, and the two hold readings in   | of release 1.1 takes every   |
-|       |                                          | shift (+8.15 ps with the kit's views,    | figure from the release 1.1  |
-|       |                                          | +3.16 ps at sign-off, which binds).      | run.                         |
+| V3    | The datasheet's scan section quoted run  | The datasheet of release 1.1 takes every | Integration Notes, release   |
+|       | 15 in a release whose figures are run    | figure from run 18 and its views, the    | 1.1, every section.          |
+|       | 16's.                                    | model arcs and the shift reading with    |                              |
+|       |                                          | scan_en on the port from make datasheet. |                              |
 +-------+------------------------------------------+------------------------------------------+------------------------------+
-| V4    | Core skew grew from 58.0 ps after the    | The registers straight below a root gate | runs/17, section 3: 39.8 ps  |
-|       | tree to 70.9 ps on the extracted layout. | were the earliest and came out earlier   | on global-route parasitics   |
-|       |                                          | still on the wiring. The tree stage now  | against 65.1 before the leaf |
-|       |                                          | balances the leaves on global-route      | round (trial 17C). The       |
-|       |                                          | parasitics.                              | Routed trial 17G: 41.3 ps at |
-|       |                                          |                                          | SS on the extracted layout.  |
+| V4    | Core skew grew from 58.0 ps after the    | The registers straight below a root gate | runs/17, section 3 (trial    |
+|       | tree to 70.9 ps on the extracted layout. | were the earliest and came out earlier   | 17C: 39.8 ps on global-route |
+|       |                                          | still on the wiring. The tree stage now  | parasitics against 65.1      |
+|       |                                          | balances the leaves on global-route      | before the leaf round). Run  |
+|       |                                          | parasitics.                              | 18: 64.6 / 46.1 / 52.5 ps at |
+|       |                                          |                                          | SS / FF / TT extracted,      |
+|       |                                          |                                          | within 80 ps; the growth     |
+|       |                                          |                                          | from the tree is not removed |
+|       |                                          |                                          | (runs/18, section 6).        |
 +-------+------------------------------------------+------------------------------------------+------------------------------+

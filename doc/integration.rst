@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================================
-Brive-FAL Integration Datasheet, Release 1.0
+Brive-FAL Integration Datasheet, Release 1.1
 ============================================
 
 ``fal`` is the Brive-FAL fragment aligner hardened as one flat ASAP7 block of
@@ -93,28 +93,26 @@ of its clock-to-output tables is moved down to the earliest arrival at that
 output, early derates included. The load dependence of each clock-to-output
 table is that of the output's driving cell and is not derated.
 
-The table below compares a few arcs with the flat block, timed at the same
-corner with the same SDC, the input delay set to 0 and the output unloaded.
-Figures are in ps, rising data, from trials of the hand-off scripts on the
-final layout of run 15. The earlier models were written with ideal clocks and
-lacked the tree's insertion delay. Written with propagated clocks but without
-the annotation, the models matched the underated block to 0.1 fs on the check
-arcs of the table, which shows that ``write_timing_model`` does not fold the
-derates.
+The table below compares a few arcs of run 18's models with the flat block,
+timed at the same corner with the same SDC, the input delay set to 0 and the
+output unloaded (``make datasheet``, flow/fal/model_arcs.tcl). Figures are in
+ps, rising data. A setup figure of -299.2 lets the data reach the port up to
+299.2 ps after the clock edge at the clock port. The model equals the derated
+block on every arc.
 
-=============================  ======  ========  =========  =======  =======
-Arc                            Corner  Earlier   Block,     Block,   Model
-                                       model     underated  derated
-=============================  ======  ========  =========  =======  =======
-fe0_sample[0] setup            SS      136.4     -338.0     -309.0   -309.0
-fe0_sample[0] hold             SS      -115.2    367.2      396.5    396.5
-aln_sample0[0], latest         SS      303.8     796.4      836.2    836.2
-ahb_hresp, latest              SS      131.8     262.9      276.0    276.0
-fe0_sample[0] setup            FF      74.9      -210.3     -193.1   -193.1
-fe0_sample[0] hold             FF      -64.5     225.6      243.0    243.0
-aln_sample0[0], earliest       FF      154.0     425.7      404.4    404.4
-ahb_hresp, earliest            FF      66.4      141.8      134.8    134.8
-=============================  ======  ========  =========  =======  =======
+=============================  ======  =========  =======  =======
+Arc                            Corner  Block,     Block,   Model
+                                       underated  derated
+=============================  ======  =========  =======  =======
+fe0_sample[0] setup            SS      -325.7     -299.2   -299.2
+fe0_sample[0] hold             SS      357.4      384.5    384.5
+aln_sample0[0], latest         SS      682.7      716.9    716.9
+ahb_hresp, latest              SS      254.9      267.6    267.6
+fe0_sample[0] setup            FF      -190.2     -175.0   -175.0
+fe0_sample[0] hold             FF      206.3      221.8    221.8
+aln_sample0[0], earliest       FF      374.4      355.7    355.7
+ahb_hresp, earliest            FF      138.5      131.6    131.6
+=============================  ======  =========  =======  =======
 
 Because one arc per output serves one check, the SS model is too kind for
 hold at SS and the FF model for setup at FF. The SoC times setup on the SS
@@ -125,13 +123,13 @@ ENA and SE. With SE held at 1 by case analysis, OpenSTA keeps only the
 conditional falling arc and disables the unconditional one beside it. No
 rising edge then passes a gate, and every register behind one is left without
 a clock. The shift models are therefore written with ``scan_en`` held at 1 on
-the SE pins of the scan flops only, 5,391 in the release rebuild. The SE pins
-of its 186 clock gates stay free, so that each gate passes both edges as it
+the SE pins of the scan flops only, 5,391 in run 18. The SE pins
+of its 199 clock gates stay free, so that each gate passes both edges as it
 does with SE high, and the gates' checks of SE against CLK are disabled.
 ``scan_en`` thus has no arc in the shift models, as in the functional ones.
 Every shift model carries setup and hold arcs at each ``scan_in`` and a
 clock-to-output arc at each ``scan_out``, on the clock of the chain
-(section 7). In the release rebuild no table value of a shift model differs
+(section 7). In run 18's views no table value of a shift model differs
 from the functional model of its corner by more than 0.001 ps, because the
 gates pass the clock in both modes and the kit's scan flop checks D and SI
 whatever SE holds.
@@ -145,7 +143,7 @@ whatever SE holds.
 
 The outline was fixed at the RTL freeze. The core holds every cell, and the
 margin between core and outline holds only pins, their wires and the edges of
-the supply grid. The figures are listed below (run 16).
+the supply grid. The figures are listed below (run 18).
 
 ==========================  ==========================================
 Item                        Value
@@ -168,7 +166,7 @@ Rotations by 90 degrees are not allowed, because they would turn the M4 pins
 and the M9 straps across their layers' directions. The abstract states no
 SYMMETRY, so the orientation is set in the SoC floorplan.
 
-Every signal pin of run 16's abstract is centred on a routing track of its
+Every signal pin of run 18's abstract is centred on a routing track of its
 layer, 0.012 um plus a whole number of 0.048 um pitches from the block's
 origin, on M4 (y) and M5 (x) alike. The pins stay on the SoC's M4 and M5
 tracks with the kit's track definition (0.048 um pitch, first track 0.012 um
@@ -191,12 +189,12 @@ R180         east, west, north         0.108 plus a multiple of 0.432  multiple 
 ----------------------
 
 The abstract blocks every layer that the block uses, M1 to M9 and the
-threshold implants, with one rectangle from (0, 0) to (158.652, 114.611) in
-run 16's abstract. The SoC therefore routes nothing over the block on M1 to
+threshold implants, with one rectangle from (0, 0) to (158.652, 114.503) in
+run 18's abstract. The SoC therefore routes nothing over the block on M1 to
 M9. The kit's technology LEF defines V9 and a Pad layer above M9, which the
 abstract leaves free, so supply bumps or Pad-layer straps may cross the block.
-The blockage ends where the layout ends, at y = 114.611 um, and the strip of
-0.949 um above it along the north edge holds no shape of the block (run 16's
+The blockage ends where the layout ends, at y = 114.503 um, and the strip of
+1.057 um above it along the north edge holds no shape of the block (run 18's
 abstract). It is still inside the outline, and the SoC should treat it as occupied.
 
 A halo of 2 um around the outline is recommended for the SoC's cells, as the
@@ -209,7 +207,7 @@ port registers and drivers should stand close to their pins.
 3. Signal Pins
 ==============
 
-The block has 239 signal pins, 151 inputs and 88 outputs (run 16's abstract).
+The block has 239 signal pins, 151 inputs and 88 outputs (run 18's abstract).
 Of them 36 stand on the west edge, 43 on the east edge and 160 on the south
 edge, and none on the north edge, where the SRAMs stand. Each pin is a
 rectangle 0.024 um wide that reaches 0.084 um into the block (``core_clk``
@@ -218,7 +216,7 @@ of a group stand 0.624 um apart (13 tracks). ``core_clk`` enters near the
 centre of the south edge among the scan outputs, and no other pin stands
 within three M5 tracks of it (the nearest, ``scan_out[6]``, 0.576 um away).
 
-The pin groups of run 16's abstract are listed below, each edge in block
+The pin groups of run 18's abstract are listed below, each edge in block
 coordinates at R0. Order and span run from bottom to top on the west and east
 edges and from west to east on the south edge. The order gives the bus bits in
 that direction, and the span gives the centres of the first and last pin.
@@ -231,7 +229,7 @@ that direction, and the span gives the centres of the first and last pin.
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid
 (Specification, section 13). They run vertically over the whole core and
-alternate between the two nets. The straps of run 16's abstract are listed
+alternate between the two nets. The straps of run 18's abstract are listed
 below, with x at the left edge of each strap.
 
 =====  =====  ======  ======  ==============================  ==================
@@ -248,7 +246,7 @@ horizontal M8 straps, 1.6 um wide at 21.6 um pitch for each net, and the
 layers down to the rails listed in Specification, section 13.
 
 M9 is the highest metal of the block, and the kit defines V9 and a Pad layer
-above it. The layout's M9 holds nothing but the 15 straps (run 16's GDS), so
+above it. The layout's M9 holds nothing but the 15 straps (run 18's GDS), so
 the SoC can join them in two ways:
 
 * from above, with V9 vias from Pad-layer straps or bumps onto the strap
@@ -268,21 +266,21 @@ adds its own drop, which the block's figure does not contain.
 
 The static drop of each rail is at most 3% of the 0.7 V supply (21 mV) from
 the SoC's supply to the block's cells. The block's own drop is computed by
-sign-off at the power of the bench workload (49.8 mW at TT, run 16), with each
+sign-off at the power of the bench workload (35.6 mW at TT, run 18), with each
 rail held at the ideal supply over its M9 pin shapes. The SRAMs count with
 their typical views and the estimates of Specification, section 13, so the
 block's drop is an estimate. The drops of the two levels add, so the SoC's
 grid from its supply to the M9 pins may drop what remains of the 3%. The
-figures are listed below (run 16, sign-off).
+figures are listed below (run 18, sign-off).
 
 =====  ===============  ======================================  ================
 Rail   Block drop       Worst point (block coordinates)         Left for the SoC
 =====  ===============  ======================================  ================
-VDD    1.59% (11.1 mV)  u_state_mem.u_macro (149.212, 78.048)   1.41% (9.9 mV)
-VSS    1.50% (10.5 mV)  u_seed_mem.u_macro (149.212, 103.296)   1.50% (10.5 mV)
+VDD    1.12% (7.9 mV)   (157.167, 56.970), east edge            1.88% (13.1 mV)
+VSS    0.86% (6.0 mV)   (110.970, 78.300)                       2.14% (15.0 mV)
 =====  ===============  ======================================  ================
 
-At that power the block draws about 71 mA (49.8 mW at 0.7 V, run 16).
+At that power the block draws about 51 mA (35.6 mW at 0.7 V, run 18).
 
 
 6. Clocks, Resets and Modes
@@ -298,20 +296,20 @@ between them. ``core_clk`` drives a tree from the centre of the south edge to
 the root clock gates at the centre of the logic area, and ``fabric_clk`` a
 small tree at the south-east. The insertion delay is the mean clock arrival at
 the block's registers, against which the port budgets count. The clocks are
-listed below (run 16, sign-off, skew by the project's own measurement).
+listed below (run 18, sign-off, skew by the project's own measurement).
 
 ==============  ==========  ===================  =====================  =============
 Clock           Period      Uncertainty (setup,  Insertion delay, SS /  Core skew
                             hold)                TT / FF                (SS / TT / FF)
 ==============  ==========  ===================  =====================  =============
-core_clk        941 ps      28 ps, 8 ps          515.2 / 375.4 /        70.9 / 53.1 /
-                                                 296.7 ps               43.1 ps
-fabric_clk      2.0 ns      60 ps, 8 ps          179.6 / 127.8 /
-                                                 99.8 ps
+core_clk        941 ps      28 ps, 8 ps          513.1 / 372.2 /        64.6 / 52.5 /
+                                                 292.5 ps               46.1 ps
+fabric_clk      2.0 ns      60 ps, 8 ps          164.4 / 117.1 /
+                                                 91.3 ps
 ==============  ==========  ===================  =====================  =============
 
 The core registers on port paths stand within 30 ps of the mean core arrival
-at SS and FF (26.7 ps at SS and 19.0 ps at FF, run 16).
+at SS and FF (25.5 ps at SS and 16.3 ps at FF, run 18).
 
 6.2 Port budgets
 ----------------
@@ -399,10 +397,8 @@ no other mode, and no capture mode of its own is constrained.
 7. Scan
 =======
 
-Every figure of this section comes from the clean rebuild of release 1.0
-(commit 1a4dc36), called the release rebuild below, and its hand-off views,
-apart from the sign-off column of section 7.2, which is run 16's. The
-rebuild's databases are those of run 16, stage for stage.
+Every figure of this section comes from run 18, the release run of release
+1.1, and its hand-off views.
 
 7.1 Chains
 ----------
@@ -412,7 +408,7 @@ each stage of a chain inverts. After N shift cycles ``scan_out`` shows the bit
 applied at ``scan_in`` N cycles earlier, inverted when N is odd. Chains 0 to 7
 are on ``core_clk`` and chain 8 on ``fabric_clk``, so no chain crosses a clock
 domain and none has a lockup latch. The chains are stitched by location after
-global placement. The chains of the release rebuild are listed below, from the
+global placement. The chains of run 18 are listed below, from the
 flow's chain list.
 
 =====  ==========  ======  ==================  ================
@@ -457,8 +453,8 @@ At the top the block is timed through its shift models, which were written
 with every clock gate open (section 1.3), so the constant reaches no gate of
 the block and states the mode to the SoC's own logic on ``scan_en``. Read
 against the final netlist with the kit's views, the same case analysis stops
-the clock at the kit's clock gates and leaves 9,395 endpoints unconstrained at
-SS and at FF. ``flow/fal/handoff_sdc.tcl`` therefore holds ``scan_en`` at 1 on
+the clock at the kit's clock gates and leaves 9,807 endpoints unconstrained at
+FF (run 18). ``flow/fal/handoff_sdc.tcl`` therefore holds ``scan_en`` at 1 on
 the SE pins of the scan flops only, as the shift models do, both when it reads
 the block's own shift SDC for the reference arrivals and when it reads the
 written file back. A top that times the netlist in place of the models must do
@@ -467,45 +463,51 @@ the same, and the header of the file says so.
 With the gates open, the reference register of each clock is chosen among all
 the registers, as in sign-off, which passes the clock through the open gates.
 The shift SDC then takes the same reference registers as the functional one.
-They are listed below for the release rebuild.
+They are listed below for run 18.
 
 ==========  =========  ==========  ===============================
 Clock       Corner     Arrival     Register
 ==========  =========  ==========  ===============================
-core_clk    SS, late   549.80 ps   ``u_interp0.tap_q[23]_reg``
-core_clk    FF, early  277.16 ps   ``u_window0.entry[78][3]_reg``
-fabric_clk  SS, late   192.74 ps   ``u_ahb.xfer_wdata[13]_reg``
-fabric_clk  FF, early  92.75 ps    ``u_ahb.xfer_wdata[14]_reg``
+core_clk    SS, late   547.43 ps   ``u_window0.entry[84][0]_reg``
+core_clk    FF, early  273.87 ps   ``u_interp1.coef_b_q[14]_reg``
+fabric_clk  SS, late   178.66 ps   ``u_ahb.addr_q[1]_reg``
+fabric_clk  FF, early  85.42 ps    ``u_ahb.addr_q[1]_reg``
 ==========  =========  ==========  ===============================
 
 With ``scan_en`` held at 1 on the port instead, the registers behind the gates
-have no clock when the reference is chosen. The ``core_clk`` reference at FF
-then moves to ``u_regs.eq0[10]_reg`` (281.66 ps), which makes every
-``-min`` input delay of ``core_clk`` 4.49 ps too kind. The script takes no
-arrival from such a reading, because check_setup then reports the
-unconstrained endpoints. A file written from it gives hold +7.65 ps at FF in
-place of +3.16 ps when read back with the gates open, and the read-back
-rejects it.
+have no clock when the reference is chosen, and 9,807 endpoints are left
+unconstrained at FF. The references at FF then move to
+``u_seed_mem.reset_q_reg`` for ``core_clk`` (261.40 ps) and
+``u_ahb.u_sync.q[3]_reg`` for ``fabric_clk`` (80.16 ps), which moves every
+``-min`` input delay by -12.47 and -5.26 ps. Read back with the gates open,
+a file written from such a reading gives hold +5.26 ps at FF in place of
++10.11 ps (``make datasheet``, flow/fal/shift_port_case.tcl). The script
+takes no arrival from such a reading, because check_setup then reports the
+unconstrained endpoints, and the read-back would reject the file.
 
-The worst slacks of the release rebuild's integrator SDC, read back in OpenSTA
-with the kit's views and ``scan_en`` held on the scan flops, are listed below
-beside those of sign-off. The read-back gives the block's own worst slacks,
-from the inputs and to the outputs as well as overall, within 0.001 ps.
+The worst slacks of run 18's integrator SDC, read back in OpenSTA with the
+kit's views and ``scan_en`` held on the scan flops, are listed below beside
+those of sign-off. The read-back gives the block's own worst slacks, from the
+inputs and to the outputs as well as overall, within 0.001 ps.
 
-=======================  =============================  ==========================================
-Check                    Integrator's SDC, kit's        Sign-off
-                         views, OpenSTA
-=======================  =============================  ==========================================
-Setup, SS                +761.1 ps                      +761.1 ps (run 16)
-Hold, FF                 +3.16 ps, ``desc_data[25]``    +3.16 ps (run 16), ``desc_data[25]`` to
-                         to ``u_seq.slot_q[25]_reg``    ``u_seq.slot_q[25]_reg``
-Unconstrained endpoints  0 at SS and at FF              0 (run 16)
-=======================  =============================  ==========================================
+=======================  ==================================  ==========================================
+Check                    Integrator's SDC, kit's views,      Sign-off (run 18)
+                         OpenSTA
+=======================  ==================================  ==========================================
+Setup, SS                +749.9 ps                           +749.9 ps
+Hold, FF                 +10.11 ps                           +10.11 ps,
+                                                             ``u_seq.entry_zone[3][4]_reg`` to
+                                                             ``u_seq.entry_zone[3][1]_reg``
+Unconstrained endpoints  0 at SS and at FF                   0
+=======================  ==================================  ==========================================
 
-The port register ``u_seq.slot_q[25]_reg`` is clocked through the clock gate
-``u_seq.slot_take_ICGx1_ASAP7_75t_L_ENA``. Its D input keeps its setup and
-hold checks with ``scan_en`` high, so the path from ``desc_data[25]`` is timed
-in shift as in functional mode.
+The worst hold path in shift is the scan link inside the block from
+``u_seq.entry_zone[3][4]_reg`` to the SI pin of
+``u_seq.entry_zone[3][1]_reg``, which sign-off times in both modes and which
+is also the worst functional hold path. The worst hold from the inputs is
++11.26 ps in both readings. The integrator's SDC gives sign-off's figures, so
+either may be quoted, and a reading with ``scan_en`` held on the port
+(+5.26 ps above) is pessimistic and does not bind.
 
 7.3 Scan Links at the Top
 -------------------------
@@ -522,18 +524,18 @@ a hold path, captured by the chain's clock. It also requires each model's
 library to be named after its file, since a functional model carries the same
 scan arcs and would time the links alike. It then puts the SS shift model with
 the timing groups of its scan pins taken out in place of the SS shift model,
-and fails unless that run fails on the links. The figures of the release
-rebuild's views are listed below, in ps.
+and fails unless that run fails on the links. The figures of run 18's views
+are listed below, in ps.
 
 ==============================  ============================  ============================
 Figure                          SS                            FF
 ==============================  ============================  ============================
-Chain 0 link, setup / hold      +9,564.7 / +527.0             +9,795.6 / +258.3
-Chain 8 link, setup / hold      +9,520.8 / +390.8             +9,720.7 / +213.0
+Chain 0 link, setup / hold      +9,589.7 / +501.5             +9,801.3 / +261.6
+Chain 8 link, setup / hold      +9,603.4 / +319.4             +9,754.1 / +177.8
 Unconstrained endpoints         0                             0
 Model without scan arcs         fails: no path on either      not run
-                                link, 4 endpoints
-                                unconstrained
+                                link, 2 endpoints
+                                unconstrained by check_setup
 ==============================  ============================  ============================
 
 The top's clocks are ideal and its wires are estimated from placement, while
@@ -556,19 +558,24 @@ views alone. Every figure that includes the SRAMs is an estimate.
 ======================================  ==========================  ======================
 Figure                                  Value                       Source
 ======================================  ==========================  ======================
-Block, workload                         49.8 mW, 33.2 mW of it in   run 16, sign-off
+Block, workload                         35.6 mW, 19.4 mW of it in   run 18, sign-off
                                         the SRAMs (estimate)
-Standard cells, workload (sustained)    17.87 mW                    run 16, power check
-Standard cells, idle                    1.62 mW, 9.09% of           run 16, power check
+Block, workload, typical views          20.96 mW (estimate)         run 18, power check
+Block, idle, typical views              1.83 mW (estimate)          run 18, power check
+Standard cells, workload (sustained)    17.38 mW                    run 18, power check
+Standard cells, idle                    1.06 mW, 6.08% of           run 18, power check
                                         sustained (at most 15%)
-SRAMs, workload, typical views          17.96 mW (estimate)         run 16, power check
-SRAMs, idle, typical views              6.49 mW (estimate)          run 16, power check
-Flops behind clock gates                95.4% (5,142 of 5,391,      run 16, measure
+SRAMs, workload, typical views          3.58 mW (estimate)          run 18, power check
+SRAMs, idle, typical views              0.77 mW, leakage only       run 18, power check
+                                        (estimate)
+Flops behind clock gates                97.4% (5,250 of 5,391,      run 18, measure
                                         at least 92%)
 ======================================  ==========================  ======================
 
-The state and seed SRAMs are clocked from the ungated tree, so they draw most
-of the idle power.
+Each SRAM is clocked through a gate of its own only in the cycles in which
+it is accessed (Specification, section 11.2), so in idle the SRAMs draw only
+the 128.9 uW of leakage that each view states. In the workload each buffer
+bank is accessed in 22% of the cycles.
 
 
 9. Omissions, Estimates and Known Weaknesses
@@ -582,7 +589,7 @@ The views leave out or estimate the following:
 * The GDS holds the six SRAMs as empty cells, since the kit has no layout for
   them. Sign-off's DRC and LVS took them as black boxes with their LEF pins.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins (no opens, no shorts in run 16) and extracted no device.
+  cells' pins (no opens, no shorts in run 18) and extracted no device.
 * One set of extraction rules serves the slow and the fast corner, in the
   SPEF and in every timing model.
 * No TT model is written.
@@ -597,8 +604,8 @@ The views leave out or estimate the following:
 
 The known weaknesses that matter at the top are these:
 
-* The DRC deck ran on 39 of the 192 windows of the layout in run 16 and found
-  no violation in the rules it judges. A further 16,706 markers lie in 16
+* The DRC deck ran on 39 of the 192 windows of the layout in run 18 and found
+  no violation in the rules it judges. A further 16,319 markers lie in 17
   rules that stock blocks break too and were not judged, and a full-chip DRC
   will meet them.
 * The logic equivalence check compared the netlists with ``scan_en`` at 0
@@ -609,9 +616,9 @@ The known weaknesses that matter at the top are these:
 * After the power-on reset, three registers of the address generator stay
   unknown until the first fragment start reloads them. The project's
   four-state simulation of fragments after every kind of core reset shows
-  the outputs known and equal to the model's (run 16), with one seed.
-* The input hold paths at FF have +3.2 ps of slack (run 16, with the 8 ps
+  the outputs known and equal to the model's (run 18), with one seed.
+* The input hold paths at FF have +11.3 ps of slack (run 18, with the 8 ps
   uncertainty in). A SoC that drives the block's inputs from registers
   balanced to the block's mean clock arrival keeps that margin.
-* The abstract leaves the 0.949 um strip along the north edge unblocked
+* The abstract leaves the 1.057 um strip along the north edge unblocked
   (section 2.3).

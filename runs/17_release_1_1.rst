@@ -318,3 +318,7 @@ trial 17C's tree database, which bears out judging the power at the tree.
   ``--record``, ``--release`` and every own check on it are still to come.
 * The SRAM gate rule is checked on the RTL, not on the final netlist.
 * The stages before routing read the SDC before their parasitic estimates.
+
+The clean rebuild, the whole sign-off run, the own checks and the release
+run followed as run 18 (runs/18), on trial 17F's tree, which the rebuild
+repeated byte for byte.

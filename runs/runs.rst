@@ -55,8 +55,17 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC     
 17E   (trial)   cts        +7.9        0          +8.0        n/a       n/a     6,348         17_release_1_1
 17F   64f61b7   cts        +3.0        0          +8.3        n/a       n/a     6,437         17_release_1_1
 17G   ad70f18   sign-off   +20.1       0          +10.0       0         0       n/a           17_release_1_1
+18A   0880957   sign-off   +4.9        0          +10.1       0         0       6,448         18_release_1_1
+18    d5299d5   sign-off   +11.5       0          +10.1       0         0       6,448         18_release_1_1
 ====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
 
+Run 18 is the clean rebuild of release 1.1. Row 18A is the flow of commit
+0880957 from a fresh clone with an empty build folder, through the whole
+sign-off run (SIGNOFF PASS, setup below the release's +10 ps). Row 18 is
+the routed repair of commit dd127eb, with a setup margin, on 18A's route,
+with the whole sign-off run, the own checks and the release run of commit
+d5299d5 (SIGNOFF PASS). Their DRC column counts sign-off's routing
+violations and their area is sign-off's cell area.
 Rows 17A to 17F are clock-tree trials of release 1.1 with the SRAM clock
 gates, each timed by the flow on placement parasitics after the tree's
 repair, with the tree stage's cell area; 17A to 17E share commit d860308's

@@ -5,16 +5,16 @@ fal,bench_idle_end_ns,6778.7
 fal,bench_idle_start_ns,1133.6
 fal,bench_traffic_end_ns,12812.4
 fal,bench_traffic_start_ns,461.6
-fal,cell_area_um2,6460.34
+fal,cell_area_um2,6448.31
 fal,core_area_um2,17492.7
 fal,die_area_um2,18333.8
 fal,excepted_endpoints,324
 fal,exceptions,18
-fal,hold_slack_ns,0.003157
+fal,hold_slack_ns,0.010109
 fal,max_delays_ns,0.941
 fal,period_ns,0.941
-fal,power_mw,49.8277
-fal,setup_slack_ns,0.01204
-fal,synth_cells,42953
-fal,timed_endpoints,22946
-fal,wire_length_um,322801
+fal,power_mw,35.5506
+fal,setup_slack_ns,0.011519
+fal,synth_cells,42657
+fal,timed_endpoints,22972
+fal,wire_length_um,324719

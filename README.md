@@ -8,7 +8,7 @@ with six SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the por
 are in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Final layout of run 16 by RTL unit](runs/layout.png)
+![Final layout of run 18 by RTL unit](runs/layout.png)
 
 The picture is drawn from the final database by `make release` (flow/fal/picture_units.tcl and
 picture_units.py): each standard cell takes the colour of its RTL unit, and the six SRAMs stand
@@ -45,77 +45,90 @@ the supplies logically and exercises 15 of 241 pins per block; the models give o
 output, so each serves one check; every figure that rests on the SRAMs' typical-only views is an
 estimate.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 gates each SRAM's clock by access to recover the idle and workload power of the
-SRAMs (runs/17_release_1_1.rst). It is not released yet: its trials were judged at the clock
-tree and one of them on a routed database, and the clean rebuild with the whole sign-off run is
-still to come. Release 1.0 stays commit f87af17 and builds from that commit.
+SRAMs (runs/17_release_1_1.rst for the trials, runs/18_release_1_1.rst for the release run). It
+is signed off on run 18 and released as the commit that adds this section. A fresh clone of
+commit 0880957 with an empty build folder ran `make signoff SIGNOFF_ARGS="-j 10 --record"`,
+synthesis to the GDS (run 18A): SIGNOFF PASS and every own check passing, but setup at SS came out
+at +4.9 ps, below the release's +10 ps. Commit dd127eb gives the routed repair a setup margin of
+12 ps. A fresh clone of commit d5299d5, with run 18A's build folder up to the route (whose inputs
+it does not change), then ran `make signoff SIGNOFF_ARGS="-j 10 --record"` and `make release`
+(run 18). The whole sign-off run gave **SIGNOFF PASS** (28 passed, the locked die-area goal among
+the goals), `signoff run signoff/fal.toml --release` gave **SIGNOFF PASS** as well (29 passed,
+the record check among them), tb/pending lists no item, and every own check passed. The release
+commit differs from d5299d5 only in documents and run records.
 
-In main since release 1.0:
+The targets of release 1.1 against release 1.0 are listed below. Power figures rest on the SRAMs'
+typical-only views and are estimates.
+
+| Target (release 1.1) | Limit | Release 1.0 (run 16, f87af17) | Release 1.1 (run 18, d5299d5) |
+|---|---|---|---|
+| Idle block power at TT (power check) | at most 2.0 mW | 8.115 mW | 1.830 mW (cells 1.057, SRAMs 0.773, their leakage) |
+| SRAM power, workload run | at most 8.98 mW | 17.962 mW | 3.577 mW |
+| Block power, workload run (sign-off) | below 49.8 mW | 49.8 mW | 35.6 mW |
+| Block power, workload run (power check) | below release 1.0 | 35.834 mW | 20.958 mW |
+| Idle against sustained cell power | at most 15% | 9.09% | 6.08% |
+| Gated flops | at least 92% | 95.4% | 97.4% (5,250 of 5,391) |
+| SLVT share | at most 35% | 0.02% | 0.06% |
+| Core skew, extracted, SS / FF / TT | 80 ps | 70.9 / 43.1 / 53.1 ps | 64.6 / 46.1 / 52.5 ps |
+| Setup at SS (sign-off) | at least +10 ps | +12.0 ps | +11.5 ps |
+| Hold at FF (sign-off) | at least +3 ps | +3.2 ps | +10.1 ps |
+| Repair's hold against sign-off's, worst path | within 1 ps | +9.1 against +3.157 ps | +10.109 against +10.109 ps |
+| Sign-off, own checks | SIGNOFF PASS, every check | pass | pass |
+
+Closed in this release:
 
 - Each SRAM wrapper clocks its macro through a clock gate of its own, enabled by its request
   register, with a BUFx4 to the macro pin (Specification, section 11.2). The rule is checked in
   every bench run by checks/root_gates.py, the cases of its review by checks/sram_cases.py, and
   both fail on their mutations (doc/design_review.rst, section 3).
-- The configuration registers and fragment counters are gated too (97.4% of the flops behind
-  gates, trial 17F).
-- The tree stage downsizes the inner buffers of the latency balancer's delay chains and balances
-  the leaf nets on global-route parasitics.
-- The routed repair reads the parasitics before the SDC, so that it judges hold as sign-off does
-  (finding V1).
+- The configuration registers and fragment counters are gated, and the latency balancer's delay
+  chains use small inner buffers, so the ungated clock draws 0.58 of the 0.69 mW of idle clock
+  power (release 1.0: 0.94 of 1.10 mW).
+- The routed repair reads the parasitics before the SDC and judges hold as sign-off does
+  (finding V1), and it repairs setup to a 12 ps margin.
 - The hand-off has SS and FF models of the shift mode, the integrator's shift SDC counts from the
-  reference that sign-off uses, and the integration trial times scan links between two blocks.
-- The power check gives the block's power by kind and group, each SRAM, and the clock network by
-  branch.
+  reference that sign-off uses, and the integration trial times scan links between two blocks
+  (finding V2). The datasheet takes every figure from run 18 (finding V3).
+- The tree stage balances the leaf nets on global-route parasitics (finding V4), and the extracted
+  skew stays within 80 ps at every corner.
 
-The release 1.1 targets against the trials so far are listed below. The figures at the tree rest
-on placement parasitics and the power figures on the SRAMs' typical views, so those are
-estimates. Trial 17G routed trial 17C's tree, an earlier state of main without the delay chain
-downsizing and the gated configuration registers, and only sign-off's timing, clock and power
-checks ran on it; none of these figures is a signed-off release figure.
-
-| Target (release 1.1) | Limit | Release 1.0 (run 16) | Release 1.1 so far | Trial, commit |
-|---|---|---|---|---|
-| Idle block power at TT | at most 2.0 mW | 8.115 mW | 1.840 mW (cells 1.067, SRAMs 0.773, leakage only) | 17F at the tree, 64f61b7 |
-| SRAM power, workload run | at most 8.98 mW | 17.962 mW | 3.577 mW | 17F at the tree, 64f61b7 |
-| Block power, workload run (power check) | below release 1.0 | 35.834 mW | 20.986 mW | 17F at the tree, 64f61b7 |
-| Idle against sustained cell power | at most 15% | 9.09% | 6.13% | 17F at the tree, 64f61b7 |
-| Gated flops | at least 92% | 95.4% | 97.4% | 17F at the tree, 64f61b7 |
-| Core skew, SS / FF | 80 ps | 70.9 / 43.1 ps extracted | 38.4 / 34.9 ps (placement RC), 39.9 / 39.1 ps (global route) | 17F at the tree, 64f61b7 |
-| Core skew on the extracted layout, SS / FF / TT | 80 ps | 70.9 / 43.1 / 53.1 ps | 41.3 / 30.1 / 33.6 ps | 17G routed (17C's tree), ad70f18 |
-| Setup at SS, hold at FF | +10 ps, +3 ps at sign-off | +12.0, +3.2 ps | +20.1, +10.0 ps (sign-off timing checks only) | 17G routed, ad70f18 |
-| Repair's hold against sign-off's | within 1 ps | +9.1 against +3.2 ps | +10.0 against +10.003 ps | 17G routed, ad70f18 |
-| Sign-off workload power | below 49.8 mW | 49.8 mW | 36.1 mW (sign-off power check only) | 17G routed, ad70f18 |
+Open, each in the list of known weaknesses below: core skew still grows from 38.1 ps after the
+tree to 64.6 ps on the extracted layout, for a reason not traced; setup keeps 1.5 ps over its
+target; the two linger mutants still survive sign-off's own mutant run; the SRAM gate rule is
+checked on the RTL only.
 
 ## Targets and results
 
-The table below sets each target of the specification against the figure of run 16, the clean
-rebuild of release 1.0 (flow of commit 3725a71, sign-off and checks of commit f87af17).
+The table below sets each target of the specification against the figure of run 18, the release
+1.1 run (flow and sign-off of commit d5299d5, the route of run 18A at commit 0880957). Release
+1.0's figures are in runs/16_clean_rebuild.rst.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS | +12.0 ps (sign-off, both modes, every corner) | runs/16, f87af17 |
-| Fabric clock | 2.0 ns at SS | +706.8 ps (sign-off, SS, fabric_clk paths) | runs/16, f87af17 |
-| Scan shift | 100 MHz | +761.1 ps setup at SS (sign-off, shift mode) | runs/16, f87af17 |
-| Hold | 8 ps uncertainty, FF | +3.2 ps at FF (sign-off, both modes; +24.2 ps SS, +15.3 ps TT) | runs/16, f87af17 |
-| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/16, f87af17 |
+| Core clock | 941 ps (1.0625 GHz) at SS | +11.5 ps (sign-off, both modes, every corner) | runs/18, d5299d5 |
+| Fabric clock | 2.0 ns at SS | +711.6 ps (flow's final report, SS, fabric_clk paths) | runs/18, d5299d5 |
+| Scan shift | 100 MHz | +749.9 ps setup at SS (sign-off, shift mode) | runs/18, d5299d5 |
+| Hold | 8 ps uncertainty, FF | +10.1 ps at FF (sign-off, both modes; +29.6 ps SS, +17.2 ps TT) | runs/18, d5299d5 |
+| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/18, d5299d5 |
 | Timing loop latency | at most 11 cycles | 10 | model self-test, b9307f4 |
 | Skew loop latency | at most 8 cycles | 6 | model self-test, b9307f4 |
 | Window depth | 48 to 96, nearest 48,000 placed cells | 96, the largest legal value | runs/01, 3898250 |
-| Cells | about 48,000 | 41,139 placed; 46,070 routed (39,289 logic cells by sign-off's count) | runs/16, f87af17 |
-| Outline | 1.4:1, 46% starting utilization, die 18,333.0 to 18,334.5 um2 | 1.400; 46.07% (floorplan), 45.43% of the placed cells (own script); die 158.652 x 115.560 um, 18,333.8 um2 | runs/16, f87af17 |
-| Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check; no pin within three M5 tracks of core_clk (nearest 12 tracks) | runs/16, f87af17 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 322,801 um, 533,799 vias; 0 router violations, opens and shorts by sign-off; DRC deck clean | runs/16, f87af17 |
-| Clock skew | 80 ps in the core domain, every corner | 70.9 ps SS, 43.1 ps FF, 53.1 ps TT (extracted, own script); TT clock slew 50.6 ps (sign-off) | runs/16, f87af17 |
-| Clock spacing rule | every clock net of the tree keeps its rule | 417 of 417 (own script) | runs/16, f87af17 |
-| Port registers | within 30 ps of the mean core arrival, SS and FF | 26.7 ps SS, 19.0 ps FF (own script) | runs/16, f87af17 |
-| Gated flops | at least 92% | 95.4% (5,142 of 5,391) | runs/16, f87af17 |
-| Idle power | at most 15% of sustained at TT | 9.09% (estimate: typical-only SRAM views) | runs/16, f87af17 |
-| SLVT share | at most 35% of cells | 0.02% (10 of 46,070) | runs/16, f87af17 |
-| Static IR drop | 3% per rail | 1.59% (11.1 mV) on the worst rail by sign-off (estimate: typical-only SRAM views) | runs/16, f87af17 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 by sign-off; both survivors caught by the root gate check | runs/16, f87af17 |
-| Coverage | 90% of lines and branches | 97.4% of lines, 97.1% of branches | runs/16, f87af17 |
+| Cells | about 48,000 | 41,025 placed; 45,995 routed (39,096 logic cells by sign-off's count) | runs/18, d5299d5 |
+| Outline | 1.4:1, 46% starting utilization, die 18,333.0 to 18,334.5 um2 | 1.400; 45.87% (floorplan), 45.34% of the placed cells (own script); die 158.652 x 115.560 um, 18,333.8 um2 | runs/18, d5299d5 |
+| Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check; no pin within three M5 tracks of core_clk (nearest 12 tracks) | runs/18, d5299d5 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 324,719 um, 531,162 vias; 0 router violations, opens and shorts by sign-off; DRC deck clean | runs/18, d5299d5 |
+| Clock skew | 80 ps in the core domain, every corner | 64.6 ps SS, 46.1 ps FF, 52.5 ps TT (extracted, own script); TT clock slew 55.0 ps (sign-off) | runs/18, d5299d5 |
+| Clock spacing rule | every clock net of the tree keeps its rule | 446 of 446 (own script) | runs/18, d5299d5 |
+| Port registers | within 30 ps of the mean core arrival, SS and FF | 25.5 ps SS, 16.3 ps FF (own script) | runs/18, d5299d5 |
+| Gated flops | at least 92% | 97.4% (5,250 of 5,391) | runs/18, d5299d5 |
+| Idle power | at most 15% of sustained at TT | 6.08% (estimate: typical-only SRAM views) | runs/18, d5299d5 |
+| SLVT share | at most 35% of cells | 0.06% (27 of 45,995) | runs/18, d5299d5 |
+| Static IR drop | 3% per rail | 1.12% (7.9 mV) on the worst rail by sign-off (estimate: typical-only SRAM views) | runs/18, d5299d5 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 by sign-off; both survivors caught by the root gate check | runs/18, d5299d5 |
+| Coverage | 90% of lines and branches | 97.4% of lines, 97.2% of branches | runs/18, d5299d5 |
 
 Timing includes the 5% derates, 10% on the SRAMs, uncertainty, scan flops and clock gates.
 Figures that rest on the SRAMs' typical-only views are estimates.
@@ -149,35 +162,35 @@ commit that makes it names that reason.
   the next fragment start, which reloads them from known values. checks/reset_fragment.py shows
   it harmless at gate level for fragments after every kind of core reset, with one seed and the
   front end already closed when the mid-fragment reset falls.
-- In release 1.0 the state and seed SRAMs are clocked from the ungated tree and draw most of the
-  idle power (runs/10, runs/11, runs/17). Main gates every SRAM's clock by access; its idle figure
-  of 1.840 mW comes from trial 17F at the tree, which is not routed. Each SRAM view carries
-  128.9 uW of leakage, 0.773 mW of the idle figure, which no gate removes.
+- Each SRAM view carries 128.9 uW of leakage, 0.773 mW of release 1.1's idle figure of 1.830 mW,
+  which no gate removes (runs/18).
 - The SRAM gate rule is checked on the RTL only (checks/root_gates.py in every bench run), with
   scan_en low; shift is checked at the wrappers by checks/sram_cases.py, not in the whole design.
 - The router's ECO mode reads the kept pin access of a rule net against its double spacing where
   the main route and sign-off do not (trial 14B). The routed repair therefore routes rule nets in
   a call of their own with only their own rules in force (runs/16); why the two modes differ was
   not found.
-- In run 16 the routed repair's last extraction read +9.1 ps of hold where sign-off found
-  +3.2 ps at FF (desc_data[25] to u_seq.slot_q[25]). The repair read the SDC, which picks its
-  reference register when it is read, before the SPEF (runs/17, section 4); main reads the
-  parasitics first. The stages before routing still read the SDC before their parasitic
-  estimates.
-- Core skew grew from 58.0 ps after the tree to 70.9 ps at SS on the extracted layout of run 16,
-  mostly at the registers straight below the root gates (runs/17, section 3). Main balances the
-  leaf nets on global-route parasitics at the tree; routed trial 17G read 41.3 ps at SS.
+- The stages before routing read the SDC before their parasitic estimates, so their port budgets
+  count from a reference register picked without wire delays (runs/17, section 4). The routed
+  repair reads the parasitics first and agrees with sign-off (runs/18, section 5).
+- Core skew grows from the tree to the extracted layout, mostly at the registers straight below
+  the root gates: 58.0 to 70.9 ps at SS in run 16, 38.1 to 64.6 ps in run 18, where the tree
+  stage's reading on global-route parasitics was 39.9 ps (runs/18, section 6). Why the global
+  route does not foresee it was not traced. The skew meets 80 ps at every corner.
+- Setup at SS keeps +11.5 ps against the release's +10 ps, after the routed repair's 12 ps margin
+  on three paths of the timing loop; the clock costs those paths about 100 ps (runs/18,
+  section 2).
 - The own measure check holds the starting utilization at 46% within one point in the frozen
-  outline; trial 17C's netlist placed at 44.98% and failed it, trial 17F's at 45.34%.
+  outline; trial 17C's netlist placed at 44.98% and failed it, release 1.1's at 45.34%.
 - The router's ECO mode stopped with DRT-1231 (a pin without access point) on untouched nets in
   the trials on run 12N's layout (runs/13). The stage removes those nets' wires and runs it
   again; the cause is not known.
 - Each timing model gives one arc per output: the SS model serves setup and the FF model hold,
   and each is too kind for the other check. In shift mode the kit's clock gate Liberty disables
   the CLK to GCLK arc under the constant scan enable, so plain OpenSTA with the kit's views and
-  scan_en held on the port leaves 9,395 endpoints unconstrained; sign-off reads the gates without
-  that condition. Main's shift models and its integrator shift SDC are written with scan_en held
-  on the scan flops only, which gives sign-off's figures (doc/integration.rst, section 7).
+  scan_en held on the port leaves 9,807 endpoints unconstrained at FF in run 18; sign-off reads the gates
+  without that condition. The shift models and the integrator shift SDC are written with scan_en
+  held on the scan flops only, which gives sign-off's figures (doc/integration.rst, section 7).
 - The integration trial joins the supply pins logically and builds no top grid, exercises 15 of
   241 pins per block and times with ideal top clocks and placement parasitics.
 - Spreading the window select logic before legalization (flow/fal/place.tcl) took the density
@@ -218,8 +231,10 @@ checks on the final netlist and database:
 
 After sign-off, checks/timing_record.py writes an excerpt of its worst paths and endpoints into
 build/checks/timing_record.txt. `make signoff SIGNOFF_ARGS="-j 10 --record"` also writes the run's
-figures into runs/signoff.csv. `make release` builds the hand-off views, runs the integration
-trial (checks/integration_trial.py), draws both pictures and runs `signoff run --release`.
+figures into runs/signoff.csv. `make release` builds the hand-off views and the datasheet figures
+(`make datasheet`: the model arcs against the flat block by flow/fal/model_arcs.tcl, and the shift
+reading with scan_en held on the port by flow/fal/shift_port_case.tcl), runs the integration trial
+(checks/integration_trial.py), draws both pictures and runs `signoff run --release`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make repair` (timing repair on the extracted routed design, clock drivers moved to their
@@ -231,7 +246,7 @@ chip integration in build/fal/handoff: abstract LEF, SS and FF timing models of 
 netlist, SPEF, GDS and the integrator SDC of each mode; see doc/integration.rst), `make integration`,
 `make check` (the floorplan and scan check), `make summary` (placed picture and timing excerpt)
 and `make clean`. `make route` and `make repair` take `ROUTE_THREADS` (12 by default, as in runs
-15 and 16); `make route` takes `ROUTE_END_ITER` (7 by default), the router's last pass, which is
+15, 16 and 18); `make route` takes `ROUTE_END_ITER` (7 by default), the router's last pass, which is
 an input of the stage; `make repair` takes `REPAIR_ROUNDS` (2, or 0 to pass the route through),
 `REPAIR_END_ITER` (10, the ECO route's last pass) and `REPAIR_NEAR` (0 um: no nets near the
 markers cleared), inputs of the stage.
