@@ -41,7 +41,7 @@ stage = rm -rf $(call copy,$(1)) && mkdir -p $(call copy,$(1)) && cp -r flow con
 inputs = $(filter-out FORCE,$^)
 stamp  = @mkdir -p $(@D) && sha256sum $(inputs) | cmp -s - $@ || sha256sum $(inputs) > $@
 
-.PHONY: flow synth floorplan place cts route repair final handoff datasheet integration summary picture check ci signoff release clean FORCE
+.PHONY: flow synth floorplan place cts route repair final eco-src handoff datasheet integration summary picture check ci signoff release clean FORCE
 
 flow: place
 
@@ -145,6 +145,27 @@ $(STAMPS)/finish: $(BUILD)/5_2_repair.odb flow/fal/finish.tcl $(LIBRARY) $(SDC) 
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
 	$(call stage,6_final,$(OPENROAD) $(call copy,6_final)/flow/fal/finish.tcl)
+
+# ============================================================================
+# Engineering change of release 1.2
+# ============================================================================
+
+# The frozen RTL and bench stay as release 1.1 has them. The change is a
+# patch of each, applied to a copy in the ECO's build folder, whose
+# synthesis, database and sign-off are the ECO's own (signoff/fal_eco1.toml).
+ECO       := build/fal_eco1
+ECO_SRC   := $(ECO)/src
+ECO_PATCH := eco/rtl.patch eco/tb.patch
+
+$(ECO)/stamps/src: $(RTL) tb/fal_tb.sv $(ECO_PATCH) FORCE
+	$(stamp)
+
+$(ECO_SRC)/patched: $(ECO)/stamps/src
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCH); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
 
 # ============================================================================
 # Hand-off views

@@ -260,6 +260,9 @@ served, core domain running                      OKAY after waits    executed
 to an unmapped address                           OKAY after waits    reads 0, write
                                                                      ignored
 write to a read-only register or bit             OKAY after waits    ignored
+write to EQ0, EQ1, SLICER or GAINS while         OKAY after waits    refused, sets
+``STATUS.busy`` is high (release 1.2)                                STATUS.refused
+                                                                     (section 7.8)
 to SEED or STATE while the sequencer uses the    OKAY after longer   executed
 memory                                           waits
 ``ahb_hsize`` other than 2, or                   ERROR after one     none
@@ -276,8 +279,8 @@ IDLE or BUSY                                     OKAY, zero wait     none
 6.3 Interrupt
 -------------
 
-``ahb_irq`` is the level ``|(STATUS[3:0] & IRQ_ENABLE)``, computed in the core
-domain and synchronized into the fabric domain. It follows a change after a
+``ahb_irq`` is the level ``|(STATUS[4:0] & IRQ_ENABLE[4:0])`` (release 1.1:
+``|(STATUS[3:0] & IRQ_ENABLE[3:0])``), computed in the core domain and synchronized into the fabric domain. It follows a change after a
 few cycles of synchronization, a delay that is not fixed. It stays high until
 software clears the flags or their enables.
 
@@ -295,7 +298,7 @@ sets the reset values, and a fabric reset leaves them alone. Unused bits read
 ==================  ============  ======  ==========  ==============================================
 Offset              Name          Access  Reset       Content
 ==================  ============  ======  ==========  ==============================================
-0x000               STATUS        R/W1C   0x00000000  error flags and busy (section 7.2)
+0x000               STATUS        R/W1C   0x00000000  error flags, refused flag and busy (section 7.2)
 0x004               IRQ_ENABLE    R/W     0x00000000  interrupt enables (section 7.3)
 0x008               EQ0           R/W     0x00000020  loop equalizer taps of reader 0 (section 7.4)
 0x00C               EQ1           R/W     0x00000020  loop equalizer taps of reader 1 (section 7.4)
@@ -328,6 +331,9 @@ Bits   Field     Access  Reset  Set when
                                 slot
 2      pairing   R/W1C   0      the readers disagree on a start or an end flag
 3      framing   R/W1C   0      a start arrives within a fragment, or max_pairs cuts one
+4      refused   R/W1C   0      a write to EQ0, EQ1, SLICER or GAINS is refused because
+                                busy is high (section 7.8); release 1.2 on, reads 0 in
+                                release 1.1
 8      busy      RO      0      high while a fragment is queued or being aligned, through
                                 its drain and save
 =====  ========  ======  =====  ==========================================================
@@ -335,8 +341,9 @@ Bits   Field     Access  Reset  Set when
 7.3 IRQ_ENABLE
 --------------
 
-Bits 3:0 enable the interrupt for STATUS bits 3:0 one by one. The reset value
-is 0.
+Bits 4:0 enable the interrupt for STATUS bits 4:0 one by one. The reset value
+is 0. Bit 4, the enable of STATUS.refused, is new in release 1.2. In release
+1.1 only bits 3:0 exist, and bit 4 reads 0 and ignores writes.
 
 7.4 EQ0 and EQ1
 ---------------
@@ -387,9 +394,59 @@ Bits   Field     Access  Reset  Meaning
 7.8 Changes during traffic
 --------------------------
 
-EQ0, EQ1, SLICER and GAINS are used at every step. A write while STATUS.busy
-is high takes effect at a step that is not fixed, so these registers are
-written while busy is low. The test cases write them before any traffic.
+EQ0, EQ1, SLICER and GAINS are used at every step of a fragment. Release 1.2
+refuses a write to any of them while the sequencer is busy, so that no
+fragment sees its taps, threshold or gains change part way through. Release
+1.1, the base of the release 1.2 engineering change, executed such a write,
+and it took effect at a step that was not fixed.
+
+The outcome is decided in one core cycle: the cycle in which the core side
+executes the write, which ends with the core edge that raises ack (section
+10.4). busy there is the value that a STATUS read executed in the same cycle
+would return (section 7.2, bit 8). A write executed while busy is low is
+applied: the register holds the new value from the next cycle on. A write
+executed while busy is high is refused: the register keeps its value and
+STATUS.refused is set from the next cycle on. Either way the transfer ends
+with OKAY after waits, as every served write does (section 6.2), so no level
+of the crossing changes, and a read returns the value that the register holds,
+the old one after a refused write. Only these four registers refuse writes:
+STATUS, IRQ_ENABLE, SEED and STATE are written while busy as before. The
+outcomes at the edges of busy and where the write meets other events are
+listed below.
+
+==============================================  =============================================
+Case in the executing cycle                     Outcome
+==============================================  =============================================
+busy rises: the first cycle in which a STATUS   refused, STATUS.refused set
+read returns busy high
+busy falls: the first cycle in which a STATUS   applied
+read returns busy low
+the fragment's start flags are presented, or    applied, since busy rises when the sequencer
+the sequencer decides on the fragment (the      queues the fragment, in the second cycle
+cycle after)                                    after its start flags are presented; the
+                                                fragment uses the new value from its first
+                                                step
+one idle cycle between two queued fragments,    applied between the two fragments
+where busy reads low
+a core reset (``reset_q`` present, Interface    the reset wins: the register and the flag
+section 10.1)                                   take their reset values, and the transfer
+                                                ends as section 10.5 says
+a write of 1 to STATUS bit 4                    never in the same cycle as a refused write,
+                                                since the core executes one transfer at a
+                                                time; the flag is cleared from the next
+                                                cycle on
+a write to IRQ_ENABLE                           never in the same cycle as a refused write,
+                                                for the same reason; ``ahb_irq`` follows
+                                                STATUS.refused and IRQ_ENABLE[4] as section
+                                                6.3 says
+==============================================  =============================================
+
+For bits 3:0 of STATUS the rule of section 7.2 stands: an event and a write of
+1 to its flag in the same cycle leave the flag set. Software writes these
+registers while busy is low, and finds a write that was refused by
+STATUS.refused, or by its interrupt once IRQ_ENABLE bit 4 is set. The test
+cases of release 1.1 write them before any traffic, and the release 1.2 test
+``busy_writes`` writes them during fragments as well.
 
 
 8. Seed and State Memories

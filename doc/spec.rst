@@ -539,13 +539,17 @@ final state of the fragment.
 
 Configuration and status live in the core domain and are reached over AHB.
 Fields, access and reset values are given in Interface, section 7. The map is
-summarized below.
+summarized below. From release 1.2 on, a write to EQ0, EQ1, SLICER or GAINS
+while STATUS.busy is high is refused and sets the sticky flag STATUS.refused
+(bit 4), whose interrupt IRQ_ENABLE bit 4 enables (Interface, section 7.8).
+Release 1.1, the base of that engineering change, executed such a write at a
+step that was not fixed.
 
 ==================  ==========  ==============================================
 Offset              Name        Content
 ==================  ==========  ==============================================
-0x000               STATUS      sticky error flags, busy
-0x004               IRQ_ENABLE  interrupt enables of the error flags
+0x000               STATUS      sticky error flags, refused flag, busy
+0x004               IRQ_ENABLE  interrupt enables of the flags
 0x008               EQ0         loop equalizer taps of reader 0
 0x00C               EQ1         loop equalizer taps of reader 1
 0x010               SLICER      slicer threshold T
