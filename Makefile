@@ -41,7 +41,7 @@ stage = rm -rf $(call copy,$(1)) && mkdir -p $(call copy,$(1)) && cp -r flow con
 inputs = $(filter-out FORCE,$^)
 stamp  = @mkdir -p $(@D) && sha256sum $(inputs) | cmp -s - $@ || sha256sum $(inputs) > $@
 
-.PHONY: flow synth floorplan place cts route repair final eco-src handoff datasheet integration summary picture check ci signoff release clean FORCE
+.PHONY: flow synth floorplan place cts route repair final eco-src eco-synth eco handoff signoff-base signoff-eco1 datasheet integration summary picture check ci signoff release clean FORCE
 
 flow: place
 
@@ -166,6 +166,56 @@ $(ECO_SRC)/patched: $(ECO)/stamps/src
 	touch $@
 
 eco-src: $(ECO_SRC)/patched
+eco-synth: $(ECO)/1_synth.v
+
+# Synthesis of the patched RTL by the base's own script
+$(ECO)/stamps/synth: $(ECO_SRC)/patched flow/fal/synth.tcl flow/fal/setup.tcl $(BUILD)/parameters FORCE
+	$(stamp)
+
+$(ECO)/1_synth.v: $(ECO)/stamps/synth
+	$(call stage,eco_synth,NETLIST=$(abspath $@) SOURCES="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv)" $(YOSYS) -c $(call copy,eco_synth)/flow/fal/synth.tcl)
+	@grep -E "cells$$|Chip area" $(ECO)/reports/synth_stat.txt
+
+# The change's registers, by their names in both netlists: those whose next
+# state changes, those whose clock gate's enable changes, and the new ones
+ECO_REGISTERS := u_regs.irq_reg u_regs.rdata[4]_reg
+ECO_GATES     := u_regs.eq0[0]_reg u_regs.eq1[0]_reg u_regs.slicer[0]_reg u_regs.kp[0]_reg
+ECO_NEW       := u_regs.refused_q_reg u_regs.irq_enable_q[4]_reg
+
+# Every cell of the final netlist and of synthesis has a Liberty view here
+LIB_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS := $(foreach vt,L SL R,$(LIB_NLDM)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	$(LIB_NLDM)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+	$(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeram7_128x64.lib
+
+$(ECO)/stamps/cones: $(ECO)/1_synth.v $(BUILD)/6_final.odb flow/fal/eco_cones.py FORCE
+	$(stamp)
+
+$(ECO)/cones.tcl: $(ECO)/stamps/cones
+	python3 flow/fal/eco_cones.py $(ECO)/1_synth.v $(FINAL).v --liberty $(ECO_LIBS) \
+	    --register $(ECO_REGISTERS) --gate-of $(ECO_GATES) --new $(ECO_NEW) --out $@
+
+# The edit, placement and ECO route in one session, fill and streaming in a
+# second one, as the base's route and finish are split
+ECO_THREADS ?= 8
+
+$(ECO)/stamps/eco: $(ECO)/cones.tcl $(BUILD)/6_final.odb flow/fal/eco.tcl flow/fal/route_common.tcl $(LIBRARY) $(SDC) FORCE
+	$(stamp)
+
+$(ECO)/5_eco.odb: $(ECO)/stamps/eco
+	$(call stage,eco,ECO_BUILD=$(abspath $(ECO)) ROUTE_THREADS=$(ECO_THREADS) $(OPENROAD) $(call copy,eco)/flow/fal/eco.tcl)
+	@cat $(ECO)/reports/5_eco.txt
+
+$(ECO)/stamps/eco_finish: $(ECO)/5_eco.odb flow/fal/eco_finish.tcl $(LIBRARY) $(SDC) FORCE
+	$(stamp)
+
+$(ECO)/6_final.odb: $(ECO)/stamps/eco_finish
+	$(call stage,eco_finish,ECO_BUILD=$(abspath $(ECO)) $(OPENROAD) $(call copy,eco_finish)/flow/fal/eco_finish.tcl)
+
+eco: $(ECO)/6_final.odb
 
 # ============================================================================
 # Hand-off views
@@ -276,47 +326,60 @@ check: $(BUILD)/3_place.odb
 # ============================================================================
 
 # The sign-off command and the project's own checks of the final netlist and
-# database. The own checks run while sign-off does, and the timing excerpt
-# of sign-off's reports after it. Every check runs even when an earlier one
-# fails, and the target fails when any of them did. SIGNOFF OPEN (every miss
-# on the pending list) exits 0.
+# database, for the base (signoff/fal.toml) and for the ECO
+# (signoff/fal_eco1.toml), one after the other. The own checks run while
+# sign-off does, and the timing excerpt of sign-off's reports after it.
+# Every check runs even when an earlier one fails, and the target fails when
+# any of them did. SIGNOFF OPEN (every miss on the pending list) exits 0.
 CHECKS   := build/checks
 FINAL    := $(BUILD)/6_final
 
+# $(1) final database and netlist without suffix, $(2) scan chains, $(3)
+# folder of the checks, $(4) RTL folder, $(5) design list
 own_checks = \
-	scan_shift     "python3 checks/scan_shift.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/scan_shift" \
-	reset_x        "python3 checks/reset_x.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/reset_x" \
-	reset_fragment "python3 checks/reset_fragment.py $(FINAL).v $(BUILD)/chains.txt --build $(CHECKS)/reset_fragment" \
-	measure        "python3 checks/measure.py --odb $(FINAL).odb --spef $(FINAL).spef --placed $(BUILD)/3_place.odb --out $(CHECKS)/measure" \
-	power          "python3 checks/power.py --netlist $(FINAL).v --odb $(FINAL).odb --spef $(FINAL).spef --out $(CHECKS)/power" \
-	clock_rules    "TREE=$(BUILD)/4_cts.odb FINAL=$(FINAL).odb openroad -no_init -exit checks/clock_rules.tcl" \
-	clock_gates    "python3 checks/root_gates.py --jobs 3 --build $(CHECKS)/clock_gates" \
-	sram_cases     "python3 checks/sram_cases.py --jobs 2 --build $(CHECKS)/sram_cases"
+	scan_shift     "python3 checks/scan_shift.py $(1).v $(2) --build $(3)/scan_shift" \
+	reset_x        "python3 checks/reset_x.py $(1).v $(2) --build $(3)/reset_x" \
+	reset_fragment "python3 checks/reset_fragment.py $(1).v $(2) --build $(3)/reset_fragment" \
+	measure        "python3 checks/measure.py --odb $(1).odb --spef $(1).spef --placed $(BUILD)/3_place.odb --out $(3)/measure" \
+	power          "python3 checks/power.py --netlist $(1).v --odb $(1).odb --spef $(1).spef --out $(3)/power" \
+	clock_rules    "TREE=$(BUILD)/4_cts.odb FINAL=$(1).odb openroad -no_init -exit checks/clock_rules.tcl" \
+	clock_gates    "python3 checks/root_gates.py --jobs 3 --rtl $(4) --design $(5) --build $(3)/clock_gates" \
+	sram_cases     "python3 checks/sram_cases.py --jobs 2 --rtl $(4) --build $(3)/sram_cases"
 
 # Sign-off's own thread count; SIGNOFF_ARGS="-j 10 --record" writes the
 # run's figures into runs/signoff.csv
 SIGNOFF_ARGS ?= -j 10
 
-signoff: $(BUILD)/6_final.odb
-	@mkdir -p $(CHECKS)
-	@rm -f $(CHECKS)/signoff.rc; \
-	( $(SIGNOFF) $(SIGNOFF_ARGS) > $(CHECKS)/signoff.log 2>&1; echo $$? > $(CHECKS)/signoff.rc ) & \
+# $(1) configuration name, then the arguments of own_checks
+define signoff_run
+	@mkdir -p $(4)
+	@rm -f $(4)/signoff.rc; \
+	( signoff run signoff/$(1).toml $(SIGNOFF_ARGS) > $(4)/signoff.log 2>&1; echo $$$$? > $(4)/signoff.rc ) & \
 	failed=0; \
-	set -- $(own_checks); \
-	while [ $$# -gt 0 ]; do \
-	    echo "== $$1"; \
-	    bash -c "$$2" > $(CHECKS)/$$1.log 2>&1 || failed=1; \
-	    tail -1 $(CHECKS)/$$1.log; \
+	set -- $(call own_checks,$(2),$(3),$(4),$(5),$(6)); \
+	while [ $$$$# -gt 0 ]; do \
+	    echo "== $(1) $$$$1"; \
+	    bash -c "$$$$2" > $(4)/$$$$1.log 2>&1 || failed=1; \
+	    tail -1 $(4)/$$$$1.log; \
 	    shift 2; \
 	done; \
 	wait; \
-	echo "== signoff"; \
-	grep -E "^(PASS|FAIL|OPEN|N/A|SKIP)|^SIGNOFF" $(CHECKS)/signoff.log; \
-	[ "$$(cat $(CHECKS)/signoff.rc 2>/dev/null)" = 0 ] || failed=1; \
-	echo "== timing_record"; \
-	python3 checks/timing_record.py build/signoff/fal > $(CHECKS)/timing_record.txt 2>&1 || failed=1; \
-	head -12 $(CHECKS)/timing_record.txt; \
-	exit $$failed
+	echo "== $(1) signoff"; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|SKIP)|^SIGNOFF" $(4)/signoff.log; \
+	[ "$$$$(cat $(4)/signoff.rc 2>/dev/null)" = 0 ] || failed=1; \
+	echo "== $(1) timing_record"; \
+	python3 checks/timing_record.py build/signoff/$(1) --rtl $(5) > $(4)/timing_record.txt 2>&1 || failed=1; \
+	head -12 $(4)/timing_record.txt; \
+	exit $$$$failed
+endef
+
+signoff: signoff-base signoff-eco1
+
+signoff-base: $(BUILD)/6_final.odb
+	$(call signoff_run,fal,$(FINAL),$(BUILD)/chains.txt,$(CHECKS),rtl,design.json)
+
+signoff-eco1: $(ECO)/6_final.odb $(ECO_SRC)/patched
+	$(call signoff_run,fal_eco1,$(ECO)/6_final,$(ECO)/chains.txt,$(CHECKS)/eco1,$(ECO_SRC)/rtl,eco/design.json)
 
 # Release: the views, the integration trial, the pictures, and sign-off's
 # release run, in which nothing may be open
@@ -331,7 +394,10 @@ release: $(VIEWS) $(DATASHEET) $(BUILD)/reports/6_units.png $(BUILD)/reports/6_f
 # ============================================================================
 
 # The function checks and the flow share no files, so they run side by side
-# and CI stays near 20 minutes. Each part prints its own time.
+# and CI stays near 20 minutes. Each part prints its own time. The ECO's
+# function checks run on the patched copies; its mutants run in make signoff.
+ECO_CI_CHECKS := lock,design,bench,coverage
+
 ci:
 	time python3 model/test_model.py
 	mkdir -p build/signoff
@@ -345,6 +411,9 @@ ci:
 	time $(MAKE) --no-print-directory check
 	time python3 checks/root_gates.py --jobs 3 --build $(CHECKS)/clock_gates
 	time python3 checks/sram_cases.py --jobs 2 --build $(CHECKS)/sram_cases
+	time $(MAKE) --no-print-directory eco-src
+	time python3 checks/refused_writes.py --rtl $(ECO_SRC)/rtl --build $(CHECKS)/refused_writes
+	time signoff run signoff/fal_eco1.toml --only $(ECO_CI_CHECKS) --out build/signoff/ci-eco1-function
 
 clean:
 	rm -rf $(BUILD)

@@ -24,6 +24,10 @@ FAIL = "CLOCK GATES FAIL"
 
 TAPS = [os.path.join(ROOT, "checks", name) for name in ("root_gate_tap.sv", "sram_gate_tap.sv")]
 ROOT_MUTATIONS = os.path.join(ROOT, "tests", "cases", "root_gates")
+
+# RTL sources and design list, which the ECO's sign-off points at its patched copy
+RTL_FOLDER = os.path.join(ROOT, "rtl")
+DESIGN = os.path.join(ROOT, "design.json")
 SRAM_MUTATIONS = os.path.join(ROOT, "tests", "cases", "sram_gates")
 CHECKED = re.compile(r"^root gates: (\d+) cycles checked, open (\d+), (\d+) and (\d+) of them "
                      r"\(reader 0, reader 1, align\), (\d+) mismatches$")
@@ -61,6 +65,9 @@ def arguments():
                         help="folder of root gate mutations (default tests/cases/root_gates)")
     parser.add_argument("--sram-mutations", default=SRAM_MUTATIONS, metavar="FOLDER",
                         help="folder of SRAM gate mutations (default tests/cases/sram_gates)")
+    parser.add_argument("--design", default=DESIGN, help="design list (default design.json)")
+    parser.add_argument("--rtl", default=RTL_FOLDER,
+                        help="folder of the RTL sources that the design list names (default rtl)")
     options = parser.parse_args()
     options.build = os.path.abspath(options.build)
     options.root_mutations = os.path.abspath(options.root_mutations)
@@ -75,9 +82,9 @@ def arguments():
 class Bench:
 
     def __init__(self):
-        path = os.path.join(ROOT, "design.json")
+        path = DESIGN
         if not os.path.exists(path):
-            raise CheckError("design.json not found")
+            raise CheckError("%s not found" % path)
         with open(path) as handle:
             design = json.load(handle)
         bench = design["bench"]
@@ -112,7 +119,7 @@ class Bench:
 def build(bench, folder, rtl_folder):
     objects = os.path.join(folder, "obj")
     shutil.rmtree(objects, ignore_errors=True)
-    rtl = [os.path.join(rtl_folder, os.path.relpath(path, os.path.join(ROOT, "rtl")))
+    rtl = [os.path.join(rtl_folder, os.path.relpath(path, RTL_FOLDER))
            for path in bench.rtl]
     for path in rtl:
         if not os.path.exists(path):
@@ -253,7 +260,7 @@ class Mutation:
     def apply(self, folder):
         copy = os.path.join(folder, "rtl")
         shutil.rmtree(copy, ignore_errors=True)
-        shutil.copytree(os.path.join(ROOT, "rtl"), copy)
+        shutil.copytree(RTL_FOLDER, copy)
         for target, original, replacement in self.edits:
             path = os.path.join(folder, target)
             with open(path) as handle:
@@ -279,7 +286,10 @@ def read_mutations(folder, kind):
 # ----------------------------------------------------------------------------
 
 def main():
+    global DESIGN, RTL_FOLDER
     options = arguments()
+    DESIGN = os.path.abspath(options.design)
+    RTL_FOLDER = os.path.abspath(options.rtl)
     started = time.time()
     jobs = max(1, options.jobs)
     gatesim.require("verilator", "make")
@@ -303,7 +313,7 @@ def main():
     for name, mutation in targets:
         folder = os.path.join(options.build, name)
         os.makedirs(folder, exist_ok=True)
-        rtl = mutation.apply(folder) if mutation else os.path.join(ROOT, "rtl")
+        rtl = mutation.apply(folder) if mutation else RTL_FOLDER
         folders[name] = (folder, rtl)
     print("building %d benches, %d at once" % (len(targets), jobs))
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:

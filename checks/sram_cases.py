@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gatesim
 from gatesim import CheckError, ROOT
+import root_gates
 from root_gates import read_mutations
 
 PASS = "SRAM CASES PASS"
@@ -63,7 +64,10 @@ def arguments():
     parser.add_argument("--seed", type=int, default=1, help="seed of the random burst")
     parser.add_argument("--mutations", default=MUTATIONS, metavar="FOLDER",
                         help="folder of wrapper mutations (default tests/cases/sram_cases)")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"),
+                        help="folder of the RTL sources (default rtl)")
     options = parser.parse_args()
+    options.rtl = os.path.abspath(options.rtl)
     options.build = os.path.abspath(options.build)
     options.mutations = os.path.abspath(options.mutations)
     return options
@@ -213,7 +217,8 @@ def main():
     for name in names:
         if names.count(name) > 1 or name == "rtl":
             raise CheckError("mutation name %s is not unique" % name)
-    targets = [("rtl", os.path.join(ROOT, "rtl"), None)]
+    root_gates.RTL_FOLDER = options.rtl
+    targets = [("rtl", options.rtl, None)]
     for mutation in mutations:
         folder = os.path.join(options.build, mutation.name)
         os.makedirs(folder, exist_ok=True)

@@ -261,7 +261,7 @@ to an unmapped address                           OKAY after waits    reads 0, wr
                                                                      ignored
 write to a read-only register or bit             OKAY after waits    ignored
 write to EQ0, EQ1, SLICER or GAINS while         OKAY after waits    refused, sets
-``STATUS.busy`` is high (release 1.2)                                STATUS.refused
+``STATUS.busy`` is high                                              STATUS.refused
                                                                      (section 7.8)
 to SEED or STATE while the sequencer uses the    OKAY after longer   executed
 memory                                           waits
@@ -279,8 +279,8 @@ IDLE or BUSY                                     OKAY, zero wait     none
 6.3 Interrupt
 -------------
 
-``ahb_irq`` is the level ``|(STATUS[4:0] & IRQ_ENABLE[4:0])`` (release 1.1:
-``|(STATUS[3:0] & IRQ_ENABLE[3:0])``), computed in the core domain and synchronized into the fabric domain. It follows a change after a
+``ahb_irq`` is the level ``|(STATUS[4:0] & IRQ_ENABLE[4:0])``, computed in the
+core domain and synchronized into the fabric domain. It follows a change after a
 few cycles of synchronization, a delay that is not fixed. It stays high until
 software clears the flags or their enables.
 
@@ -332,8 +332,7 @@ Bits   Field     Access  Reset  Set when
 2      pairing   R/W1C   0      the readers disagree on a start or an end flag
 3      framing   R/W1C   0      a start arrives within a fragment, or max_pairs cuts one
 4      refused   R/W1C   0      a write to EQ0, EQ1, SLICER or GAINS is refused because
-                                busy is high (section 7.8); release 1.2 on, reads 0 in
-                                release 1.1
+                                busy is high (section 7.8)
 8      busy      RO      0      high while a fragment is queued or being aligned, through
                                 its drain and save
 =====  ========  ======  =====  ==========================================================
@@ -342,8 +341,7 @@ Bits   Field     Access  Reset  Set when
 --------------
 
 Bits 4:0 enable the interrupt for STATUS bits 4:0 one by one. The reset value
-is 0. Bit 4, the enable of STATUS.refused, is new in release 1.2. In release
-1.1 only bits 3:0 exist, and bit 4 reads 0 and ignores writes.
+is 0.
 
 7.4 EQ0 and EQ1
 ---------------
@@ -394,11 +392,12 @@ Bits   Field     Access  Reset  Meaning
 7.8 Changes during traffic
 --------------------------
 
-EQ0, EQ1, SLICER and GAINS are used at every step of a fragment. Release 1.2
-refuses a write to any of them while the sequencer is busy, so that no
-fragment sees its taps, threshold or gains change part way through. Release
-1.1, the base of the release 1.2 engineering change, executed such a write,
-and it took effect at a step that was not fixed.
+EQ0, EQ1, SLICER and GAINS are used at every step of a fragment. A write to
+any of them while STATUS.busy is high is refused, so that no fragment sees its
+taps, threshold or gains change part way through. Release 1.1, the base of
+the release 1.2 engineering change, executed such a write, which took effect
+at a step that was not fixed, and had neither STATUS bit 4 nor IRQ_ENABLE
+bit 4 (both read 0 and ignored writes).
 
 The outcome is decided in one core cycle: the cycle in which the core side
 executes the write, which ends with the core edge that raises ack (section
@@ -421,32 +420,28 @@ busy rises: the first cycle in which a STATUS   refused, STATUS.refused set
 read returns busy high
 busy falls: the first cycle in which a STATUS   applied
 read returns busy low
-the fragment's start flags are presented, or    applied, since busy rises when the sequencer
-the sequencer decides on the fragment (the      queues the fragment, in the second cycle
-cycle after)                                    after its start flags are presented; the
-                                                fragment uses the new value from its first
-                                                step
-one idle cycle between two queued fragments,    applied between the two fragments
-where busy reads low
-a core reset (``reset_q`` present, Interface    the reset wins: the register and the flag
-section 10.1)                                   take their reset values, and the transfer
+the fragment's start flags are presented, or    applied if no earlier fragment is queued or
+the sequencer decides on the fragment (the      aligned, since busy rises when the sequencer
+cycle after)                                    queues the fragment, in the second cycle after
+                                                its start flags are presented; the fragment
+                                                uses the new value from its first step.
+                                                Refused otherwise
+the idle cycle between two queued fragments,    refused, since busy stays high while the
+in which the clock gate term of Specification,  second fragment is queued
+section 11.2 drops
+a core reset, ``reset_q`` present               the reset wins: the register and the flag
+(Specification, section 11.2)                   take their reset values, and the transfer
                                                 ends as section 10.5 says
 a write of 1 to STATUS bit 4                    never in the same cycle as a refused write,
                                                 since the core executes one transfer at a
                                                 time; the flag is cleared from the next
                                                 cycle on
 a write to IRQ_ENABLE                           never in the same cycle as a refused write,
-                                                for the same reason; ``ahb_irq`` follows
-                                                STATUS.refused and IRQ_ENABLE[4] as section
-                                                6.3 says
+                                                for the same reason
 ==============================================  =============================================
 
-For bits 3:0 of STATUS the rule of section 7.2 stands: an event and a write of
-1 to its flag in the same cycle leave the flag set. Software writes these
-registers while busy is low, and finds a write that was refused by
-STATUS.refused, or by its interrupt once IRQ_ENABLE bit 4 is set. The test
-cases of release 1.1 write them before any traffic, and the release 1.2 test
-``busy_writes`` writes them during fragments as well.
+Software writes these registers while busy is low, and finds a write that was
+refused by STATUS.refused, or by its interrupt once IRQ_ENABLE bit 4 is set.
 
 
 8. Seed and State Memories

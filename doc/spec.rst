@@ -539,11 +539,8 @@ final state of the fragment.
 
 Configuration and status live in the core domain and are reached over AHB.
 Fields, access and reset values are given in Interface, section 7. The map is
-summarized below. From release 1.2 on, a write to EQ0, EQ1, SLICER or GAINS
-while STATUS.busy is high is refused and sets the sticky flag STATUS.refused
-(bit 4), whose interrupt IRQ_ENABLE bit 4 enables (Interface, section 7.8).
-Release 1.1, the base of that engineering change, executed such a write at a
-step that was not fixed.
+summarized below. A write to EQ0, EQ1, SLICER or GAINS while STATUS.busy is
+high is refused (Interface, section 7.8).
 
 ==================  ==========  ==============================================
 Offset              Name        Content
@@ -706,7 +703,9 @@ cycle between the two, which the linger bridges. A core reset ends the busy
 sequence and closes an open fragment. A fragment is open, and its pairs wait
 to be written, only from the cycle after its start flags until it closes, and
 from the cycle after that on the sequencer is busy with it or with an earlier
-fragment.
+fragment. This busy term of the gates (``sequencing`` in fal_seq) is not
+STATUS.busy, which stays high while a fragment is queued, also in the idle
+cycle between two fragments (Interface, section 7.2).
 
 The resulting enable timing for single events in an otherwise idle block is
 listed below. Cycle n is the first cycle of the event, and L is the cycle in

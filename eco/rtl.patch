@@ -27,17 +27,12 @@ diff -ru a/rtl/fal_regs.sv b/rtl/fal_regs.sv
          REG_EQ0:        reg_rdata = {8'd0, eq0_q};
          REG_EQ1:        reg_rdata = {8'd0, eq1_q};
          REG_SLICER:     reg_rdata = {22'd0, slicer_q};
-@@ -286,15 +289,31 @@
+@@ -286,15 +289,25 @@
    // part of that enable, so that synthesis gates its clock by it. A reset
    // that overrides the enable kept these registers on the free-running clock
    // in idle (runs/17).
 +  //
-+  // A write to EQ0, EQ1, SLICER or GAINS in a cycle where busy is high is
-+  // refused: the register keeps its value and the sticky flag refused
-+  // (STATUS bit 4) is set. busy is the value that a STATUS read in the same
-+  // cycle returns. A write of 1 to bit 4 of STATUS clears the flag; it can
-+  // never meet a refused write, since one transfer is executed at a time,
-+  // and the core reset wins over both.
++  // A configuration write in a busy cycle is refused and sets STATUS bit 4.
 +  assign write_config     = reg_write && (cmd_addr[2:0] >= REG_EQ0) && (cmd_addr[2:0] <= REG_GAINS);
 +  assign refused          = write_config && busy;
    assign write_irq_enable = reg_write && (cmd_addr[2:0] == REG_IRQ_ENABLE);
@@ -50,8 +45,7 @@ diff -ru a/rtl/fal_regs.sv b/rtl/fal_regs.sv
 +  assign write_slicer     = reg_write && (cmd_addr[2:0] == REG_SLICER) && !busy;
 +  assign write_gains      = reg_write && (cmd_addr[2:0] == REG_GAINS)  && !busy;
 +
-+  // The flag loads in every cycle, like the other status bits, so it stays
-+  // on the free-running clock and needs no clock gate of its own
++  // Refused flag, ungated like the other status bits
 +  always_ff @(posedge clk) begin
 +    refused_q <= !reset_q && (refused ||
 +                 (refused_q && !(reg_write && (cmd_addr[2:0] == REG_STATUS) && cmd_wdata[4])));
@@ -64,7 +58,7 @@ diff -ru a/rtl/fal_regs.sv b/rtl/fal_regs.sv
      end
    end
  
-@@ -329,7 +348,7 @@
+@@ -329,7 +342,7 @@
      if (reset_q) begin
        irq_q <= 1'b0;
      end else begin
