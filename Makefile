@@ -224,7 +224,10 @@ eco: $(ECO)/6_final.odb
 # The abstract, the SS and FF timing models of each mode (each corner in an
 # OpenROAD run of its own, flow/fal/handoff.tcl), the netlist, parasitics,
 # layout and constraints by mode, for chip integration
-HANDOFF  := $(BUILD)/handoff
+# Release 1.2 hands off the ECO's database, which the views, the records
+# and the pictures below are taken from
+RELEASED := $(ECO)
+HANDOFF  := $(RELEASED)/handoff
 VIEWS    := $(HANDOFF)/fal.lef $(HANDOFF)/fal_ss.lib $(HANDOFF)/fal_ff.lib \
 	$(HANDOFF)/fal_shift_ss.lib $(HANDOFF)/fal_shift_ff.lib \
 	$(HANDOFF)/fal.v $(HANDOFF)/fal.spef $(HANDOFF)/fal.gds \
@@ -232,18 +235,18 @@ VIEWS    := $(HANDOFF)/fal.lef $(HANDOFF)/fal_ss.lib $(HANDOFF)/fal_ff.lib \
 
 handoff: $(VIEWS)
 
-$(STAMPS)/handoff: $(BUILD)/6_final.odb flow/fal/handoff.tcl $(LIBRARY) $(SDC) FORCE
+$(RELEASED)/stamps/handoff: $(RELEASED)/6_final.odb flow/fal/handoff.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
-$(HANDOFF)/fal.lef: $(STAMPS)/handoff
-	$(call stage,handoff_lef,VIEW=lef $(OPENROAD) $(call copy,handoff_lef)/flow/fal/handoff.tcl)
+$(HANDOFF)/fal.lef: $(RELEASED)/stamps/handoff
+	$(call stage,handoff_lef,BUILD=$(abspath $(RELEASED)) VIEW=lef $(OPENROAD) $(call copy,handoff_lef)/flow/fal/handoff.tcl)
 
-$(HANDOFF)/fal_%.lib: $(STAMPS)/handoff
-	$(call stage,handoff_$*,VIEW=$* $(OPENROAD) $(call copy,handoff_$*)/flow/fal/handoff.tcl)
+$(HANDOFF)/fal_%.lib: $(RELEASED)/stamps/handoff
+	$(call stage,handoff_$*,BUILD=$(abspath $(RELEASED)) VIEW=$* $(OPENROAD) $(call copy,handoff_$*)/flow/fal/handoff.tcl)
 
-$(HANDOFF)/fal.v $(HANDOFF)/fal.spef $(HANDOFF)/fal.gds: $(HANDOFF)/fal.%: $(BUILD)/6_final.odb
+$(HANDOFF)/fal.v $(HANDOFF)/fal.spef $(HANDOFF)/fal.gds: $(HANDOFF)/fal.%: $(RELEASED)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/6_final.$* $@
+	cp $(RELEASED)/6_final.$* $@
 
 # Integrator constraints by mode (flow/fal/handoff_sdc.tcl). The block's own
 # SDC is read at SS and at FF, each corner in an OpenROAD run of its own,
@@ -251,19 +254,19 @@ $(HANDOFF)/fal.v $(HANDOFF)/fal.spef $(HANDOFF)/fal.gds: $(HANDOFF)/fal.%: $(BUI
 # slacks. The SDC is then written with plain port delays and read back in
 # plain OpenSTA, and the target fails unless it gives the same slacks.
 STA      := sta -no_init -no_splash -threads 4 -exit
-RECORDS  := $(BUILD)/reports/handoff
+RECORDS  := $(RELEASED)/reports/handoff
 
-$(STAMPS)/handoff_sdc: $(BUILD)/6_final.odb flow/fal/handoff_sdc.tcl $(LIBRARY) $(SDC) FORCE
+$(RELEASED)/stamps/handoff_sdc: $(RELEASED)/6_final.odb flow/fal/handoff_sdc.tcl $(LIBRARY) $(SDC) FORCE
 	$(stamp)
 
 # The records stay beside the SDCs that they produced
 .SECONDARY: $(foreach mode,func shift,$(foreach corner,ss ff,$(RECORDS)/$(mode).$(corner).txt))
 
-$(RECORDS)/%.txt: $(STAMPS)/handoff_sdc
-	$(call stage,handoff_sdc_$*,MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) STEP=measure $(OPENROAD) $(call copy,handoff_sdc_$*)/flow/fal/handoff_sdc.tcl)
+$(RECORDS)/%.txt: $(RELEASED)/stamps/handoff_sdc
+	$(call stage,handoff_sdc_$*,BUILD=$(abspath $(RELEASED)) MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) STEP=measure $(OPENROAD) $(call copy,handoff_sdc_$*)/flow/fal/handoff_sdc.tcl)
 
 $(HANDOFF)/fal.%.sdc: $(RECORDS)/%.ss.txt $(RECORDS)/%.ff.txt
-	$(call stage,handoff_sdc_$*,MODE=$* STEP=write $(STA) $(call copy,handoff_sdc_$*)/flow/fal/handoff_sdc.tcl)
+	$(call stage,handoff_sdc_$*,BUILD=$(abspath $(RELEASED)) MODE=$* STEP=write $(STA) $(call copy,handoff_sdc_$*)/flow/fal/handoff_sdc.tcl)
 	@grep -E "^(corner|ss|ff) " $(LOGS)/handoff_sdc_$*.log
 
 # Integration trial: two blocks in a small top, one mirrored, from the
@@ -279,10 +282,10 @@ DATASHEET := $(RECORDS)/model_arcs_ss.txt $(RECORDS)/model_arcs_ff.txt \
 datasheet: $(DATASHEET)
 
 $(RECORDS)/model_arcs_ss.txt $(RECORDS)/model_arcs_ff.txt: $(RECORDS)/model_arcs_%.txt: $(HANDOFF)/fal_%.lib flow/fal/model_arcs.tcl
-	BUILD=$(abspath $(BUILD)) CORNER=$* $(STA) flow/fal/model_arcs.tcl
+	BUILD=$(abspath $(RELEASED)) CORNER=$* $(STA) flow/fal/model_arcs.tcl
 
 $(RECORDS)/shift_port_case_ff.txt: $(RECORDS)/shift_port_case_%.txt: $(RECORDS)/shift.%.txt flow/fal/shift_port_case.tcl
-	BUILD=$(abspath $(BUILD)) CORNER=$* $(OPENROAD) flow/fal/shift_port_case.tcl
+	BUILD=$(abspath $(RELEASED)) CORNER=$* $(OPENROAD) flow/fal/shift_port_case.tcl
 
 # Pin table of the integration notes, from the hand-off abstract
 doc/integration_pins.rst: $(HANDOFF)/fal.lef flow/fal/pin_table.py
@@ -305,17 +308,17 @@ $(BUILD)/reports/3_place_timing.txt: $(BUILD)/3_place.odb
 	    $(BUILD)/reports/3_place.rpt | grep -v -- "-[0-9.]* *data arrival" | uniq > $@
 
 # Picture of the final cells by RTL unit, for the README
-$(STAMPS)/units: $(BUILD)/6_final.odb flow/fal/picture_units.tcl flow/fal/picture_units.py FORCE
+$(RELEASED)/stamps/units: $(RELEASED)/6_final.odb flow/fal/picture_units.tcl flow/fal/picture_units.py FORCE
 	$(stamp)
 
-$(BUILD)/reports/6_units.png: $(STAMPS)/units
-	$(call stage,6_units,$(OPENROAD) $(call copy,6_units)/flow/fal/picture_units.tcl)
-	klayout -zz -rd boxes=$(BUILD)/reports/6_units.boxes -rd image=$@ \
+$(RELEASED)/reports/6_units.png: $(RELEASED)/stamps/units
+	$(call stage,6_units,BUILD=$(abspath $(RELEASED)) $(OPENROAD) $(call copy,6_units)/flow/fal/picture_units.tcl)
+	klayout -zz -rd boxes=$(RELEASED)/reports/6_units.boxes -rd image=$@ \
 	    -rd title="fal, final layout of commit $$(git rev-parse --short HEAD)" -r flow/fal/picture_units.py
 
 # Picture of the routed layout from its GDS
-$(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb flow/fal/picture_routed.py
-	klayout -zz -rd gds=$(BUILD)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+$(RELEASED)/reports/6_final.png: $(RELEASED)/6_final.odb flow/fal/picture_routed.py
+	klayout -zz -rd gds=$(RELEASED)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	    -rd image=$@ -r flow/fal/picture_routed.py
 
 check: $(BUILD)/3_place.odb
@@ -383,37 +386,40 @@ signoff-eco1: $(ECO)/6_final.odb $(ECO_SRC)/patched
 
 # Release: the views, the integration trial, the pictures, and sign-off's
 # release run, in which nothing may be open
-release: $(VIEWS) $(DATASHEET) $(BUILD)/reports/6_units.png $(BUILD)/reports/6_final.png
+release: $(VIEWS) $(DATASHEET) $(RELEASED)/reports/6_units.png $(RELEASED)/reports/6_final.png
 	@mkdir -p $(CHECKS)
 	$(MAKE) --no-print-directory integration
-	$(SIGNOFF) --release $(SIGNOFF_ARGS) --out build/signoff/release > $(CHECKS)/release.log 2>&1; \
+	signoff run signoff/fal_eco1.toml --release $(SIGNOFF_ARGS) --out build/signoff/release > $(CHECKS)/release.log 2>&1; \
 	    status=$$?; tail -3 $(CHECKS)/release.log; exit $$status
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# The function checks and the flow share no files, so they run side by side
-# and CI stays near 20 minutes. Each part prints its own time. The ECO's
-# function checks run on the patched copies; its mutants run in make signoff.
-ECO_CI_CHECKS := lock,design,bench,coverage
+# The function checks of the base and of the ECO (on its patched copies) and
+# the flow share no files, so they run side by side and CI stays near 20
+# minutes. Each part prints its own time.
+FUNCTION := lock,design,bench,coverage,mutants
 
 ci:
 	time python3 model/test_model.py
+	time $(MAKE) --no-print-directory eco-src
+	time python3 checks/refused_writes.py --rtl $(ECO_SRC)/rtl --build $(CHECKS)/refused_writes
 	mkdir -p build/signoff
-	( time $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function ) \
+	( time $(SIGNOFF) --only $(FUNCTION) --out build/signoff/ci-function ) \
 	    > build/signoff/ci-function.log 2>&1 & function=$$!; \
+	( time signoff run signoff/fal_eco1.toml --only $(FUNCTION) --out build/signoff/ci-eco1-function ) \
+	    > build/signoff/ci-eco1-function.log 2>&1 & eco=$$!; \
 	time $(MAKE) --no-print-directory place; flow=$$?; \
 	wait $$function; checks=$$?; \
+	wait $$eco; eco_checks=$$?; \
 	tail -8 build/signoff/ci-function.log; \
-	exit $$(( flow || checks ))
+	tail -8 build/signoff/ci-eco1-function.log; \
+	exit $$(( flow || checks || eco_checks ))
 	time $(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/ci-early
 	time $(MAKE) --no-print-directory check
 	time python3 checks/root_gates.py --jobs 3 --build $(CHECKS)/clock_gates
 	time python3 checks/sram_cases.py --jobs 2 --build $(CHECKS)/sram_cases
-	time $(MAKE) --no-print-directory eco-src
-	time python3 checks/refused_writes.py --rtl $(ECO_SRC)/rtl --build $(CHECKS)/refused_writes
-	time signoff run signoff/fal_eco1.toml --only $(ECO_CI_CHECKS) --out build/signoff/ci-eco1-function
 
 clean:
 	rm -rf $(BUILD)

@@ -92,3 +92,7 @@ min    = 0.010
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.003
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.080
