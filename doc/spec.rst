@@ -1063,7 +1063,14 @@ reset_core      one-cycle core resets in mid-traffic and during AHB accesses,
                 descriptors presented again
 reset_fabric    one-cycle fabric resets in mid-read, reads after the reset
 first_cycle     a transfer on every port in the first cycle after each reset
+busy_writes     release 1.2: writes to EQ0, EQ1, SLICER and GAINS inside busy
+                on the split case, outputs bit-exact, refused flag and its
+                interrupt, and writes taken at the first fabric edge after
+                busy falls
 ==============  ===============================================================
+
+The release 1.2 bench is the release 1.1 bench with the patch of the
+engineering change, whose other runs expect STATUS bit 4 and IRQ_ENABLE bit 4.
 
 The same runs check the gate-level netlists with the project's SRAM models.
 
@@ -1089,7 +1096,10 @@ The project's own scripts cover the following:
 * the gated-flop share and the idle-to-sustained power ratio, from the idle
   and workload runs on the final netlist,
 * clock skew, port-register spread and insertion delay,
-* the floorplan and scan targets on the placed design.
+* the floorplan and scan targets on the placed design,
+* for release 1.2, a cycle-exact simulation of fal_regs alone in which every
+  configuration write meets busy rising, falling, held and absent in its
+  executing cycle, and core resets, clears and events beside it.
 
 Everything else, including timing at every corner, port budgets, the power
 grid, IR drop, DRC and LVS, is checked by the sign-off command against the
