@@ -294,3 +294,42 @@ run.
 |       |                                          |                                          | from the tree is not removed |
 |       |                                          |                                          | (runs/18, section 6).        |
 +-------+------------------------------------------+------------------------------------------+------------------------------+
+
+The change of release 1.2 was reviewed by a reviewer who had no part in it,
+who worked concrete cases through the specification and the patched RTL. The
+RTL change was found safe in every case, and the findings below concern the
+documents and the bench.
+
++-------+------------------------------------------+------------------------------------------+------------------------------+
+| ID    | Finding                                  | Fix                                      | Covered by                   |
++=======+==========================================+==========================================+==============================+
+| W1    | Interface, section 7.8 said that a write | The row now says refused, and            | Bench run busy_writes on the |
+|       | in the idle cycle between two queued     | Specification, section 11.2 tells the    | split case, which queues     |
+|       | fragments is applied. STATUS.busy stays  | gate term apart from STATUS.busy. The    | fragments in pairs.          |
+|       | high there, since the second fragment is | RTL was right and is unchanged.          |                              |
+|       | still queued, so the RTL refuses it. The |                                          |                              |
+|       | idle cycle belongs to the busy term of   |                                          |                              |
+|       | the root gates.                          |                                          |                              |
++-------+------------------------------------------+------------------------------------------+------------------------------+
+| W2    | The bench part of the change was         | eco/tb.patch: the masks and STATUS bit 4 | The patched bench passes on  |
+|       | missing. The release 1.1 bench reads     | in the eleven runs, and the run          | the patched RTL, and its     |
+|       | IRQ_ENABLE back as 0xF and has no run    | busy_writes.                             | runs busy_writes and ahb     |
+|       | busy_writes.                             |                                          | fail on release 1.1's RTL.   |
++-------+------------------------------------------+------------------------------------------+------------------------------+
+| W3    | Interface, section 7.8 said that a write | The row gives both outcomes.             | Bench run busy_writes, which |
+|       | in a fragment's start cycles is applied. |                                          | judges each write by its     |
+|       | With an earlier fragment queued or       |                                          | window against busy.         |
+|       | aligned, busy is already high and the    |                                          |                              |
+|       | write is refused.                        |                                          |                              |
++-------+------------------------------------------+------------------------------------------+------------------------------+
+| W4    | The rule and the behaviour of release    | The rule stands in Interface, section    | Reading of the documents.    |
+|       | 1.1 were stated in six places.           | 7.8 and the fields in 7.2 and 7.3.       |                              |
+|       |                                          | Release 1.1's behaviour is given once,   |                              |
+|       |                                          | in 7.8.                                  |                              |
++-------+------------------------------------------+------------------------------------------+------------------------------+
+| W5    | A write in the exact cycle where busy    | The cycle-exact rule is checked on       | refused_writes fails on the  |
+|       | rises or falls cannot be placed from the | fal_regs alone                           | busy-late mutant and on      |
+|       | ports, since the wait of the crossing is | (checks/refused_writes.py). The bench    | release 1.1's RTL. Listed as |
+|       | not fixed. A mutant that samples busy    | keeps its bounded check from the ports.  | a weakness of the bench.     |
+|       | one cycle late passes the bench.         |                                          |                              |
++-------+------------------------------------------+------------------------------------------+------------------------------+
