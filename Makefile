@@ -385,9 +385,12 @@ signoff-eco1: $(ECO)/6_final.odb $(ECO_SRC)/patched
 	$(call signoff_run,fal_eco1,$(ECO)/6_final,$(ECO)/chains.txt,$(CHECKS)/eco1,$(ECO_SRC)/rtl,eco/design.json)
 
 # Release: the views, the integration trial, the pictures, and sign-off's
-# release run, in which nothing may be open
+# release run, in which nothing may be open. The pins of the released
+# abstract must give the pin table of release 1.1 unchanged.
 release: $(VIEWS) $(DATASHEET) $(RELEASED)/reports/6_units.png $(RELEASED)/reports/6_final.png
 	@mkdir -p $(CHECKS)
+	python3 flow/fal/pin_table.py $(HANDOFF)/fal.lef $(CHECKS)/integration_pins.rst
+	cmp doc/integration_pins.rst $(CHECKS)/integration_pins.rst
 	$(MAKE) --no-print-directory integration
 	signoff run signoff/fal_eco1.toml --release $(SIGNOFF_ARGS) --out build/signoff/release > $(CHECKS)/release.log 2>&1; \
 	    status=$$?; tail -3 $(CHECKS)/release.log; exit $$status

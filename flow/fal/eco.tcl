@@ -20,7 +20,10 @@ set report_file $eco/reports/5_eco.txt
 close [open $report_file w]
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 
-load_routed_stage $build/6_final.odb $build/6_final.spef
+# ECO_START names another start database (without suffix) for a trial; its
+# parasitics are read where it has a SPEF beside it
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$build/6_final"}]
+load_routed_stage $start.odb [expr {[file exists $start.spef] ? "$start.spef" : ""}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $eco/cones.tcl
