@@ -100,6 +100,27 @@ tree to 64.6 ps on the extracted layout, for a reason not traced; setup keeps 1.
 target; the two linger mutants still survive sign-off's own mutant run; the SRAM gate rule is
 checked on the RTL only.
 
+## Release 1.2 (in progress)
+
+Release 1.2 refuses a write to EQ0, EQ1, SLICER or GAINS while STATUS.busy is high and sets the
+sticky flag STATUS.refused (bit 4), whose interrupt IRQ_ENABLE bit 4 enables (Interface, section
+7.8). It is made as an ECO on release 1.1's final database. rtl/, tb/, constraints/ and the flow
+up to the final database stay as in release 1.1, so `make final` still builds release 1.1, which
+stays the ECO's base; the RTL and bench changes are the patches in eco/, and the ECO is a stage on
+release 1.1's database (`make eco`), signed off by signoff/fal_eco1.toml with the same locked
+limits, a [frozen] table and its own goals. runs/19_release_1_2.rst records the work so far.
+
+Done: the change is specified and reviewed (doc/design_review.rst, findings W1 to W5); the patched
+bench passes on the patched RTL and fails on release 1.1's; the cycle-exact check
+checks/refused_writes.py passes on the patched fal_regs and fails on release 1.1's and on four
+mutants; sign-off's lock, design, bench, coverage and mutant checks of fal_eco1 pass and run in CI;
+the ECO stage copies 30 cells and two scan flops into release 1.1's database, removes 17 dead
+cells and legalizes with every start cell locked (runs/19, section 3).
+
+Open: no ECO database has been signed off, the [frozen] exceptions are not yet listed, the clean
+run of base and ECO from an empty build folder has not been made, and release 1.2's targets have
+no figures yet. Release 1.1 (commit 6a7afcb, run 18) is the signed-off release.
+
 ## Targets and results
 
 The table below sets each target of the specification against the figure of run 18, the release
@@ -195,6 +216,13 @@ commit that makes it names that reason.
   241 pins per block and times with ideal top clocks and placement parasitics.
 - Spreading the window select logic before legalization (flow/fal/place.tcl) took the density
   there from 46% to 37% but changed the markers after the router's first pass by 1% (runs/12).
+- Release 1.2: the bench cannot place a write on one core cycle from the ports, since the
+  crossing's wait is not fixed, so a change that samples busy one cycle late passes it;
+  checks/refused_writes.py catches it on fal_regs alone (runs/19, section 1).
+- Release 1.2: the ECO's changed points are named in the Makefile from the RTL change, not found
+  by a tool. flow/fal/eco_cones.py reuses a database net only after comparing whole truth tables,
+  over at most 22 cone inputs; sign-off's equivalence against the patched netlist is the proof
+  that no changed point was missed.
 
 ## Tools
 
