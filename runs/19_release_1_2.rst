@@ -103,13 +103,32 @@ Trial 19B ran the stage on the clock tree database (edit and legalization
 only): the paths through the new cells had over 340 ps of setup slack and
 +16.1 ps of hold on ``u_regs.irq_reg`` at placement parasitics. Trial 19C
 ran the whole stage on run 19A's route (``ECO_START``), before the routed
-repair, at four threads beside the repair of run 19A. Its result is in
-section 4.
+repair, at four threads beside the repair of run 19A. The 87 changed nets
+(33 of them new, 54 with their wires removed) were routed in the router's
+ECO mode, with no rule net among them, and the markers went to zero:
+
+======  ========
+Pass    Markers
+======  ========
+0       215
+1       13
+2       10
+3       0
+======  ========
+
+check_antennas found no violation. eco_finish.tcl then filled, streamed and
+extracted the trial database. Its own report read +4.8 ps of setup at SS and
+-0.6 ps of hold at FF, where run 19A's route read +5.1 and -0.6 ps before
+its repair, so the change cost at most 0.3 ps on a database that the routed
+repair had not yet closed. The stage took 36 minutes, at four
+threads on a machine that ran the routed repair beside it; the release's
+bound is one hour from the final database to the GDS.
 
 4. Open
 =======
 
-- No ECO database has been signed off. The ECO on release 1.1's final
+- The trials ran on run 19A's route, not on its final database, which was
+  not ready in time. No ECO database has been signed off. The ECO on release 1.1's final
   database, its sign-off by signoff/fal_eco1.toml, the own checks on it and
   the release run are the next steps; the [frozen] table's ``except`` list
   waits for the first frozen check.

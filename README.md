@@ -115,7 +115,9 @@ bench passes on the patched RTL and fails on release 1.1's; the cycle-exact chec
 checks/refused_writes.py passes on the patched fal_regs and fails on release 1.1's and on four
 mutants; sign-off's lock, design, bench, coverage and mutant checks of fal_eco1 pass and run in CI;
 the ECO stage copies 30 cells and two scan flops into release 1.1's database, removes 17 dead
-cells and legalizes with every start cell locked (runs/19, section 3).
+cells and legalizes with every start cell locked, and on release 1.1's route (before its repair)
+it routed the 87 changed nets to zero markers and kept setup and hold within 0.3 ps (runs/19,
+section 3).
 
 Open: no ECO database has been signed off, the [frozen] exceptions are not yet listed, the clean
 run of base and ECO from an empty build folder has not been made, and release 1.2's targets have
