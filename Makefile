@@ -357,23 +357,23 @@ SIGNOFF_ARGS ?= -j 10
 define signoff_run
 	@mkdir -p $(4)
 	@rm -f $(4)/signoff.rc; \
-	( signoff run signoff/$(1).toml $(SIGNOFF_ARGS) > $(4)/signoff.log 2>&1; echo $$$$? > $(4)/signoff.rc ) & \
+	( signoff run signoff/$(1).toml $(SIGNOFF_ARGS) > $(4)/signoff.log 2>&1; echo $$? > $(4)/signoff.rc ) & \
 	failed=0; \
 	set -- $(call own_checks,$(2),$(3),$(4),$(5),$(6)); \
-	while [ $$$$# -gt 0 ]; do \
-	    echo "== $(1) $$$$1"; \
-	    bash -c "$$$$2" > $(4)/$$$$1.log 2>&1 || failed=1; \
-	    tail -1 $(4)/$$$$1.log; \
+	while [ $$# -gt 0 ]; do \
+	    echo "== $(1) $$1"; \
+	    bash -c "$$2" > $(4)/$$1.log 2>&1 || failed=1; \
+	    tail -1 $(4)/$$1.log; \
 	    shift 2; \
 	done; \
 	wait; \
 	echo "== $(1) signoff"; \
 	grep -E "^(PASS|FAIL|OPEN|N/A|SKIP)|^SIGNOFF" $(4)/signoff.log; \
-	[ "$$$$(cat $(4)/signoff.rc 2>/dev/null)" = 0 ] || failed=1; \
+	[ "$$(cat $(4)/signoff.rc 2>/dev/null)" = 0 ] || failed=1; \
 	echo "== $(1) timing_record"; \
 	python3 checks/timing_record.py build/signoff/$(1) --rtl $(5) > $(4)/timing_record.txt 2>&1 || failed=1; \
 	head -12 $(4)/timing_record.txt; \
-	exit $$$$failed
+	exit $$failed
 endef
 
 signoff: signoff-base signoff-eco1

@@ -75,7 +75,19 @@ reason = "transfer fields stay stable while the request level is high, and read 
 [frozen]
 start  = "build/fal/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 is a functional ECO on release 1.1's routed database"
+# placement: the 17 gates of release 1.1's register-write and interrupt
+# logic that nothing reads once the ECO's copied cones drive the changed
+# registers and clock-gate enables (flow/fal/eco.tcl sweeps them; its
+# report lists each one). clock_tree: the two new sinks, the refused flag
+# and its interrupt enable, each on the clock branch of a sibling register
+# of STATUS and IRQ_ENABLE; no clock cell is added or moved
+except = [
+    "_56900_", "_56901_", "_56902_", "_56903_", "_56904_", "_56905_",
+    "_56907_", "_56908_", "_57115_", "_57116_", "_57117_", "_57123_",
+    "_57124_", "_57126_", "_57127_", "_57128_", "_57129_",
+    "u_regs.irq_enable_q[4]_reg", "u_regs.refused_q_reg",
+]
+reason = "release 1.2 is a functional ECO on release 1.1's routed database; the exceptions are the gates it removes and the registers it adds"
 
 # ============================================================================
 # Targets of release 1.2
