@@ -53,7 +53,6 @@ route:     $(BUILD)/5_route.odb
 repair:    $(BUILD)/5_2_repair.odb
 final:     $(BUILD)/6_final.odb
 summary:   $(BUILD)/reports/3_place.png $(BUILD)/reports/3_place_timing.txt
-picture:   $(BUILD)/reports/6_final.png
 
 # ============================================================================
 # Stages
@@ -320,6 +319,8 @@ $(RELEASED)/reports/6_units.png: $(RELEASED)/stamps/units
 $(RELEASED)/reports/6_final.png: $(RELEASED)/6_final.odb flow/fal/picture_routed.py
 	klayout -zz -rd gds=$(RELEASED)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	    -rd image=$@ -r flow/fal/picture_routed.py
+
+picture: $(RELEASED)/reports/6_final.png $(RELEASED)/reports/6_units.png
 
 check: $(BUILD)/3_place.odb
 	$(OPENROAD) flow/fal/check_floorplan.tcl

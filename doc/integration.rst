@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================================
-Brive-FAL Integration Datasheet, Release 1.1
+Brive-FAL Integration Datasheet, Release 1.2
 ============================================
 
 ``fal`` is the Brive-FAL fragment aligner hardened as one flat ASAP7 block of
@@ -12,6 +12,14 @@ Brive-FAL Integration Datasheet, Release 1.1
 100 MHz in shift mode. Each figure below names the run that produced it.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
+Release 1.2 is an engineering change of release 1.1: a write to EQ0, EQ1,
+SLICER or GAINS while STATUS.busy is high is refused and sets STATUS.refused
+(Interface, section 7.8). It was made on release 1.1's routed database with
+every cell of that database left in place. The outline, the pins and their
+order, the supply straps and the clock tree are release 1.1's, and the
+abstract is byte for byte release 1.1's. Two scan flops were added, one to
+each of chains 6 and 7 (section 7.1), and 33 cells in all.
+
 
 1. Views
 ========
@@ -19,8 +27,9 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 1.1 Files
 ---------
 
-``make handoff`` builds the views into ``build/fal/handoff`` from the final
-database of ``make final``. None of them is committed, because each one is
+``make handoff`` builds the views into ``build/fal_eco1/handoff`` from the
+final database of the engineering change (``make eco``), which starts from
+release 1.1's final database (``make final``). None of them is committed, because each one is
 built again from the repository. The files are listed below.
 
 ================  ===============================  ==============================================
@@ -37,10 +46,10 @@ fal_shift_ss.lib  flow/fal/handoff.tcl             scan shift mode timing model 
                   (``VIEW=shift_ss``)
 fal_shift_ff.lib  flow/fal/handoff.tcl             scan shift mode timing model at FF
                   (``VIEW=shift_ff``)
-fal.v             flow/fal/finish.tcl              final netlist with the clock tree and the
+fal.v             flow/fal/eco_finish.tcl          final netlist with the clock tree and the
                                                    stitched scan chains, fillers and taps left out
-fal.spef          flow/fal/finish.tcl              parasitics extracted from the final layout
-fal.gds           flow/fal/finish.tcl              layout with fillers, the six SRAMs as empty
+fal.spef          flow/fal/eco_finish.tcl          parasitics extracted from the final layout
+fal.gds           flow/fal/eco_finish.tcl          layout with fillers, the six SRAMs as empty
                                                    cells
 fal.func.sdc      flow/fal/handoff_sdc.tcl         functional mode constraints
                   (``MODE=func``)
@@ -93,7 +102,7 @@ of its clock-to-output tables is moved down to the earliest arrival at that
 output, early derates included. The load dependence of each clock-to-output
 table is that of the output's driving cell and is not derated.
 
-The table below compares a few arcs of run 18's models with the flat block,
+The table below compares a few arcs of run 19D's models with the flat block,
 timed at the same corner with the same SDC, the input delay set to 0 and the
 output unloaded (``make datasheet``, flow/fal/model_arcs.tcl). Figures are in
 ps, rising data. A setup figure of -299.2 lets the data reach the port up to
@@ -106,11 +115,11 @@ Arc                            Corner  Block,     Block,   Model
 =============================  ======  =========  =======  =======
 fe0_sample[0] setup            SS      -325.7     -299.2   -299.2
 fe0_sample[0] hold             SS      357.4      384.5    384.5
-aln_sample0[0], latest         SS      682.7      716.9    716.9
+aln_sample0[0], latest         SS      682.9      717.0    717.0
 ahb_hresp, latest              SS      254.9      267.6    267.6
 fe0_sample[0] setup            FF      -190.2     -175.0   -175.0
 fe0_sample[0] hold             FF      206.3      221.8    221.8
-aln_sample0[0], earliest       FF      374.4      355.7    355.7
+aln_sample0[0], earliest       FF      374.5      355.8    355.8
 ahb_hresp, earliest            FF      138.5      131.6    131.6
 =============================  ======  =========  =======  =======
 
@@ -123,13 +132,13 @@ ENA and SE. With SE held at 1 by case analysis, OpenSTA keeps only the
 conditional falling arc and disables the unconditional one beside it. No
 rising edge then passes a gate, and every register behind one is left without
 a clock. The shift models are therefore written with ``scan_en`` held at 1 on
-the SE pins of the scan flops only, 5,391 in run 18. The SE pins
+the SE pins of the scan flops only, 5,393 in run 19D. The SE pins
 of its 199 clock gates stay free, so that each gate passes both edges as it
 does with SE high, and the gates' checks of SE against CLK are disabled.
 ``scan_en`` thus has no arc in the shift models, as in the functional ones.
 Every shift model carries setup and hold arcs at each ``scan_in`` and a
 clock-to-output arc at each ``scan_out``, on the clock of the chain
-(section 7). In run 18's views no table value of a shift model differs
+(section 7). In run 19D's views no table value of a shift model differs
 from the functional model of its corner by more than 0.001 ps, because the
 gates pass the clock in both modes and the kit's scan flop checks D and SI
 whatever SE holds.
@@ -143,7 +152,7 @@ whatever SE holds.
 
 The outline was fixed at the RTL freeze. The core holds every cell, and the
 margin between core and outline holds only pins, their wires and the edges of
-the supply grid. The figures are listed below (run 18).
+the supply grid. The figures are listed below (run 19D).
 
 ==========================  ==========================================
 Item                        Value
@@ -166,7 +175,7 @@ Rotations by 90 degrees are not allowed, because they would turn the M4 pins
 and the M9 straps across their layers' directions. The abstract states no
 SYMMETRY, so the orientation is set in the SoC floorplan.
 
-Every signal pin of run 18's abstract is centred on a routing track of its
+Every signal pin of run 19D's abstract is centred on a routing track of its
 layer, 0.012 um plus a whole number of 0.048 um pitches from the block's
 origin, on M4 (y) and M5 (x) alike. The pins stay on the SoC's M4 and M5
 tracks with the kit's track definition (0.048 um pitch, first track 0.012 um
@@ -190,11 +199,11 @@ R180         east, west, north         0.108 plus a multiple of 0.432  multiple 
 
 The abstract blocks every layer that the block uses, M1 to M9 and the
 threshold implants, with one rectangle from (0, 0) to (158.652, 114.503) in
-run 18's abstract. The SoC therefore routes nothing over the block on M1 to
+run 19D's abstract. The SoC therefore routes nothing over the block on M1 to
 M9. The kit's technology LEF defines V9 and a Pad layer above M9, which the
 abstract leaves free, so supply bumps or Pad-layer straps may cross the block.
 The blockage ends where the layout ends, at y = 114.503 um, and the strip of
-1.057 um above it along the north edge holds no shape of the block (run 18's
+1.057 um above it along the north edge holds no shape of the block (run 19D's
 abstract). It is still inside the outline, and the SoC should treat it as occupied.
 
 A halo of 2 um around the outline is recommended for the SoC's cells, as the
@@ -207,7 +216,7 @@ port registers and drivers should stand close to their pins.
 3. Signal Pins
 ==============
 
-The block has 239 signal pins, 151 inputs and 88 outputs (run 18's abstract).
+The block has 239 signal pins, 151 inputs and 88 outputs (run 19D's abstract).
 Of them 36 stand on the west edge, 43 on the east edge and 160 on the south
 edge, and none on the north edge, where the SRAMs stand. Each pin is a
 rectangle 0.024 um wide that reaches 0.084 um into the block (``core_clk``
@@ -216,7 +225,7 @@ of a group stand 0.624 um apart (13 tracks). ``core_clk`` enters near the
 centre of the south edge among the scan outputs, and no other pin stands
 within three M5 tracks of it (the nearest, ``scan_out[6]``, 0.576 um away).
 
-The pin groups of run 18's abstract are listed below, each edge in block
+The pin groups of run 19D's abstract are listed below, each edge in block
 coordinates at R0. Order and span run from bottom to top on the west and east
 edges and from west to east on the south edge. The order gives the bus bits in
 that direction, and the span gives the centres of the first and last pin.
@@ -229,7 +238,7 @@ that direction, and the span gives the centres of the first and last pin.
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid
 (Specification, section 13). They run vertically over the whole core and
-alternate between the two nets. The straps of run 18's abstract are listed
+alternate between the two nets. The straps of run 19D's abstract are listed
 below, with x at the left edge of each strap.
 
 =====  =====  ======  ======  ==============================  ==================
@@ -246,7 +255,7 @@ horizontal M8 straps, 1.6 um wide at 21.6 um pitch for each net, and the
 layers down to the rails listed in Specification, section 13.
 
 M9 is the highest metal of the block, and the kit defines V9 and a Pad layer
-above it. The layout's M9 holds nothing but the 15 straps (run 18's GDS), so
+above it. The layout's M9 holds nothing but the 15 straps (run 19D's GDS), so
 the SoC can join them in two ways:
 
 * from above, with V9 vias from Pad-layer straps or bumps onto the strap
@@ -266,12 +275,12 @@ adds its own drop, which the block's figure does not contain.
 
 The static drop of each rail is at most 3% of the 0.7 V supply (21 mV) from
 the SoC's supply to the block's cells. The block's own drop is computed by
-sign-off at the power of the bench workload (35.6 mW at TT, run 18), with each
+sign-off at the power of the bench workload (35.6 mW at TT, run 19D), with each
 rail held at the ideal supply over its M9 pin shapes. The SRAMs count with
 their typical views and the estimates of Specification, section 13, so the
 block's drop is an estimate. The drops of the two levels add, so the SoC's
 grid from its supply to the M9 pins may drop what remains of the 3%. The
-figures are listed below (run 18, sign-off).
+figures are listed below (run 19D, sign-off).
 
 =====  ===============  ======================================  ================
 Rail   Block drop       Worst point (block coordinates)         Left for the SoC
@@ -280,7 +289,7 @@ VDD    1.12% (7.9 mV)   (157.167, 56.970), east edge            1.88% (13.1 mV)
 VSS    0.86% (6.0 mV)   (110.970, 78.300)                       2.14% (15.0 mV)
 =====  ===============  ======================================  ================
 
-At that power the block draws about 51 mA (35.6 mW at 0.7 V, run 18).
+At that power the block draws about 51 mA (35.6 mW at 0.7 V, run 19D).
 
 
 6. Clocks, Resets and Modes
@@ -296,7 +305,7 @@ between them. ``core_clk`` drives a tree from the centre of the south edge to
 the root clock gates at the centre of the logic area, and ``fabric_clk`` a
 small tree at the south-east. The insertion delay is the mean clock arrival at
 the block's registers, against which the port budgets count. The clocks are
-listed below (run 18, sign-off, skew by the project's own measurement).
+listed below (run 19D, sign-off, skew by the project's own measurement).
 
 ==============  ==========  ===================  =====================  =============
 Clock           Period      Uncertainty (setup,  Insertion delay, SS /  Core skew
@@ -309,7 +318,7 @@ fabric_clk      2.0 ns      60 ps, 8 ps          164.4 / 117.1 /
 ==============  ==========  ===================  =====================  =============
 
 The core registers on port paths stand within 30 ps of the mean core arrival
-at SS and FF (25.5 ps at SS and 16.3 ps at FF, run 18).
+at SS and FF (25.5 ps at SS and 16.3 ps at FF, run 19D).
 
 6.2 Port budgets
 ----------------
@@ -397,8 +406,8 @@ no other mode, and no capture mode of its own is constrained.
 7. Scan
 =======
 
-Every figure of this section comes from run 18, the release run of release
-1.1, and its hand-off views.
+Every figure of this section comes from run 19D, the engineering change of
+release 1.2 on release 1.1's final database, and its hand-off views.
 
 7.1 Chains
 ----------
@@ -408,7 +417,7 @@ each stage of a chain inverts. After N shift cycles ``scan_out`` shows the bit
 applied at ``scan_in`` N cycles earlier, inverted when N is odd. Chains 0 to 7
 are on ``core_clk`` and chain 8 on ``fabric_clk``, so no chain crosses a clock
 domain and none has a lockup latch. The chains are stitched by location after
-global placement. The chains of run 18 are listed below, from the
+global placement. The chains of run 19D are listed below, from the
 flow's chain list.
 
 =====  ==========  ======  ==================  ================
@@ -427,17 +436,21 @@ Chain  Clock       Flops   Ports               scan_out against
                            scan_out[4]
 5      core_clk    661     scan_in[5],         inverted
                            scan_out[5]
-6      core_clk    661     scan_in[6],         inverted
+6      core_clk    662     scan_in[6],         same
                            scan_out[6]
-7      core_clk    661     scan_in[7],         inverted
+7      core_clk    662     scan_in[7],         same
                            scan_out[7]
 8      fabric_clk  105     scan_in[8],         inverted
                            scan_out[8]
 =====  ==========  ======  ==================  ================
 
 A flop at position k from ``scan_in`` holds the applied bit inverted when k is
-even. A full load takes 661 cycles of ``core_clk`` and 105 cycles of
-``fabric_clk``.
+even. A full load takes 662 cycles of ``core_clk`` and 105 cycles of
+``fabric_clk``. Release 1.2 inserted ``u_regs.refused_q_reg`` into chain 6
+right after ``u_regs.status_q[0]_reg`` and ``u_regs.irq_enable_q[4]_reg``
+into chain 7 right after ``u_regs.irq_enable_q[0]_reg``. Chains 6 and 7
+were 661 flops long in release 1.1, with ``scan_out`` inverted, so patterns
+of release 1.1 do not apply to them.
 
 7.2 Shift Constraints
 ---------------------
@@ -453,8 +466,8 @@ At the top the block is timed through its shift models, which were written
 with every clock gate open (section 1.3), so the constant reaches no gate of
 the block and states the mode to the SoC's own logic on ``scan_en``. Read
 against the final netlist with the kit's views, the same case analysis stops
-the clock at the kit's clock gates and leaves 9,807 endpoints unconstrained at
-FF (run 18). ``flow/fal/handoff_sdc.tcl`` therefore holds ``scan_en`` at 1 on
+the clock at the kit's clock gates and leaves 9,808 endpoints unconstrained at
+FF (run 19D). ``flow/fal/handoff_sdc.tcl`` therefore holds ``scan_en`` at 1 on
 the SE pins of the scan flops only, as the shift models do, both when it reads
 the block's own shift SDC for the reference arrivals and when it reads the
 written file back. A top that times the netlist in place of the models must do
@@ -463,35 +476,35 @@ the same, and the header of the file says so.
 With the gates open, the reference register of each clock is chosen among all
 the registers, as in sign-off, which passes the clock through the open gates.
 The shift SDC then takes the same reference registers as the functional one.
-They are listed below for run 18.
+They are listed below for run 19D.
 
 ==========  =========  ==========  ===============================
 Clock       Corner     Arrival     Register
 ==========  =========  ==========  ===============================
-core_clk    SS, late   547.43 ps   ``u_window0.entry[84][0]_reg``
-core_clk    FF, early  273.87 ps   ``u_interp1.coef_b_q[14]_reg``
+core_clk    SS, late   547.45 ps   ``u_stitch0.wr_data[6]_reg``
+core_clk    FF, early  273.66 ps   ``u_stitch0.wr_addr[2]_reg``
 fabric_clk  SS, late   178.66 ps   ``u_ahb.addr_q[1]_reg``
 fabric_clk  FF, early  85.42 ps    ``u_ahb.addr_q[1]_reg``
 ==========  =========  ==========  ===============================
 
 With ``scan_en`` held at 1 on the port instead, the registers behind the gates
-have no clock when the reference is chosen, and 9,807 endpoints are left
+have no clock when the reference is chosen, and 9,808 endpoints are left
 unconstrained at FF. The references at FF then move to
 ``u_seed_mem.reset_q_reg`` for ``core_clk`` (261.40 ps) and
 ``u_ahb.u_sync.q[3]_reg`` for ``fabric_clk`` (80.16 ps), which moves every
-``-min`` input delay by -12.47 and -5.26 ps. Read back with the gates open,
+``-min`` input delay by -12.26 and -5.26 ps. Read back with the gates open,
 a file written from such a reading gives hold +5.26 ps at FF in place of
 +10.11 ps (``make datasheet``, flow/fal/shift_port_case.tcl). The script
 takes no arrival from such a reading, because check_setup then reports the
 unconstrained endpoints, and the read-back would reject the file.
 
-The worst slacks of run 18's integrator SDC, read back in OpenSTA with the
+The worst slacks of run 19D's integrator SDC, read back in OpenSTA with the
 kit's views and ``scan_en`` held on the scan flops, are listed below beside
 those of sign-off. The read-back gives the block's own worst slacks, from the
 inputs and to the outputs as well as overall, within 0.001 ps.
 
 =======================  ==================================  ==========================================
-Check                    Integrator's SDC, kit's views,      Sign-off (run 18)
+Check                    Integrator's SDC, kit's views,      Sign-off (run 19D)
                          OpenSTA
 =======================  ==================================  ==========================================
 Setup, SS                +749.9 ps                           +749.9 ps
@@ -524,7 +537,7 @@ a hold path, captured by the chain's clock. It also requires each model's
 library to be named after its file, since a functional model carries the same
 scan arcs and would time the links alike. It then puts the SS shift model with
 the timing groups of its scan pins taken out in place of the SS shift model,
-and fails unless that run fails on the links. The figures of run 18's views
+and fails unless that run fails on the links. The figures of run 19D's views
 are listed below, in ps.
 
 ==============================  ============================  ============================
@@ -558,17 +571,17 @@ views alone. Every figure that includes the SRAMs is an estimate.
 ======================================  ==========================  ======================
 Figure                                  Value                       Source
 ======================================  ==========================  ======================
-Block, workload                         35.6 mW, 19.4 mW of it in   run 18, sign-off
+Block, workload                         35.6 mW, 19.4 mW of it in   run 19D, sign-off
                                         the SRAMs (estimate)
-Block, workload, typical views          20.96 mW (estimate)         run 18, power check
-Block, idle, typical views              1.83 mW (estimate)          run 18, power check
-Standard cells, workload (sustained)    17.38 mW                    run 18, power check
-Standard cells, idle                    1.06 mW, 6.08% of           run 18, power check
+Block, workload, typical views          20.96 mW (estimate)         run 19D, power check
+Block, idle, typical views              1.83 mW (estimate)          run 19D, power check
+Standard cells, workload (sustained)    17.38 mW                    run 19D, power check
+Standard cells, idle                    1.06 mW, 6.09% of           run 19D, power check
                                         sustained (at most 15%)
-SRAMs, workload, typical views          3.58 mW (estimate)          run 18, power check
-SRAMs, idle, typical views              0.77 mW, leakage only       run 18, power check
+SRAMs, workload, typical views          3.58 mW (estimate)          run 19D, power check
+SRAMs, idle, typical views              0.77 mW, leakage only       run 19D, power check
                                         (estimate)
-Flops behind clock gates                97.4% (5,250 of 5,391,      run 18, measure
+Flops behind clock gates                97.4% (5,251 of 5,393,      run 19D, measure
                                         at least 92%)
 ======================================  ==========================  ======================
 
@@ -589,7 +602,7 @@ The views leave out or estimate the following:
 * The GDS holds the six SRAMs as empty cells, since the kit has no layout for
   them. Sign-off's DRC and LVS took them as black boxes with their LEF pins.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins (no opens, no shorts in run 18) and extracted no device.
+  cells' pins (no opens, no shorts in run 19D) and extracted no device.
 * One set of extraction rules serves the slow and the fast corner, in the
   SPEF and in every timing model.
 * No TT model is written.
@@ -604,8 +617,8 @@ The views leave out or estimate the following:
 
 The known weaknesses that matter at the top are these:
 
-* The DRC deck ran on 39 of the 192 windows of the layout in run 18 and found
-  no violation in the rules it judges. A further 16,319 markers lie in 17
+* The DRC deck ran on 39 of the 192 windows of the layout in run 19D and found
+  no violation in the rules it judges. A further 16,336 markers lie in 17
   rules that stock blocks break too and were not judged, and a full-chip DRC
   will meet them.
 * The logic equivalence check compared the netlists with ``scan_en`` at 0
@@ -616,8 +629,8 @@ The known weaknesses that matter at the top are these:
 * After the power-on reset, three registers of the address generator stay
   unknown until the first fragment start reloads them. The project's
   four-state simulation of fragments after every kind of core reset shows
-  the outputs known and equal to the model's (run 18), with one seed.
-* The input hold paths at FF have +11.3 ps of slack (run 18, with the 8 ps
+  the outputs known and equal to the model's (run 19D), with one seed.
+* The input hold paths at FF have +11.3 ps of slack (run 19D, with the 8 ps
   uncertainty in). A SoC that drives the block's inputs from registers
   balanced to the block's mean clock arrival keeps that margin.
 * The abstract leaves the 1.057 um strip along the north edge unblocked

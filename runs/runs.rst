@@ -58,10 +58,17 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC     
 18A   0880957   sign-off   +4.9        0          +10.1       0         0       6,448         18_release_1_1
 18    d5299d5   sign-off   +11.5       0          +10.1       0         0       6,448         18_release_1_1
 19A   6a7afcb   route      not read    n/a        not read    0         2       n/a           19_release_1_2
+19A   6a7afcb   sign-off   +11.5       0          +10.1       0         0       6,448         19_release_1_2
+19D   d98ff6a   sign-off   +11.0       0          +10.1       0         0       6,450         19_release_1_2
 ====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
 
-Row 19A is release 1.1 rebuilt on this machine from a fresh clone, through
-the route (runs/19, section 2), as the start of the release 1.2 ECO trials.
+Rows 19A are release 1.1 rebuilt on this machine from a fresh clone, at the
+route (router markers after the last pass) and through the whole sign-off
+run on its final database (runs/19, section 2), as the start of the release
+1.2 ECO trials. Row 19D is the ECO of commit 8c74fce on 19A's final
+database with the whole sign-off run of fal_eco1 at commit d98ff6a (SIGNOFF
+PASS, runs/19, section 4); its DRC column counts sign-off's routing
+violations and its area is sign-off's cell area.
 Run 18 is the clean rebuild of release 1.1. Row 18A is the flow of commit
 0880957 from a fresh clone with an empty build folder, through the whole
 sign-off run (SIGNOFF PASS, setup below the release's +10 ps). Row 18 is

@@ -110,18 +110,51 @@ stays the ECO's base; the RTL and bench changes are the patches in eco/, and the
 release 1.1's database (`make eco`), signed off by signoff/fal_eco1.toml with the same locked
 limits, a [frozen] table and its own goals. runs/19_release_1_2.rst records the work so far.
 
-Done: the change is specified and reviewed (doc/design_review.rst, findings W1 to W5); the patched
-bench passes on the patched RTL and fails on release 1.1's; the cycle-exact check
-checks/refused_writes.py passes on the patched fal_regs and fails on release 1.1's and on four
-mutants; sign-off's lock, design, bench, coverage and mutant checks of fal_eco1 pass and run in CI;
-the ECO stage copies 30 cells and two scan flops into release 1.1's database, removes 17 dead
-cells and legalizes with every start cell locked, and on release 1.1's route (before its repair)
-it routed the 87 changed nets to zero markers and kept setup and hold within 0.3 ps (runs/19,
-section 3).
+How the ECO is made: `make eco` synthesizes the patched RTL with the base's own script;
+flow/fal/eco_cones.py copies the fan-in cones of the changed points from that netlist, stopping at
+nets that release 1.1's database already computes (proved on whole truth tables), so 30 cells are
+copied and 35 nets reused; flow/fal/eco.tcl adds the two new scan flops on the clock branch and in
+the scan chain of a sibling register, reconnects 8 endpoints, removes the 17 gates that nothing
+reads any more, legalizes the new cells with all 45,978 start cells locked and routes the 87
+changed nets in the router's ECO mode; flow/fal/eco_finish.tcl fills, streams and extracts.
 
-Open: no ECO database has been signed off, the [frozen] exceptions are not yet listed, the clean
-run of base and ECO from an empty build folder has not been made, and release 1.2's targets have
-no figures yet. Release 1.1 (commit 6a7afcb, run 18) is the signed-off release.
+Done: the change is specified and reviewed (doc/design_review.rst, findings W1 to W5); the patched
+bench passes on the patched RTL and fails on release 1.1's; checks/refused_writes.py passes on the
+patched fal_regs and fails on release 1.1's and on four mutants. Run 19A rebuilt release 1.1 on
+this machine and signed it off again (SIGNOFF PASS, record within its bands, setup +11.5 ps, hold
++10.1 ps). Trial 19D ran the ECO on that final database (34 minutes, at commit 8c74fce) and the
+whole `signoff run signoff/fal_eco1.toml` on it with the [frozen] exceptions of commit d98ff6a:
+**SIGNOFF PASS** (29 passed), with every own check passing on the ECO's netlist, chains and
+database, and the hand-off views, the datasheet figures, the integration trial and the pin-table
+comparison with release 1.1 passing from the ECO's database.
+
+Open: the release run. Trial 19D started from a build folder that a clone of release 1.1 had
+built, so it is not yet the clean run of base and ECO from an empty build folder in one
+`make signoff`, followed by `make release`, that releases 1.2. Release 1.1 (commit 6a7afcb, run
+18) is the signed-off release until then.
+
+The targets of release 1.2, from trial 19D (ECO at commit 8c74fce, sign-off configuration of
+d98ff6a), against release 1.1 rebuilt here (run 19A). Power and IR drop rest on the SRAMs'
+typical-only views and are estimates.
+
+| Target (release 1.2) | Limit | Release 1.1 (run 19A) | Release 1.2 (trial 19D) |
+|---|---|---|---|
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS (fal) | SIGNOFF PASS (fal_eco1, 29 passed) |
+| Start cells moved | none | n/a | 0 (frozen placement, 17 removed cells excepted) |
+| Cells added (goal) | at most 100 | n/a | 33; 17 removed, 0 resized, 107 nets rerouted |
+| Clock tree | kept but for the new sinks | n/a | kept; 2 new sinks excepted |
+| Setup at SS (sign-off) | at least +10 ps | +11.5 ps | +11.0 ps |
+| Hold at FF (sign-off) | at least +3 ps | +10.1 ps | +10.1 ps |
+| Core skew, extracted, SS / FF / TT | 80 ps | 64.6 / 46.1 / 52.5 ps | 64.6 / 46.1 / 52.5 ps |
+| Port registers to the mean, SS / FF | 30 ps | 25.5 / 16.3 ps | 25.5 / 16.3 ps |
+| Gated flops | at least 92% | 97.4% (5,250 of 5,391) | 97.4% (5,251 of 5,393) |
+| Idle block power at TT (power check) | at most 2.0 mW | 1.830 mW | 1.832 mW |
+| Idle against sustained cell power | at most 15% | 6.08% | 6.09% |
+| SLVT share | at most 35% | 0.06% | 0.06% (27 of 46,011) |
+| Static IR drop, worst rail | 3% | 1.12% (7.86 mV) | 1.12% (7.87 mV) |
+| Scan shift through every chain | every bit as expected | pass, 661 flops at most | pass, chains 6 and 7 now 662 |
+| Own checks | every one passes | pass | pass |
+| ECO stage, final database to GDS | at most one hour | n/a | 34 minutes |
 
 ## Targets and results
 
