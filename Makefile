@@ -230,7 +230,7 @@ HANDOFF  := $(RELEASED)/handoff
 VIEWS    := $(HANDOFF)/fal.lef $(HANDOFF)/fal_ss.lib $(HANDOFF)/fal_ff.lib \
 	$(HANDOFF)/fal_shift_ss.lib $(HANDOFF)/fal_shift_ff.lib \
 	$(HANDOFF)/fal.v $(HANDOFF)/fal.spef $(HANDOFF)/fal.gds \
-	$(HANDOFF)/fal.func.sdc $(HANDOFF)/fal.shift.sdc
+	$(HANDOFF)/fal.func.sdc $(HANDOFF)/fal.shift.sdc $(HANDOFF)/fal.chains.txt
 
 handoff: $(VIEWS)
 
@@ -246,6 +246,12 @@ $(HANDOFF)/fal_%.lib: $(RELEASED)/stamps/handoff
 $(HANDOFF)/fal.v $(HANDOFF)/fal.spef $(HANDOFF)/fal.gds: $(HANDOFF)/fal.%: $(RELEASED)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(RELEASED)/6_final.$* $@
+
+# The scan chains in shift order, as the flow stitched them (and the ECO
+# extended them), for the SoC's pattern generation
+$(HANDOFF)/fal.chains.txt: $(RELEASED)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RELEASED)/chains.txt $@
 
 # Integrator constraints by mode (flow/fal/handoff_sdc.tcl). The block's own
 # SDC is read at SS and at FF, each corner in an OpenROAD run of its own,

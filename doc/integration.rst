@@ -55,6 +55,8 @@ fal.func.sdc      flow/fal/handoff_sdc.tcl         functional mode constraints
                   (``MODE=func``)
 fal.shift.sdc     flow/fal/handoff_sdc.tcl         scan shift mode constraints
                   (``MODE=shift``)
+fal.chains.txt    flow/fal/eco.tcl (from           scan chains: for each chain its clock, length
+                  flow/fal/scan.tcl's list)        and ports, then its flops from ``scan_in`` on
 ================  ===============================  ==============================================
 
 A top that uses the netlist and parasitics also needs the kit's views of the
@@ -418,7 +420,8 @@ applied at ``scan_in`` N cycles earlier, inverted when N is odd. Chains 0 to 7
 are on ``core_clk`` and chain 8 on ``fabric_clk``, so no chain crosses a clock
 domain and none has a lockup latch. The chains are stitched by location after
 global placement. The chains of run 19D are listed below, from the
-flow's chain list.
+flow's chain list, which the hand-off carries as ``fal.chains.txt`` with
+each chain's flops in shift order.
 
 =====  ==========  ======  ==================  ================
 Chain  Clock       Flops   Ports               scan_out against
@@ -611,8 +614,6 @@ The views leave out or estimate the following:
   constrained (section 6.4).
 * The abstract carries no antenna values, and the kit has no antenna rules,
   so no antenna check covers the nets that cross the block's edge.
-* No scan chain description is among the views. The chain order is in the
-  flow's chain list of the build folder.
 * Glitch power is not counted (section 8).
 
 The known weaknesses that matter at the top are these:

@@ -63,7 +63,8 @@ The scan chains are stitched in the layout. In release 1.2 (run 19D) chains
 105. Release 1.2 added the flops of STATUS bit 4 to chain 6 and of
 IRQ_ENABLE bit 4 to chain 7, which held 661 each in release 1.1. The
 inversion along each chain is given in the Integration Datasheet, section
-7.1, and the order of its flops in the chain list of the build folder.
+7.1, and the order of its flops in the hand-off's chain list
+(``fal.chains.txt``).
 
 
 2. Conventions

@@ -319,8 +319,9 @@ registers where the TT clock slew needs it, and the changed nets and the nets at
 markers routed again in its ECO mode, the rule nets in a call of their own, in at most two
 rounds; each extraction and each round is an OpenROAD session of its own, since extraction drops
 the router's patches), `make final` (fill, GDS, netlist and SPEF), `make handoff` (the views for
-chip integration in build/fal/handoff: abstract LEF, SS and FF timing models of each mode,
-netlist, SPEF, GDS and the integrator SDC of each mode; see doc/integration.rst), `make integration`,
+chip integration, from the released database, the ECO's: build/fal_eco1/handoff holds the
+abstract LEF, SS and FF timing models of each mode, netlist, SPEF, GDS, the integrator SDC of
+each mode and the scan chain list; see doc/integration.rst), `make integration`,
 `make check` (the floorplan and scan check), `make summary` (placed picture and timing excerpt)
 and `make clean`. `make route` and `make repair` take `ROUTE_THREADS` (12 by default, as in runs
 15, 16 and 18); `make route` takes `ROUTE_END_ITER` (7 by default), the router's last pass, which is
