@@ -420,16 +420,23 @@ ci:
 	    > build/signoff/ci-function.log 2>&1 & function=$$!; \
 	( time signoff run signoff/fal_eco1.toml --only $(FUNCTION) --out build/signoff/ci-eco1-function ) \
 	    > build/signoff/ci-eco1-function.log 2>&1 & eco=$$!; \
+	mkdir -p $(CHECKS); \
+	( time python3 checks/root_gates.py --jobs 3 --build $(CHECKS)/clock_gates ) \
+	    > $(CHECKS)/ci-clock_gates.log 2>&1 & gates=$$!; \
+	( time python3 checks/sram_cases.py --jobs 2 --build $(CHECKS)/sram_cases ) \
+	    > $(CHECKS)/ci-sram_cases.log 2>&1 & cases=$$!; \
 	time $(MAKE) --no-print-directory place; flow=$$?; \
 	wait $$function; checks=$$?; \
 	wait $$eco; eco_checks=$$?; \
+	wait $$gates; gate_checks=$$?; \
+	wait $$cases; case_checks=$$?; \
 	tail -8 build/signoff/ci-function.log; \
 	tail -8 build/signoff/ci-eco1-function.log; \
-	exit $$(( flow || checks || eco_checks ))
+	tail -4 $(CHECKS)/ci-clock_gates.log; \
+	tail -4 $(CHECKS)/ci-sram_cases.log; \
+	exit $$(( flow || checks || eco_checks || gate_checks || case_checks ))
 	time $(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/ci-early
 	time $(MAKE) --no-print-directory check
-	time python3 checks/root_gates.py --jobs 3 --build $(CHECKS)/clock_gates
-	time python3 checks/sram_cases.py --jobs 2 --build $(CHECKS)/sram_cases
 
 clean:
 	rm -rf $(BUILD)
