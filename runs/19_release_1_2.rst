@@ -277,6 +277,19 @@ held on the port (FF, kit's views)
 doc/integration.rst and doc/interface.rst give release 1.2 with the figures
 of trial 19D, to be confirmed by the release run.
 
+A last trial of the same build folder ran ``make -j2 signoff
+SIGNOFF_ARGS="-j 7"``, the two sign-off runs and their own checks side by
+side, in 46 minutes on a machine that also ran CI:
+
+.. code-block:: text
+
+    SIGNOFF PASS fal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fal_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed on both, fal_eco1's record check compared the run
+with trial 19D's rows (21 of 21), and every sign-off figure of both runs
+equalled that of the runs before, apart from the bench's simulation time.
+
 6. Open
 =======
 

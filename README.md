@@ -279,7 +279,9 @@ the cycle-exact check of refused writes (checks/refused_writes.py),
 `signoff run --early` on the placed database, the floorplan check and the two clock gate checks.
 `make signoff` builds every stage from synthesis to the GDS, then the ECO (`make eco`), and runs
 the whole `signoff run signoff/fal.toml` on the base and `signoff run signoff/fal_eco1.toml` on the
-ECO, each with the project's own checks on its final netlist and database beside it:
+ECO, each with the project's own checks on its final netlist and database beside it. With
+`make -j2 -Otarget signoff` the ECO stage and its sign-off run beside the base's sign-off, and
+each target's output stays together:
 
 | Check | Script | Limit |
 |---|---|---|
