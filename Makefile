@@ -432,8 +432,8 @@ ci:
 	wait $$cases; case_checks=$$?; \
 	tail -8 build/signoff/ci-function.log; \
 	tail -8 build/signoff/ci-eco1-function.log; \
-	tail -4 $(CHECKS)/ci-clock_gates.log; \
-	tail -4 $(CHECKS)/ci-sram_cases.log; \
+	grep -E "PASS|FAIL|ERROR|^real" $(CHECKS)/ci-clock_gates.log; \
+	grep -E "PASS|FAIL|ERROR|^real" $(CHECKS)/ci-sram_cases.log; \
 	exit $$(( flow || checks || eco_checks || gate_checks || case_checks ))
 	time $(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/ci-early
 	time $(MAKE) --no-print-directory check
