@@ -287,7 +287,7 @@ figures are listed below (run 19D, sign-off).
 =====  ===============  ======================================  ================
 Rail   Block drop       Worst point (block coordinates)         Left for the SoC
 =====  ===============  ======================================  ================
-VDD    1.12% (7.9 mV)   (157.167, 56.970), east edge            1.88% (13.1 mV)
+VDD    1.12% (7.9 mV)   (157.329, 56.970), east edge            1.88% (13.1 mV)
 VSS    0.86% (6.0 mV)   (110.970, 78.300)                       2.14% (15.0 mV)
 =====  ===============  ======================================  ================
 
