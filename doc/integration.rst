@@ -18,7 +18,10 @@ SLICER or GAINS while STATUS.busy is high is refused and sets STATUS.refused
 every cell of that database left in place. The outline, the pins and their
 order, the supply straps and the clock tree are release 1.1's, and the
 abstract is byte for byte release 1.1's. Two scan flops were added, one to
-each of chains 6 and 7 (section 7.1), and 33 cells in all.
+each of chains 6 and 7 (section 7.1), and 33 cells in all. The figures of
+release 1.2 come from run 19D, whose database passed the whole sign-off and
+its release check; it was built from a copy of release 1.1's build folder,
+and the release run from an empty build folder has yet to repeat them.
 
 
 1. Views
