@@ -299,12 +299,11 @@ equalled that of the runs before, apart from the bench's simulation time.
   the speeds of this machine the base takes about five hours to its final
   database (placement 20 minutes, clock tree 40, route about three hours,
   repair about one), and the ECO and the two sign-off runs about another
-  hour and a half with ``make -j2``, so the run does not fit in one working
-  session here.
+  hour and a half with ``make -j2``: about six and a half hours in all.
 - The release run has begun: a fresh clone of commit b0196b4 with an empty
   build folder started ``make -j2 -Otarget signoff SIGNOFF_ARGS="-j 7"``.
   Synthesis, floorplan, placement and clock tree finished, each database
   byte for byte that of run 19A, as did the patched RTL's synthesis against
-  trial 19D's; the route had begun when the session ended. The run goes on
+  trial 19D's; the route had begun when the run was stopped. The run goes on
   in the same clone and build folder, from the route, with no input of any
   stage changed.
