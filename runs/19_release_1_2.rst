@@ -228,8 +228,17 @@ scan chains (flops)                    660, 661, 661, 661,  660, 661, 661, 661,
 
 The frozen figures of sign-off: cells_added 33, cells_removed 17,
 cells_resized 0, cells_moved 0 and nets_rerouted 107, where the stage's
-report counts 87 nets whose connections it changed; the other 20 were not
-traced net by net. ``u_regs.refused_q_reg``
+report counts 87 nets whose connections it changed. The NETS sections of
+run 19A's final DEF (46,126 nets) and the ECO's final DEF (46,142 nets)
+were then compared net by net: each net's connections are the
+``( instance pin )`` pairs before its first ``+``, its wiring is the rest
+of its statement. 33 nets are new, 17 are gone (the outputs of the removed
+gates), 54 kept their name with other connections (33 and 54 are the
+stage's 87), and 3 kept their connections with other wiring: the clock
+leaf ``clknet_1_0__leaf__18208_`` (6 pins), ``events[1]`` and ``net203``
+(23 pins), wires that the ECO route moved aside. 33 + 17 + 54 + 3 = 107,
+sign-off's count; the clock leaf still keeps the tree's spacing rule (446
+of 446). ``u_regs.refused_q_reg``
 went into chain 6 right after ``u_regs.status_q[0]_reg`` (position 351)
 and ``u_regs.irq_enable_q[4]_reg`` into chain 7 right after
 ``u_regs.irq_enable_q[0]_reg`` (position 379), so those chains now have an
@@ -304,6 +313,7 @@ equalled that of the runs before, apart from the bench's simulation time.
   build folder started ``make -j2 -Otarget signoff SIGNOFF_ARGS="-j 7"``.
   Synthesis, floorplan, placement and clock tree finished, each database
   byte for byte that of run 19A, as did the patched RTL's synthesis against
-  trial 19D's; the route had begun when the run was stopped. The run goes on
-  in the same clone and build folder, from the route, with no input of any
-  stage changed.
+  trial 19D's. The route went on in the same clone and build folder through
+  pass 3 (121 markers, as run 19A), and the folder was lost with its machine
+  before the route had finished. The release run began again from an empty
+  build folder as run 20 (runs/20_release_1_2.rst).
