@@ -130,10 +130,13 @@ comparison with release 1.1 passing from the ECO's database.
 
 Open: the release run. Trial 19D started from a build folder that a clone of release 1.1 had
 built, so it is not yet the clean run of base and ECO from an empty build folder in one
-`make signoff`, followed by `make release`, that releases 1.2. That run has begun from a fresh
-clone of commit b0196b4 with an empty build folder: synthesis to the clock tree came out byte for
-byte as in run 19A, and it goes on from the route (runs/19, section 6). Release 1.1 (commit
-6a7afcb, run 18) is the signed-off release until then.
+`make signoff`, followed by `make release`, that releases 1.2. That run, run 20
+(runs/20_release_1_2.rst), has begun again from a fresh clone of commit b0196b4 with an empty build
+folder, since the first start's build folder was lost with its machine during the route. Its
+stages so far repeat runs 18 and 19A in every figure they report. On this machine the detailed
+route alone takes about five hours, so the run goes on in its own build folder, where
+make keeps every stage whose inputs are unchanged. Release 1.1 (commit 6a7afcb, run 18) is the
+signed-off release until then.
 
 The targets of release 1.2, from trial 19D (ECO at commit 8c74fce, sign-off configuration of
 d98ff6a), against release 1.1 rebuilt here (run 19A). Power and IR drop rest on the SRAMs'
