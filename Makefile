@@ -41,7 +41,7 @@ stage = rm -rf $(call copy,$(1)) && mkdir -p $(call copy,$(1)) && cp -r flow con
 inputs = $(filter-out FORCE,$^)
 stamp  = @mkdir -p $(@D) && sha256sum $(inputs) | cmp -s - $@ || sha256sum $(inputs) > $@
 
-.PHONY: flow synth floorplan place cts route repair final eco-src eco-synth eco handoff signoff-base signoff-eco1 datasheet integration summary picture check ci signoff release clean FORCE
+.PHONY: flow synth floorplan place cts route repair final handoff datasheet integration summary picture check ci signoff release clean FORCE
 
 flow: place
 
@@ -146,86 +146,13 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish
 	$(call stage,6_final,$(OPENROAD) $(call copy,6_final)/flow/fal/finish.tcl)
 
 # ============================================================================
-# Engineering change of release 1.2
-# ============================================================================
-
-# The frozen RTL and bench stay as release 1.1 has them. The change is a
-# patch of each, applied to a copy in the ECO's build folder, whose
-# synthesis, database and sign-off are the ECO's own (signoff/fal_eco1.toml).
-ECO       := build/fal_eco1
-ECO_SRC   := $(ECO)/src
-ECO_PATCH := eco/rtl.patch eco/tb.patch
-
-$(ECO)/stamps/src: $(RTL) tb/fal_tb.sv $(ECO_PATCH) FORCE
-	$(stamp)
-
-$(ECO_SRC)/patched: $(ECO)/stamps/src
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCH); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-eco-src: $(ECO_SRC)/patched
-eco-synth: $(ECO)/1_synth.v
-
-# Synthesis of the patched RTL by the base's own script
-$(ECO)/stamps/synth: $(ECO_SRC)/patched flow/fal/synth.tcl flow/fal/setup.tcl $(BUILD)/parameters FORCE
-	$(stamp)
-
-$(ECO)/1_synth.v: $(ECO)/stamps/synth
-	$(call stage,eco_synth,NETLIST=$(abspath $@) SOURCES="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv)" $(YOSYS) -c $(call copy,eco_synth)/flow/fal/synth.tcl)
-	@grep -E "cells$$|Chip area" $(ECO)/reports/synth_stat.txt
-
-# The change's registers, by their names in both netlists: those whose next
-# state changes, those whose clock gate's enable changes, and the new ones
-ECO_REGISTERS := u_regs.irq_reg u_regs.rdata[4]_reg
-ECO_GATES     := u_regs.eq0[0]_reg u_regs.eq1[0]_reg u_regs.slicer[0]_reg u_regs.kp[0]_reg
-ECO_NEW       := u_regs.refused_q_reg u_regs.irq_enable_q[4]_reg
-
-# Every cell of the final netlist and of synthesis has a Liberty view here
-LIB_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_LIBS := $(foreach vt,L SL R,$(LIB_NLDM)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-	$(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-	$(LIB_NLDM)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
-	$(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
-	$(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
-	$(LIB_NLDM)/fakeram_256x64.lib $(LIB_NLDM)/fakeram7_128x64.lib
-
-$(ECO)/stamps/cones: $(ECO)/1_synth.v $(BUILD)/6_final.odb flow/fal/eco_cones.py FORCE
-	$(stamp)
-
-$(ECO)/cones.tcl: $(ECO)/stamps/cones
-	python3 flow/fal/eco_cones.py $(ECO)/1_synth.v $(FINAL).v --liberty $(ECO_LIBS) \
-	    --register $(ECO_REGISTERS) --gate-of $(ECO_GATES) --new $(ECO_NEW) --out $@
-
-# The edit, placement and ECO route in one session, fill and streaming in a
-# second one, as the base's route and finish are split
-ECO_THREADS ?= 8
-
-$(ECO)/stamps/eco: $(ECO)/cones.tcl $(BUILD)/6_final.odb flow/fal/eco.tcl flow/fal/route_common.tcl $(LIBRARY) $(SDC) FORCE
-	$(stamp)
-
-$(ECO)/5_eco.odb: $(ECO)/stamps/eco
-	$(call stage,eco,ECO_BUILD=$(abspath $(ECO)) ROUTE_THREADS=$(ECO_THREADS) $(OPENROAD) $(call copy,eco)/flow/fal/eco.tcl)
-	@cat $(ECO)/reports/5_eco.txt
-
-$(ECO)/stamps/eco_finish: $(ECO)/5_eco.odb flow/fal/eco_finish.tcl $(LIBRARY) $(SDC) FORCE
-	$(stamp)
-
-$(ECO)/6_final.odb: $(ECO)/stamps/eco_finish
-	$(call stage,eco_finish,ECO_BUILD=$(abspath $(ECO)) $(OPENROAD) $(call copy,eco_finish)/flow/fal/eco_finish.tcl)
-
-eco: $(ECO)/6_final.odb
-
-# ============================================================================
 # Hand-off views
 # ============================================================================
 
 # The abstract, the SS and FF timing models of each mode (each corner in an
 # OpenROAD run of its own, flow/fal/handoff.tcl), the netlist, parasitics,
 # layout and constraints by mode, for chip integration
-# Release 1.2 hands off the ECO's database, which the views, the records
-# and the pictures below are taken from
-RELEASED := $(ECO)
+RELEASED := $(BUILD)
 HANDOFF  := $(RELEASED)/handoff
 VIEWS    := $(HANDOFF)/fal.lef $(HANDOFF)/fal_ss.lib $(HANDOFF)/fal_ff.lib \
 	$(HANDOFF)/fal_shift_ss.lib $(HANDOFF)/fal_shift_ff.lib \
@@ -247,8 +174,8 @@ $(HANDOFF)/fal.v $(HANDOFF)/fal.spef $(HANDOFF)/fal.gds: $(HANDOFF)/fal.%: $(REL
 	@mkdir -p $(@D)
 	cp $(RELEASED)/6_final.$* $@
 
-# The scan chains in shift order, as the flow stitched them (and the ECO
-# extended them), for the SoC's pattern generation
+# The scan chains in shift order, as the flow stitched them, for the SoC's
+# pattern generation
 $(HANDOFF)/fal.chains.txt: $(RELEASED)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(RELEASED)/chains.txt $@
@@ -336,9 +263,8 @@ check: $(BUILD)/3_place.odb
 # ============================================================================
 
 # The sign-off command and the project's own checks of the final netlist and
-# database, for the base (signoff/fal.toml) and for the ECO
-# (signoff/fal_eco1.toml), one after the other. The own checks run while
-# sign-off does, and the timing excerpt of sign-off's reports after it.
+# database. The own checks run while sign-off does, and the timing excerpt of
+# sign-off's reports after it.
 # Every check runs even when an earlier one fails, and the target fails when
 # any of them did. SIGNOFF OPEN (every miss on the pending list) exits 0.
 CHECKS   := build/checks
@@ -383,43 +309,34 @@ define signoff_run
 	exit $$failed
 endef
 
-signoff: signoff-base signoff-eco1
-
-signoff-base: $(BUILD)/6_final.odb
+signoff: $(BUILD)/6_final.odb
 	$(call signoff_run,fal,$(FINAL),$(BUILD)/chains.txt,$(CHECKS),rtl,design.json)
-
-signoff-eco1: $(ECO)/6_final.odb $(ECO_SRC)/patched
-	$(call signoff_run,fal_eco1,$(ECO)/6_final,$(ECO)/chains.txt,$(CHECKS)/eco1,$(ECO_SRC)/rtl,eco/design.json)
 
 # Release: the views, the integration trial, the pictures, and sign-off's
 # release run, in which nothing may be open. The pins of the released
-# abstract must give the pin table of release 1.1 unchanged.
+# abstract must give the committed pin table unchanged.
 release: $(VIEWS) $(DATASHEET) $(RELEASED)/reports/6_units.png $(RELEASED)/reports/6_final.png
 	@mkdir -p $(CHECKS)
 	python3 flow/fal/pin_table.py $(HANDOFF)/fal.lef $(CHECKS)/integration_pins.rst
 	cmp doc/integration_pins.rst $(CHECKS)/integration_pins.rst
 	$(MAKE) --no-print-directory integration
-	signoff run signoff/fal_eco1.toml --release $(SIGNOFF_ARGS) --out build/signoff/release > $(CHECKS)/release.log 2>&1; \
+	signoff run signoff/fal.toml --release $(SIGNOFF_ARGS) --out build/signoff/release > $(CHECKS)/release.log 2>&1; \
 	    status=$$?; tail -3 $(CHECKS)/release.log; exit $$status
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-# The function checks of the base and of the ECO (on its patched copies) and
-# the flow share no files, so they run side by side and CI stays near 20
-# minutes. Each part prints its own time.
+# The function checks and the flow share no files, so they run side by side
+# and CI stays near 20 minutes. Each part prints its own time.
 FUNCTION := lock,design,bench,coverage,mutants
 
 ci:
 	time python3 model/test_model.py
-	time $(MAKE) --no-print-directory eco-src
-	time python3 checks/refused_writes.py --rtl $(ECO_SRC)/rtl --build $(CHECKS)/refused_writes
+	time python3 checks/refused_writes.py --build $(CHECKS)/refused_writes
 	mkdir -p build/signoff
 	( time $(SIGNOFF) --only $(FUNCTION) --out build/signoff/ci-function ) \
 	    > build/signoff/ci-function.log 2>&1 & function=$$!; \
-	( time signoff run signoff/fal_eco1.toml --only $(FUNCTION) --out build/signoff/ci-eco1-function ) \
-	    > build/signoff/ci-eco1-function.log 2>&1 & eco=$$!; \
 	mkdir -p $(CHECKS); \
 	( time python3 checks/root_gates.py --jobs 3 --build $(CHECKS)/clock_gates ) \
 	    > $(CHECKS)/ci-clock_gates.log 2>&1 & gates=$$!; \
@@ -427,14 +344,12 @@ ci:
 	    > $(CHECKS)/ci-sram_cases.log 2>&1 & cases=$$!; \
 	time $(MAKE) --no-print-directory place; flow=$$?; \
 	wait $$function; checks=$$?; \
-	wait $$eco; eco_checks=$$?; \
 	wait $$gates; gate_checks=$$?; \
 	wait $$cases; case_checks=$$?; \
 	tail -8 build/signoff/ci-function.log; \
-	tail -8 build/signoff/ci-eco1-function.log; \
 	grep -E "PASS|FAIL|ERROR|^real" $(CHECKS)/ci-clock_gates.log; \
 	grep -E "PASS|FAIL|ERROR|^real" $(CHECKS)/ci-sram_cases.log; \
-	exit $$(( flow || checks || eco_checks || gate_checks || case_checks ))
+	exit $$(( flow || checks || gate_checks || case_checks ))
 	time $(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/ci-early
 	time $(MAKE) --no-print-directory check
 

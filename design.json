@@ -16,7 +16,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=idle", "+test=split", "+test=seeds", "+test=skew_ends",
                  "+test=overrun", "+test=backpressure", "+test=ahb", "+test=reset_core",
-                 "+test=reset_fabric", "+test=first_cycle"]
+                 "+test=reset_fabric", "+test=first_cycle", "+test=busy_writes"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fal_model.py",

@@ -24,7 +24,7 @@ RUN_SECONDS = 60
 def arguments():
     parser = argparse.ArgumentParser(
         description="Check cycle by cycle that fal_regs refuses configuration writes while busy.")
-    parser.add_argument("--rtl", default=os.path.join(ROOT, "build", "fal_eco1", "src", "rtl"),
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"),
                         metavar="FOLDER",
                         help="folder with fal_regs.sv and fal_sync.sv (default: %(default)s)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "refused_writes"),
