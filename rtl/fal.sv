@@ -97,7 +97,9 @@ module fal #(
   logic               fill_start;
   logic               fill_done;
   logic [11:0]        frag_base;
-  logic signed [9:0]  coarse;
+  logic signed [10:0] offset0;
+  logic signed [10:0] offset1;
+  logic signed [5:0]  carry;
   logic               closed;
   logic [13:0]        stored_pairs;
   logic signed [15:0] w_coord0;
@@ -267,7 +269,7 @@ module fal #(
     .core_reset   (core_reset),
     .start        (fill_start),
     .frag_base    (frag_base),
-    .coarse       (10'sd0),
+    .offset       (offset0),
     .closed       (closed),
     .stored_pairs (stored_pairs),
     .committed    (committed0),
@@ -356,7 +358,7 @@ module fal #(
     .core_reset   (core_reset),
     .start        (fill_start),
     .frag_base    (frag_base),
-    .coarse       (coarse),
+    .offset       (offset1),
     .closed       (closed),
     .stored_pairs (stored_pairs),
     .committed    (committed1),
@@ -408,11 +410,14 @@ module fal #(
     .DEPTH (DEPTH)
   ) u_addr (
     .clk          (gclk_align),
+    .free_clk     (core_clk),
+    .load_enable  (gate_align || scan_en),
     .core_rst_n   (core_rst_n),
     .core_reset   (core_reset),
     .start        (align_start),
     .closed       (closed),
     .stored_pairs (stored_pairs),
+    .offset       (offset0[5:0]),
     .w_coord0     (w_coord0),
     .w_coord1     (w_coord1),
     .full0        (full0),
@@ -439,7 +444,8 @@ module fal #(
     .aln_first    (aln_first),
     .aln_last     (aln_last),
     .done         (align_done),
-    .busy         (align_busy)
+    .busy         (align_busy),
+    .carry        (carry)
   );
 
   fal_timing_loop u_timing (
@@ -516,7 +522,8 @@ module fal #(
     .fill_start    (fill_start),
     .fill_done     (fill_done),
     .frag_base     (frag_base),
-    .coarse        (coarse),
+    .offset0       (offset0),
+    .offset1       (offset1),
     .closed        (closed),
     .stored_pairs  (stored_pairs),
     .align_start   (align_start),
@@ -524,6 +531,7 @@ module fal #(
     .issue         (issue),
     .align_done    (align_done),
     .align_busy    (align_busy),
+    .carry         (carry),
     .loop_phase    (loop_p[15:0]),
     .loop_fr       (loop_fr),
     .loop_f        (loop_f),

@@ -7,11 +7,14 @@ module fal_addr_gen #(
   localparam int AW    = $clog2(DEPTH)
 ) (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               load_enable,
   input  logic               core_rst_n,
   input  logic               core_reset,
   input  logic               start,
   input  logic               closed,
   input  logic [13:0]        stored_pairs,
+  input  logic signed [5:0]  offset,
   input  logic signed [15:0] w_coord0,
   input  logic signed [15:0] w_coord1,
   input  logic               full0,
@@ -38,7 +41,8 @@ module fal_addr_gen #(
   output logic               aln_first,
   output logic               aln_last,
   output logic               done,
-  output logic               busy
+  output logic               busy,
+  output logic signed [5:0]  carry
 );
 
   localparam bit                POW2    = (DEPTH & (DEPTH - 1)) == 0;
@@ -140,13 +144,13 @@ module fal_addr_gen #(
   logic               adv_q;
   logic               issue_q;
   logic               first_q;
-  logic               last_q;
   logic               done_q;
   logic [3:0]         drain_left_q;
   logic               fresh_q;
   logic               closed_q;
-  logic [1:0]         stored_low_q;
-  logic [14:0]        avail_q;
+  logic signed [15:0] end_q;
+  logic signed [15:0] end_safe_q;
+  logic signed [5:0]  carry_q;
 
   logic               v_a;
   logic               first_a;
@@ -176,41 +180,55 @@ module fal_addr_gen #(
   assign window_ok = (!enter_new || first_q || (ahead0 >= 9'sd10 && ahead1 >= 9'sd10))
                   && (!hold_old || (ahead0 >= 9'sd6 && ahead1 >= 9'sd6));
 
-  // Pairs stored beyond the candidate step
-  // avail_q counts from the stored count of the cycle before, so the test
-  // is one cycle late and safe, and it needs no wide compare.
-  logic [1:0]  grown;
-  logic [14:0] avail_kept;
-  logic [14:0] avail_used;
+  // End of the stored samples in reader 0 coordinates
+  // The limit counts the pairs stored so far, so it is exact once the
+  // fragment is closed and too small, never too large, before.
+  logic signed [15:0] end_next;
 
-  assign grown      = stored_pairs[1:0] - stored_low_q;
-  assign avail_kept = avail_q + {13'd0, grown};
-  assign avail_used = avail_kept - 15'd1;
+  assign end_next = $signed({1'b0, stored_pairs, 1'b0}) - 16'(offset);
+
+  always_ff @(posedge clk) begin
+    closed_q   <= closed;
+    end_q      <= end_next;
+    end_safe_q <= end_next - 16'sd4;
+  end
+
+  // Position of the next step
+  // Without an advance in this cycle P holds, so the next step lies at
+  // floor(P) exactly. An advance moves P by less than 3.25 samples, so the
+  // safe test keeps four samples in hand and the step after it waits for a
+  // stall only within four samples of the end.
+  logic               inside_exact;
+  logic               inside_safe;
+  logic               step_inside;
+
+  assign inside_exact = position < end_q;
+  assign inside_safe  = position < end_safe_q;
+  assign step_inside  = adv_q ? inside_safe : inside_exact;
 
   // Next decision
-  logic all_issued;
-  logic last_known;
   logic first_ready;
   logic issue_next;
+  logic end_now;
   logic drain_next;
-  logic last_next;
   logic drain_end;
 
-  assign all_issued  = closed_q && (avail_q == 15'd0);
-  assign last_known  = closed_q || (avail_q >= 15'd2);
   assign first_ready = !fresh_q || (full0 && full1);
-  assign issue_next  = busy_q && !draining_q && !all_issued && last_known && first_ready && window_ok;
+  assign issue_next  = busy_q && !draining_q && step_inside && first_ready && window_ok;
+  assign end_now     = busy_q && !draining_q && !adv_q && closed_q && !inside_exact;
   assign drain_next  = draining_q && (drain_left_q != 4'd0) && window_ok;
-  assign last_next   = closed_q && (avail_q == 15'd1);
   assign drain_end   = draining_q && adv_q && (drain_left_q == 4'd0);
 
-  // The port reset also clears adv and aln_valid, so neither is high in
-  // the first cycle of a reset, before core_reset has risen
-  always_ff @(posedge clk) begin
+  // Advance and output valid on the free-running clock
+  // Behind the align gate a flop cleared by the port would keep a power-up
+  // or scan-loaded 1 through the first edge of a reset, since the gate opens
+  // only on the registered reset. The port clear overrides the load enable,
+  // so synthesis leaves both flops ungated.
+  always_ff @(posedge free_clk) begin
     if (!core_rst_n || core_reset) begin
       adv_q     <= 1'b0;
       aln_valid <= 1'b0;
-    end else begin
+    end else if (load_enable) begin
       adv_q     <= issue_next || drain_next;
       aln_valid <= adv_q && v_i2;
     end
@@ -222,20 +240,13 @@ module fal_addr_gen #(
       draining_q   <= 1'b0;
       issue_q      <= 1'b0;
       first_q      <= 1'b0;
-      last_q       <= 1'b0;
       done_q       <= 1'b0;
       drain_left_q <= 4'd0;
       fresh_q      <= 1'b0;
-      closed_q     <= 1'b0;
-      stored_low_q <= 2'd0;
-      avail_q      <= 15'd0;
     end else begin
-      issue_q      <= issue_next;
-      first_q      <= fresh_q;
-      last_q       <= last_next;
-      done_q       <= drain_end;
-      closed_q     <= closed;
-      stored_low_q <= stored_pairs[1:0];
+      issue_q <= issue_next;
+      first_q <= fresh_q;
+      done_q  <= drain_end;
 
       if (start) begin
         busy_q <= 1'b1;
@@ -246,7 +257,7 @@ module fal_addr_gen #(
       if (start) begin
         draining_q   <= 1'b0;
         drain_left_q <= 4'd0;
-      end else if (issue_next && last_next) begin
+      end else if (end_now) begin
         draining_q   <= 1'b1;
         drain_left_q <= DRAIN;
       end else if (drain_next) begin
@@ -257,13 +268,20 @@ module fal_addr_gen #(
 
       if (start) begin
         fresh_q <= 1'b1;
-        avail_q <= {1'b0, stored_pairs};
-      end else begin
-        if (issue_next) begin
-          fresh_q <= 1'b0;
-        end
-        avail_q <= issue_next ? avail_used : avail_kept;
+      end else if (issue_next) begin
+        fresh_q <= 1'b0;
       end
+    end
+  end
+
+  // Offset of the next running start
+  // After the drain P holds the position reached, which the next fragment
+  // counts from its own first sample.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      carry_q <= 6'sd0;
+    end else if (done_q) begin
+      carry_q <= 6'(position - end_q);
     end
   end
 
@@ -314,7 +332,7 @@ module fal_addr_gen #(
     end else if (adv_q) begin
       v_a      <= issue_q;
       first_a  <= first_q;
-      last_a   <= last_q;
+      last_a   <= 1'b0;
       v_w1     <= v_a;
       first_w1 <= first_a;
       last_w1  <= last_a;
@@ -323,6 +341,8 @@ module fal_addr_gen #(
       last_i2  <= last_w1;
       v_i3     <= v_i2;
       first_i3 <= first_i2;
+    end else if (end_now) begin
+      last_a   <= v_a;
     end
   end
 
@@ -341,5 +361,6 @@ module fal_addr_gen #(
   assign issue = issue_q;
   assign done  = done_q;
   assign busy  = busy_q;
+  assign carry = carry_q;
 
 endmodule

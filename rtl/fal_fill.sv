@@ -10,7 +10,7 @@ module fal_fill #(
   input  logic                core_reset,
   input  logic                start,
   input  logic [11:0]         frag_base,
-  input  logic signed [9:0]   coarse,
+  input  logic signed [10:0]  offset,
   input  logic                closed,
   input  logic [13:0]         stored_pairs,
   input  logic [11:0]         committed,
@@ -123,7 +123,7 @@ module fal_fill #(
   always_ff @(posedge clk) begin
     if (start) begin
       frag_base_q    <= frag_base;
-      first_sample_q <= FIRST_COORD + 16'(coarse);
+      first_sample_q <= FIRST_COORD + 16'(offset);
     end
   end
 

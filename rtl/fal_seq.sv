@@ -31,7 +31,8 @@ module fal_seq #(
   output logic               fill_start,
   output logic               fill_done,
   output logic [11:0]        frag_base,
-  output logic signed [9:0]  coarse,
+  output logic signed [10:0] offset0,
+  output logic signed [10:0] offset1,
   output logic               closed,
   output logic [13:0]        stored_pairs,
   output logic               align_start,
@@ -39,6 +40,7 @@ module fal_seq #(
   input  logic               issue,
   input  logic               align_done,
   input  logic               align_busy,
+  input  logic signed [5:0]  carry,
 
   // Loop state
   input  logic [15:0]        loop_phase,
@@ -194,6 +196,7 @@ module fal_seq #(
   logic [13:0]        stage_fr;
   logic [18:0]        stage_f;
   logic [11:0]        stage_is;
+  logic signed [5:0]  stage_offset;
   logic signed [18:0] fetched_f;
   logic [15:0]        aligned_q;
   logic [15:0]        dropped_q;
@@ -524,14 +527,16 @@ module fal_seq #(
 
   always_ff @(posedge clk) begin
     if ((align_state == ALIGN_FETCH) && (cur_start == START_RUNNING)) begin
-      stage_phase <= loop_phase;
-      stage_fr    <= loop_fr;
-      stage_f     <= loop_f;
-      stage_is    <= loop_is;
+      stage_phase  <= loop_phase;
+      stage_fr     <= loop_fr;
+      stage_f      <= loop_f;
+      stage_is     <= loop_is;
+      stage_offset <= carry;
     end else if ((align_state == ALIGN_WAIT) && seq_rvalid) begin
-      stage_phase <= seq_rdata[15:0];
-      stage_fr    <= seq_rdata[29:16];
-      stage_is    <= seq_rdata[60:49];
+      stage_phase  <= seq_rdata[15:0];
+      stage_fr     <= seq_rdata[29:16];
+      stage_is     <= seq_rdata[60:49];
+      stage_offset <= 6'sd0;
       if (fetched_f > F_MAX) begin
         stage_f <= F_MAX;
       end else if (fetched_f < F_MIN) begin
@@ -667,7 +672,8 @@ module fal_seq #(
   assign fill_done     = fill_done_q;
   assign align_start   = align_start_q;
   assign frag_base     = cur_base;
-  assign coarse        = cur_coarse;
+  assign offset0       = {{5{stage_offset[5]}}, stage_offset};
+  assign offset1       = {cur_coarse[9], cur_coarse} + {{5{stage_offset[5]}}, stage_offset};
   assign closed        = closed_q;
   assign stored_pairs  = pairs_q;
   assign load          = load_q;
