@@ -178,8 +178,9 @@ bound to the next start outside a fragment (section 3.2), and that start
 empties the slot whatever its outcome. A descriptor transferred at the same
 edge that captures the start flags counts as being in the slot, so a
 descriptor and its fragment's first pair may be presented in the same cycle.
-After the slot empties, ``desc_ready`` rises again after a delay that is not
-fixed.
+``desc_ready`` is high again from the second cycle after the start pair that
+empties the slot is presented. A start in the cycle right after a one-pair
+fragment therefore finds no descriptor and is dropped with STATUS.no_desc.
 
 4.3 Duties of the formatter
 ---------------------------
