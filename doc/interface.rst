@@ -124,8 +124,11 @@ neither        any                             pair ignored
 =============  ==============================  ================================  ===========
 
 A dropped fragment's pairs are ignored up to and including the next pair with
-e0 or e1, on either reader. This may be the start pair itself. While pairs are
-being dropped, start flags are ignored and set no status.
+e0 or e1, on either reader. This may be the start pair itself. A dropped
+start sets only the status of its row above. The pairs dropped after it, or
+after a cut by max_pairs or by a full buffer (section 3.3), are ignored
+whatever their flags and set no status, the pair with the end flag that ends
+the drop included.
 
 3.3 Within a fragment
 ---------------------
@@ -146,6 +149,10 @@ pair finds the buffer full         pair not stored, the fragment closes at     o
                                    its last stored pair, pairs dropped up to
                                    the end (this pair's own end counts)
 =================================  ==========================================  ===========
+
+The rows apply only while the fragment is open. After a cut its pairs are
+being dropped (section 3.2), so a fragment cut by a full buffer sets no
+framing when its pairs reach max_pairs.
 
 A fragment that closes early is aligned in full, with L equal to twice the
 pairs stored, and gives its ``aln_last``. Its last steps, whose taps reach
