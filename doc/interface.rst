@@ -334,9 +334,11 @@ covers 0x800 to 0xBFC.
 7.2 STATUS
 ----------
 
-The flags are sticky and cleared by writing 1. Writing 0 has no effect. When
-an event and a write of 1 to its flag fall in the same cycle, the flag stays
-set. The fields are listed below.
+The flags are sticky and cleared by writing 1. Writing 0 has no effect. An
+event of bits 0 to 3 falls in the second cycle after the pair that causes it
+is presented. A write of 1 executed in that cycle (section 7.8) leaves the
+flag set, and a STATUS read executed from the next cycle on returns the flag.
+The fields are listed below.
 
 =====  ========  ======  =====  ==========================================================
 Bits   Field     Access  Reset  Set when
@@ -352,6 +354,10 @@ Bits   Field     Access  Reset  Set when
 8      busy      RO      0      high while a fragment is queued or being aligned, through
                                 its drain and save
 =====  ========  ======  =====  ==========================================================
+
+With no other fragment queued, busy reads low from the seventh cycle after the
+cycle in which the fragment's ``aln_last`` is presented, and from the eighth
+when its descriptor sets the save bit.
 
 7.3 IRQ_ENABLE
 --------------
