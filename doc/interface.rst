@@ -483,11 +483,12 @@ Bits   Field    Width  Use
 29:16  FR       14     frequency offset
 48:30  F        19     fine skew, saturated to the DEPTH range when loaded
 60:49  IS       12     skew integrator
-63:61  (zero)   3      ignored when loaded, written 0 by a save
+63:61  (spare)  3      as written by a high word write and read back as
+                       stored, ignored when loaded, written 0 by a save
 =====  =======  =====  =====================================================
 
 The low AHB word holds phase, FR and F[1:0]. The high word holds F[18:2] in
-bits 16:0, IS in bits 28:17 and zero in bits 31:29.
+bits 16:0, IS in bits 28:17 and the spare bits in bits 31:29.
 
 8.2 Holding registers
 ---------------------
