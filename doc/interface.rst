@@ -642,7 +642,12 @@ domain alone leaves the other domain running (Specification, section 10).
 10.2 Ports around a core reset
 ------------------------------
 
-The behaviour of each port around a core reset is listed below.
+The behaviour of each port around a core reset is listed below. For the
+inputs the column core_rst_n low means the cycles in which the port is
+presented low (section 10.1), and for the outputs the cycles that follow an
+edge at which it was sampled low. ``desc_ready`` can therefore still be high
+in the cycle in which ``core_rst_n`` is first presented low, and a descriptor
+transferred then is discarded with the slot.
 
 ================  =====================  ========================  ===========================
 Port              core_rst_n low         Last cycle of reset       First cycle after
