@@ -284,11 +284,13 @@ memory                                           waits
 ``ahb_hsize`` other than 2, or                   ERROR after one     none
 ``ahb_haddr[1:0]`` other than 0                  wait
 served, while the core domain is in reset or     ERROR               none
-in its restart (section 10.4)
+in its restart, outside a restart that a
+fabric reset started (section 10.4)
 sent to the core before a core reset             ERROR, or OKAY if   see section 10.5
                                                  already answered
 taken during a restart that a fabric reset       OKAY after the      executed
-started                                          restart
+started, for a core reset in it see section      restart
+10.5
 IDLE or BUSY                                     OKAY, zero wait     none
 ===============================================  ==================  =================
 
@@ -750,10 +752,13 @@ ends the new one.
 During a restart that a core reset started, every AHB transfer to the core
 side ends with ERROR and has no effect. During a restart that a fabric reset
 started, a transfer waits with ``ahb_hreadyout`` low and is executed after it.
-A core reset seen in step 6 of such a restart turns it into one of the first
-kind. Because the core executes nothing in its restart, and the fabric raises
-a request only after the restart and after seeing ack low, no acknowledge from
-before a reset can end a transfer after it.
+Such a restart keeps its kind through a core reset that the core answers
+while rst_req is still held high (step 3), so the waiting transfer is executed
+after it and ends with OKAY. A core reset seen in step 6 turns it into one of
+the first kind. Near the fall of rst_req either outcome can occur. Because the
+core executes nothing in its restart, and the fabric raises a request only
+after the restart and after seeing ack low, no acknowledge from before a reset
+can end a transfer after it.
 
 10.5 Transfers around a reset
 -----------------------------
@@ -771,7 +776,15 @@ core     answered by the core before its reset, the fabric    ERROR             
          sees the reset first
 core     sent to the core and not answered before its reset   ERROR                none
 core     waiting to be sent, or taken during the core reset   ERROR                none
-         or its restart
+         or its restart, outside a restart that a fabric
+         reset started
+both     waiting in a restart that a fabric reset started,    OKAY after the       executed
+         the core answers the rst_req still held high         restart
+both     waiting in a restart that a fabric reset started,    ERROR                none
+         the fabric sees the core reset in step 6
+both     waiting in a restart that a fabric reset started,    OKAY or ERROR        executed with
+         the core reset near the fall of rst_req                                   OKAY, none with
+                                                                                   ERROR
 fabric   presented while ``fabric_rst_n`` is low              ignored, ready and   none
                                                               OKAY
 fabric   sent to the core when the fabric reset arrived       abandoned            undefined
@@ -780,7 +793,7 @@ fabric   taken in the last cycle of reset or during the       OKAY after the    
 =======  ===================================================  ===================  ===================
 
 A read that ends with OKAY across a core reset never returns data older than
-its own. A master cannot tell the two core-reset cases that end with ERROR
+its own. A master cannot tell the core-reset cases that end with ERROR
 apart, so it treats the effect of such a transfer as undefined and repeats
 it. Only a SEED or STATE write keeps its effect through a core reset, because
 the reset returns every register to its reset value (section 7.1).

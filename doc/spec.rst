@@ -624,9 +624,13 @@ it has dropped rst_req. After raising rst_req the fabric side waits a fixed
 settle time before it trusts the core levels, so that levels from before the
 request cannot end the restart. A transfer waiting in a restart that a core
 reset started ends with ERROR, and one waiting in a restart that a fabric
-reset started is executed after it. A transfer that the core answered just
-before its own reset can still end with OKAY and its own data, and one that it
-had not answered ends with ERROR. The levels, the steps, the settle time and
+reset started is executed after it. A core reset during a restart of the
+second kind leaves it of that kind when the core answers the rst_req still
+held high, and turns it into one of the first kind when the fabric side sees
+the reset after it has dropped rst_req. Near the fall of rst_req either can
+occur. A transfer that the core answered just before its own reset can still
+end with OKAY and its own data, and one that it had not answered ends with
+ERROR. The levels, the steps, the settle time and
 the outcome of every transfer around a reset are given in Interface, sections
 10.4 and 10.5.
 
