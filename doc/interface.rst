@@ -671,7 +671,8 @@ After a core reset, pairs without a start flag are ignored until the next
 start. The AHB column is on the fabric clock, and the restart takes a few
 fabric cycles (section 10.4), so a transfer in the first fabric cycle after a
 core reset ends with ERROR. A testbench or software repeats the access until
-it ends with OKAY.
+it ends with OKAY. The AHB row applies outside a restart that a fabric reset
+started, and a core reset during such a restart is covered in section 10.5.
 
 10.3 Ports around a fabric reset
 --------------------------------
