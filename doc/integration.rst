@@ -305,12 +305,19 @@ At that power the block draws about 51 mA (35.6 mW at 0.7 V, run 19D).
 
 The two clocks are asynchronous to each other (Specification, section 11.1),
 and every crossing between them is inside the block, through two-flop
-synchronizers (Interface, section 10.4). The SoC needs no timing relation
-between them. ``core_clk`` drives a tree from the centre of the south edge to
-the root clock gates at the centre of the logic area, and ``fabric_clk`` a
-small tree at the south-east. The insertion delay is the mean clock arrival at
-the block's registers, against which the port budgets count. The clocks are
-listed below (run 19D, sign-off, skew by the project's own measurement).
+synchronizers (Interface, section 10.4). The SoC needs no phase relation
+between them. The crossing is specified at any periods no shorter than the
+rated ones while the ``core_clk`` period is at most the ``fabric_clk`` period,
+which keeps the round trip of rst_req within the settle time of the restart
+handshake. ``fabric_clk`` may stop while no AHB transfer is pending
+(``ahb_hreadyout`` high). The core domain runs on, and ``ahb_irq`` holds its
+value until the clock runs again.
+
+``core_clk`` drives a tree from the centre of the south edge to the root clock
+gates at the centre of the logic area, and ``fabric_clk`` a small tree at the
+south-east. The insertion delay is the mean clock arrival at the block's
+registers, against which the port budgets count. The clocks are listed below
+(run 19D, sign-off, skew by the project's own measurement).
 
 ==============  ==========  ===================  =====================  =============
 Clock           Period      Uncertainty (setup,  Insertion delay, SS /  Core skew
@@ -391,8 +398,8 @@ aln\_               ``aln_valid`` is low from the first cycle   Unaffected.
                     reset.
 ahb\_ transfers     Transfers end with ERROR while the core is  The port shows ready and OKAY in every
                     in reset and in the restart that follows    cycle of reset and ignores transfers. A
-                    (a few fabric cycles), then with OKAY. A    transfer taken in the last cycle of reset
-                    transfer that the core had answered may     or after waits for the restart and is
+                    (Interface, section 10.2), then with OKAY.  transfer taken in the last cycle of reset
+                    A transfer that the core had answered may   or after waits for the restart and is
                     still end with OKAY.                        executed. One that the core was executing
                                                                 is abandoned, with undefined effect.
 ahb_irq             Falls after synchronization, then follows   Low in reset, then follows STATUS after

@@ -668,11 +668,13 @@ ahb_irq           falls after            falls after               follows STATU
 ================  =====================  ========================  ===========================
 
 After a core reset, pairs without a start flag are ignored until the next
-start. The AHB column is on the fabric clock, and the restart takes a few
-fabric cycles (section 10.4), so a transfer in the first fabric cycle after a
-core reset ends with ERROR. A testbench or software repeats the access until
-it ends with OKAY. The AHB row applies outside a restart that a fabric reset
-started, and a core reset during such a restart is covered in section 10.5.
+start. The AHB column is on the fabric clock, and at the rated periods the
+restart (section 10.4) ends about 14 fabric cycles after the last cycle of a
+short reset and sooner after a long one, so a transfer in the first fabric
+cycle after a core reset ends with ERROR. A testbench or software repeats the
+access until it ends with OKAY. The AHB row applies outside a restart that a
+fabric reset started, and a core reset during such a restart is covered in
+section 10.5.
 
 10.3 Ports around a fabric reset
 --------------------------------
@@ -693,6 +695,8 @@ The response and interrupt flip-flops also take ``fabric_rst_n`` straight from
 the pin, so the port shows ready, OKAY and the interrupt low from the first
 cycle in reset on, whatever transfer was pending. A transfer that the core
 side was executing when the fabric reset arrived is abandoned (section 10.5).
+At the rated periods the restart ends about 11 fabric cycles after the last
+cycle of reset.
 
 10.4 Crossing and restart handshake
 -----------------------------------
@@ -746,9 +750,10 @@ rst_req since its last reset. A core reset that falls after the fabric has
 dropped rst_req sets awaiting again, and the fabric raises rst_req once more,
 where it would otherwise wait for in_restart low while the core waits for a
 new rst_req pulse. The settle time of step 4 covers the round trip of rst_req
-through the core and both synchronizers, so a level that the core set before
-it saw the new rst_req, for example at the end of the previous restart, never
-ends the new one.
+through the core and both synchronizers at the clock periods given in the
+Integration Datasheet, section 6.1, so a level that the core set before it saw
+the new rst_req, for example at the end of the previous restart, never ends
+the new one.
 
 During a restart that a core reset started, every AHB transfer to the core
 side ends with ERROR and has no effect. During a restart that a fabric reset
