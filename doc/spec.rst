@@ -595,8 +595,12 @@ Seed and state memory     contents kept, a save in progress      unaffected
 Holding registers         not reset                              unaffected
 AHB transfer in flight    ERROR, or OKAY if the core had         abandoned, effect
                           answered it                            undefined
-AHB during reset and      ERROR, no effect                       waits, then executed
-restart
+AHB during reset and      ERROR, no effect                       ignored while
+restart                                                          ``fabric_rst_n`` is low,
+                                                                 and waits and is executed
+                                                                 when taken in the last
+                                                                 cycle of reset or in the
+                                                                 restart
 ``ahb_irq``               falls after synchronization            low, then follows STATUS
 Restart handshake         runs                                   runs
 ========================  =====================================  ==========================
