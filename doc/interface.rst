@@ -349,8 +349,8 @@ Bits   Field     Access  Reset  Set when
                                 by a full buffer (section 3)
 1      no_desc   R/W1C   0      a fragment is dropped because no descriptor was in the
                                 slot
-2      pairing   R/W1C   0      the readers disagree on a start flag, or on an end flag
-                                within a fragment (section 3)
+2      pairing   R/W1C   0      the readers disagree on a start flag outside a fragment,
+                                or on an end flag within one (section 3)
 3      framing   R/W1C   0      a start arrives within a fragment, or max_pairs cuts one
 4      refused   R/W1C   0      a write to EQ0, EQ1, SLICER or GAINS is refused because
                                 busy is high (section 7.8)
