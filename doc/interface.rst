@@ -669,7 +669,7 @@ ahb_irq           falls after            falls after               follows STATU
 ================  =====================  ========================  ===========================
 
 After a core reset, pairs without a start flag are ignored until the next
-start. The AHB column is on the fabric clock, and at the rated periods the
+start. The AHB row is on the fabric clock, and at the rated periods the
 restart (section 10.4) ends about 14 fabric cycles after the last cycle of a
 short reset and sooner after a long one, so a transfer in the first fabric
 cycle after a core reset ends with ERROR. A testbench or software repeats the
