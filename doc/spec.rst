@@ -622,19 +622,20 @@ A reset of either domain is followed by a restart handshake on rst_req (fabric
 to core) and on in_restart and awaiting (core to fabric). It ends with the old
 transfer abandoned on both sides and with req and ack low, so no acknowledge
 from before a reset can end a later transfer. The awaiting level stays high
-from a core reset until the core has seen rst_req high, so the fabric side starts the
-handshake again for a core reset at any point of a restart, including after
-it has dropped rst_req. After raising rst_req the fabric side waits a fixed
-settle time before it trusts the core levels, so that levels from before the
-request cannot end the restart. A transfer waiting in a restart that a core
-reset started ends with ERROR, and one waiting in a restart that a fabric
-reset started is executed after it. A core reset during a restart of the
-second kind leaves it of that kind when the core answers the rst_req still
-held high, and turns it into one of the first kind when the fabric side sees
-the reset after it has dropped rst_req. Near the fall of rst_req either can
-occur. A transfer that the core answered just before its own reset can still
-end with OKAY and its own data, and one that it had not answered ends with
-ERROR. The levels, the steps, the settle time and
+from a core reset until the core has seen rst_req high, so the core answers
+rst_req again after a core reset at any point of a restart, and the fabric
+side raises rst_req once more if it has already dropped it. After raising
+rst_req the fabric side waits a fixed settle time before it trusts the core
+levels, so that at the clock periods given in the Integration Datasheet,
+section 6.1, levels from before the request cannot end the restart. A transfer
+waiting in a restart that a core reset started ends with ERROR, and one
+waiting in a restart that a fabric reset started is executed after it. A core
+reset during a restart of the second kind leaves it of that kind when the core
+answers the rst_req still held high, and turns it into one of the first kind
+when the fabric side sees the reset after it has dropped rst_req. Near the
+fall of rst_req either can occur. A transfer that the core answered just
+before its own reset can still end with OKAY and its own data, and one that it
+had not answered ends with ERROR. The levels, the steps, the settle time and
 the outcome of every transfer around a reset are given in Interface, sections
 10.4 and 10.5.
 
