@@ -124,8 +124,11 @@ neither        any                             pair ignored
 =============  ==============================  ================================  ===========
 
 A dropped fragment's pairs are ignored up to and including the next pair with
-e0 or e1, on either reader. This may be the start pair itself. While pairs are
-being dropped, start flags are ignored and set no status.
+e0 or e1, on either reader. This may be the start pair itself. A dropped
+start sets only the status of its row above. The pairs dropped after it, or
+after a cut by max_pairs or by a full buffer (section 3.3), are ignored
+whatever their flags and set no status, the pair with the end flag that ends
+the drop included.
 
 3.3 Within a fragment
 ---------------------
@@ -146,6 +149,10 @@ pair finds the buffer full         pair not stored, the fragment closes at     o
                                    its last stored pair, pairs dropped up to
                                    the end (this pair's own end counts)
 =================================  ==========================================  ===========
+
+The rows apply only while the fragment is open. After a cut its pairs are
+being dropped (section 3.2), so a fragment cut by a full buffer sets no
+framing when its pairs reach max_pairs.
 
 A fragment that closes early is aligned in full, with L equal to twice the
 pairs stored, and gives its ``aln_last``. Its last steps, whose taps reach
@@ -178,8 +185,9 @@ bound to the next start outside a fragment (section 3.2), and that start
 empties the slot whatever its outcome. A descriptor transferred at the same
 edge that captures the start flags counts as being in the slot, so a
 descriptor and its fragment's first pair may be presented in the same cycle.
-After the slot empties, ``desc_ready`` rises again after a delay that is not
-fixed.
+``desc_ready`` is high again from the second cycle after the start pair that
+empties the slot is presented. A start in the cycle right after a one-pair
+fragment therefore finds no descriptor and is dropped with STATUS.no_desc.
 
 4.3 Duties of the formatter
 ---------------------------
@@ -276,11 +284,13 @@ memory                                           waits
 ``ahb_hsize`` other than 2, or                   ERROR after one     none
 ``ahb_haddr[1:0]`` other than 0                  wait
 served, while the core domain is in reset or     ERROR               none
-in its restart (section 10.4)
+in its restart, outside a restart that a
+fabric reset started (section 10.4)
 sent to the core before a core reset             ERROR, or OKAY if   see section 10.5
                                                  already answered
 taken during a restart that a fabric reset       OKAY after the      executed
-started                                          restart
+started, for a core reset in it see section      restart
+10.5
 IDLE or BUSY                                     OKAY, zero wait     none
 ===============================================  ==================  =================
 
@@ -326,9 +336,11 @@ covers 0x800 to 0xBFC.
 7.2 STATUS
 ----------
 
-The flags are sticky and cleared by writing 1. Writing 0 has no effect. When
-an event and a write of 1 to its flag fall in the same cycle, the flag stays
-set. The fields are listed below.
+The flags are sticky and cleared by writing 1. Writing 0 has no effect. An
+event of bits 0 to 3 falls in the second cycle after the pair that causes it
+is presented. A write of 1 executed in that cycle (section 7.8) leaves the
+flag set, and a STATUS read executed from the next cycle on returns the flag.
+The fields are listed below.
 
 =====  ========  ======  =====  ==========================================================
 Bits   Field     Access  Reset  Set when
@@ -337,13 +349,18 @@ Bits   Field     Access  Reset  Set when
                                 by a full buffer (section 3)
 1      no_desc   R/W1C   0      a fragment is dropped because no descriptor was in the
                                 slot
-2      pairing   R/W1C   0      the readers disagree on a start or an end flag
+2      pairing   R/W1C   0      the readers disagree on a start flag outside a fragment,
+                                or on an end flag within one (section 3)
 3      framing   R/W1C   0      a start arrives within a fragment, or max_pairs cuts one
 4      refused   R/W1C   0      a write to EQ0, EQ1, SLICER or GAINS is refused because
                                 busy is high (section 7.8)
 8      busy      RO      0      high while a fragment is queued or being aligned, through
                                 its drain and save
 =====  ========  ======  =====  ==========================================================
+
+With no other fragment queued, busy reads low from the seventh cycle after the
+cycle in which the fragment's ``aln_last`` is presented, and from the eighth
+when its descriptor sets the save bit.
 
 7.3 IRQ_ENABLE
 --------------
@@ -469,11 +486,12 @@ Bits   Field    Width  Use
 29:16  FR       14     frequency offset
 48:30  F        19     fine skew, saturated to the DEPTH range when loaded
 60:49  IS       12     skew integrator
-63:61  (zero)   3      ignored when loaded, written 0 by a save
+63:61  (spare)  3      as written by a high word write and read back as
+                       stored, ignored when loaded, written 0 by a save
 =====  =======  =====  =====================================================
 
 The low AHB word holds phase, FR and F[1:0]. The high word holds F[18:2] in
-bits 16:0, IS in bits 28:17 and zero in bits 31:29.
+bits 16:0, IS in bits 28:17 and the spare bits in bits 31:29.
 
 8.2 Holding registers
 ---------------------
@@ -627,7 +645,12 @@ domain alone leaves the other domain running (Specification, section 10).
 10.2 Ports around a core reset
 ------------------------------
 
-The behaviour of each port around a core reset is listed below.
+The behaviour of each port around a core reset is listed below. For the
+inputs the column core_rst_n low means the cycles in which the port is
+presented low (section 10.1), and for the outputs the cycles that follow an
+edge at which it was sampled low. ``desc_ready`` can therefore still be high
+in the cycle in which ``core_rst_n`` is first presented low, and a descriptor
+transferred then is discarded with the slot.
 
 ================  =====================  ========================  ===========================
 Port              core_rst_n low         Last cycle of reset       First cycle after
@@ -646,10 +669,13 @@ ahb_irq           falls after            falls after               follows STATU
 ================  =====================  ========================  ===========================
 
 After a core reset, pairs without a start flag are ignored until the next
-start. The AHB column is on the fabric clock, and the restart takes a few
-fabric cycles (section 10.4), so a transfer in the first fabric cycle after a
-core reset ends with ERROR. A testbench or software repeats the access until
-it ends with OKAY.
+start. The AHB row is on the fabric clock, and at the rated periods the
+restart (section 10.4) ends about 14 fabric cycles after the last cycle of a
+short reset and sooner after a long one, so a transfer in the first fabric
+cycle after a core reset ends with ERROR. A testbench or software repeats the
+access until it ends with OKAY. The AHB row applies outside a restart that a
+fabric reset started, and a core reset during such a restart is covered in
+section 10.5.
 
 10.3 Ports around a fabric reset
 --------------------------------
@@ -670,6 +696,8 @@ The response and interrupt flip-flops also take ``fabric_rst_n`` straight from
 the pin, so the port shows ready, OKAY and the interrupt low from the first
 cycle in reset on, whatever transfer was pending. A transfer that the core
 side was executing when the fabric reset arrived is abandoned (section 10.5).
+At the rated periods the restart ends about 11 fabric cycles after the last
+cycle of reset.
 
 10.4 Crossing and restart handshake
 -----------------------------------
@@ -723,17 +751,21 @@ rst_req since its last reset. A core reset that falls after the fabric has
 dropped rst_req sets awaiting again, and the fabric raises rst_req once more,
 where it would otherwise wait for in_restart low while the core waits for a
 new rst_req pulse. The settle time of step 4 covers the round trip of rst_req
-through the core and both synchronizers, so a level that the core set before
-it saw the new rst_req, for example at the end of the previous restart, never
-ends the new one.
+through the core and both synchronizers at the clock periods given in the
+Integration Datasheet, section 6.1, so a level that the core set before it saw
+the new rst_req, for example at the end of the previous restart, never ends
+the new one.
 
 During a restart that a core reset started, every AHB transfer to the core
 side ends with ERROR and has no effect. During a restart that a fabric reset
 started, a transfer waits with ``ahb_hreadyout`` low and is executed after it.
-A core reset seen in step 6 of such a restart turns it into one of the first
-kind. Because the core executes nothing in its restart, and the fabric raises
-a request only after the restart and after seeing ack low, no acknowledge from
-before a reset can end a transfer after it.
+Such a restart keeps its kind through a core reset that the core answers
+while rst_req is still held high (step 3), so the waiting transfer is executed
+after it and ends with OKAY. A core reset seen in step 6 turns it into one of
+the first kind. Near the fall of rst_req either outcome can occur. Because the
+core executes nothing in its restart, and the fabric raises a request only
+after the restart and after seeing ack low, no acknowledge from before a reset
+can end a transfer after it.
 
 10.5 Transfers around a reset
 -----------------------------
@@ -751,7 +783,15 @@ core     answered by the core before its reset, the fabric    ERROR             
          sees the reset first
 core     sent to the core and not answered before its reset   ERROR                none
 core     waiting to be sent, or taken during the core reset   ERROR                none
-         or its restart
+         or its restart, outside a restart that a fabric
+         reset started
+both     waiting in a restart that a fabric reset started,    OKAY after the       executed
+         the core answers the rst_req still held high         restart
+both     waiting in a restart that a fabric reset started,    ERROR                none
+         the fabric sees the core reset in step 6
+both     waiting in a restart that a fabric reset started,    OKAY or ERROR        executed with
+         the core reset near the fall of rst_req                                   OKAY, none with
+                                                                                   ERROR
 fabric   presented while ``fabric_rst_n`` is low              ignored, ready and   none
                                                               OKAY
 fabric   sent to the core when the fabric reset arrived       abandoned            undefined
@@ -760,7 +800,7 @@ fabric   taken in the last cycle of reset or during the       OKAY after the    
 =======  ===================================================  ===================  ===================
 
 A read that ends with OKAY across a core reset never returns data older than
-its own. A master cannot tell the two core-reset cases that end with ERROR
+its own. A master cannot tell the core-reset cases that end with ERROR
 apart, so it treats the effect of such a transfer as undefined and repeats
 it. Only a SEED or STATE write keeps its effect through a core reset, because
 the reset returns every register to its reset value (section 7.1).
