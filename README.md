@@ -102,64 +102,26 @@ checked on the RTL only.
 
 ## Release 1.2 (in progress)
 
-Release 1.2 refuses a write to EQ0, EQ1, SLICER or GAINS while STATUS.busy is high and sets the
-sticky flag STATUS.refused (bit 4), whose interrupt IRQ_ENABLE bit 4 enables (Interface, section
-7.8). It is made as an ECO on release 1.1's final database. rtl/, tb/, constraints/ and the flow
-up to the final database stay as in release 1.1, so `make final` still builds release 1.1, which
-stays the ECO's base; the RTL and bench changes are the patches in eco/, and the ECO is a stage on
-release 1.1's database (`make eco`), signed off by signoff/fal_eco1.toml with the same locked
-limits, a [frozen] table and its own goals. runs/19_release_1_2.rst records the work so far.
+Release 1.2 is built from changed RTL in one new layout run, run 21 (runs/21_release_1_2.rst).
+It holds four changes, each with a test of the project's own that fails without it:
 
-How the ECO is made: `make eco` synthesizes the patched RTL with the base's own script;
-flow/fal/eco_cones.py copies the fan-in cones of the changed points from that netlist, stopping at
-nets that release 1.1's database already computes (proved on whole truth tables), so 30 cells are
-copied and 35 nets reused; flow/fal/eco.tcl adds the two new scan flops on the clock branch and in
-the scan chain of a sibling register, reconnects 8 endpoints, removes the 17 gates that nothing
-reads any more, legalizes the new cells with all 45,978 start cells locked and routes the 87
-changed nets in the router's ECO mode; flow/fal/eco_finish.tcl fills, streams and extracts.
+| Change | Where | Test that fails without it |
+|---|---|---|
+| A write to EQ0, EQ1, SLICER or GAINS while STATUS.busy is high is refused and sets STATUS.refused (bit 4), whose interrupt IRQ_ENABLE bit 4 enables (Interface, section 7.8) | rtl/fal_regs.sv | bench run busy_writes; checks/refused_writes.py |
+| A fragment issues steps while output a of reader 0 lies inside its stored samples, so its step count follows the NCO, and a running start carries the integer distance from the fragment's end as a start offset of both readers (Specification, sections 5.1 and 5.3) | rtl/fal_addr_gen.sv, fal_seq.sv, fal_fill.sv, fal.sv | bench run seeds with nco_ends; model/test_model.py |
+| aln_valid and the advance flag are clocked by the free-running core clock with a load enable, so aln_valid is low from the first cycle of a core reset whatever the power-up or scan-loaded state (Interface, section 5) | rtl/fal_addr_gen.sv | checks/reset_x.py on the netlist |
+| scan_en is free in shift mode, so sign-off times its paths into every SE pin, setup and hold at SS and FF (Integration Datasheet, section 7.2) | constraints/fal.shift.sdc | the sign-off timing of the shift mode |
 
-Done: the change is specified and reviewed (doc/design_review.rst, findings W1 to W5); the patched
-bench passes on the patched RTL and fails on release 1.1's; checks/refused_writes.py passes on the
-patched fal_regs and fails on release 1.1's and on four mutants. Run 19A rebuilt release 1.1 on
-this machine and signed it off again (SIGNOFF PASS, record within its bands, setup +11.5 ps, hold
-+10.1 ps). Trial 19D ran the ECO on that final database (34 minutes, at commit 8c74fce) and the
-whole `signoff run signoff/fal_eco1.toml` on it with the [frozen] exceptions of commit d98ff6a:
-**SIGNOFF PASS** (29 passed), with every own check passing on the ECO's netlist, chains and
-database, and the hand-off views, the datasheet figures, the integration trial and the pin-table
-comparison with release 1.1 passing from the ECO's database.
+Release 1.2 was first made as an ECO on release 1.1's final database. Trial 19D signed that ECO
+off (signoff/fal_eco1.toml, SIGNOFF PASS, runs/19_release_1_2.rst), and run 20, its release run,
+was stopped in the detailed route. The step count and the reset change need new registers and
+new logic in the address generator and a new clock for two flops, so the changes are laid out
+together from the RTL instead. The ECO's patches (eco/), scripts (flow/fal/eco.tcl,
+eco_cones.py, eco_finish.tcl) and configuration (signoff/fal_eco1.toml) stay in the tree,
+outside the build and CI. They run at commit b0196b4, whose Makefile applies them to release
+1.1's RTL and database (`make eco`, `make signoff`).
 
-Open: the release run. Trial 19D started from a build folder that a clone of release 1.1 had
-built, so it is not yet the clean run of base and ECO from an empty build folder in one
-`make signoff`, followed by `make release`, that releases 1.2. That run, run 20
-(runs/20_release_1_2.rst), has begun again from a fresh clone of commit b0196b4 with an empty build
-folder, since the first start's build folder was lost with its machine during the route. Its
-stages so far repeat runs 18 and 19A in every figure they report. On this machine the detailed
-route alone takes about five hours, so the run goes on in its own build folder, where
-make keeps every stage whose inputs are unchanged. Release 1.1 (commit 6a7afcb, run 18) is the
-signed-off release until then.
-
-The targets of release 1.2, from trial 19D (ECO at commit 8c74fce, sign-off configuration of
-d98ff6a), against release 1.1 rebuilt here (run 19A). Power and IR drop rest on the SRAMs'
-typical-only views and are estimates.
-
-| Target (release 1.2) | Limit | Release 1.1 (run 19A) | Release 1.2 (trial 19D) |
-|---|---|---|---|
-| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS (fal) | SIGNOFF PASS (fal_eco1, 29 passed) |
-| Start cells moved | none | n/a | 0 (frozen placement, 17 removed cells excepted) |
-| Cells added (goal) | at most 100 | n/a | 33; 17 removed, 0 resized, 107 nets rerouted |
-| Clock tree | kept but for the new sinks | n/a | kept; 2 new sinks excepted |
-| Setup at SS (sign-off) | at least +10 ps | +11.5 ps | +11.0 ps |
-| Hold at FF (sign-off) | at least +3 ps | +10.1 ps | +10.1 ps |
-| Core skew, extracted, SS / FF / TT | 80 ps | 64.6 / 46.1 / 52.5 ps | 64.6 / 46.1 / 52.5 ps |
-| Port registers to the mean, SS / FF | 30 ps | 25.5 / 16.3 ps | 25.5 / 16.3 ps |
-| Gated flops | at least 92% | 97.4% (5,250 of 5,391) | 97.4% (5,251 of 5,393) |
-| Idle block power at TT (power check) | at most 2.0 mW | 1.830 mW | 1.832 mW |
-| Idle against sustained cell power | at most 15% | 6.08% | 6.09% |
-| SLVT share | at most 35% | 0.06% | 0.06% (27 of 46,011) |
-| Static IR drop, worst rail | 3% | 1.12% (7.86 mV) | 1.12% (7.87 mV) |
-| Scan shift through every chain | every bit as expected | pass, 661 flops at most | pass, chains 6 and 7 now 662 |
-| Own checks | every one passes | pass | pass |
-| ECO stage, final database to GDS | at most one hour | n/a | 34 minutes |
+Release 1.1 (commit 6a7afcb, run 18) is the signed-off release until run 21 has signed off.
 
 ## Targets and results
 
@@ -259,10 +221,6 @@ commit that makes it names that reason.
 - Release 1.2: the bench cannot place a write on one core cycle from the ports, since the
   crossing's wait is not fixed, so a change that samples busy one cycle late passes it;
   checks/refused_writes.py catches it on fal_regs alone (runs/19, section 1).
-- Release 1.2: the ECO's changed points are named in the Makefile from the RTL change, not found
-  by a tool. flow/fal/eco_cones.py reuses a database net only after comparing whole truth tables,
-  over at most 22 cone inputs; sign-off's equivalence against the patched netlist is the proof
-  that no changed point was missed.
 
 ## Tools
 
@@ -277,16 +235,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-test, the patched copies of the release 1.2 change (`make eco-src`) with
-the cycle-exact check of refused writes (checks/refused_writes.py),
-`signoff run signoff/fal.toml --only lock,design,bench,coverage,mutants` and the same checks of
-`signoff/fal_eco1.toml` on the patched copies, the flow through placement with its checks,
-`signoff run --early` on the placed database, the floorplan check and the two clock gate checks.
-`make signoff` builds every stage from synthesis to the GDS, then the ECO (`make eco`), and runs
-the whole `signoff run signoff/fal.toml` on the base and `signoff run signoff/fal_eco1.toml` on the
-ECO, each with the project's own checks on its final netlist and database beside it. With
-`make -j2 -Otarget signoff` the ECO stage and its sign-off run beside the base's sign-off, and
-each target's output stays together:
+It runs the model's self-test, the cycle-exact check of refused writes
+(checks/refused_writes.py), `signoff run signoff/fal.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement with its checks, `signoff run --early` on the placed database, the
+floorplan check and the two clock gate checks. `make signoff` builds every stage from synthesis
+to the GDS and runs the whole `signoff run signoff/fal.toml`, with the project's own checks on
+the final netlist and database beside it:
 
 | Check | Script | Limit |
 |---|---|---|
@@ -302,23 +256,13 @@ each target's output stays together:
 | Root and SRAM gate enables against Specification, section 11.2 | checks/root_gates.py | every bench run on the RTL, and each mutation of tests/cases/root_gates and tests/cases/sram_gates caught |
 | SRAM gate cases: resets, adjacent accesses, save against restore, AHB during a fetch, shift | checks/sram_cases.py | every case passes, and each mutation of tests/cases/sram_cases fails it |
 
-The RTL checks (root_gates, sram_cases) run on rtl/ for the base and on the patched copy for the
-ECO, with the ECO's design list.
-
 After sign-off, checks/timing_record.py writes an excerpt of its worst paths and endpoints into
 build/checks/timing_record.txt. `make signoff SIGNOFF_ARGS="-j 10 --record"` also writes the run's
-figures into runs/signoff.csv. `make release` builds, from the ECO's final database, the hand-off views and the datasheet figures
+figures into runs/signoff.csv. `make release` builds, from the final database, the hand-off views and the datasheet figures
 (`make datasheet`: the model arcs against the flat block by flow/fal/model_arcs.tcl, and the shift
 reading with scan_en held on the port by flow/fal/shift_port_case.tcl), runs the integration trial
 (checks/integration_trial.py), compares the abstract's pin table with doc/integration_pins.rst,
-draws both pictures and runs `signoff run signoff/fal_eco1.toml --release`.
-
-The release 1.2 change is made by these targets: `make eco-src` (rtl/ and tb/ copied to
-build/fal_eco1/src and patched by eco/rtl.patch and eco/tb.patch), `make eco-synth` (the
-patched RTL through flow/fal/synth.tcl), and `make eco` (flow/fal/eco_cones.py finds the patch
-logic, flow/fal/eco.tcl puts it into release 1.1's final database and routes it,
-flow/fal/eco_finish.tcl fills and streams it, all into build/fal_eco1; `ECO_THREADS`, 8 by
-default, pins the router's threads).
+draws both pictures and runs `signoff run signoff/fal.toml --release`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make repair` (timing repair on the extracted routed design, clock drivers moved to their
@@ -326,7 +270,7 @@ registers where the TT clock slew needs it, and the changed nets and the nets at
 markers routed again in its ECO mode, the rule nets in a call of their own, in at most two
 rounds; each extraction and each round is an OpenROAD session of its own, since extraction drops
 the router's patches), `make final` (fill, GDS, netlist and SPEF), `make handoff` (the views for
-chip integration, from the released database, the ECO's: build/fal_eco1/handoff holds the
+chip integration, from the final database: build/fal/handoff holds the
 abstract LEF, SS and FF timing models of each mode, netlist, SPEF, GDS, the integrator SDC of
 each mode and the scan chain list; see doc/integration.rst), `make integration`,
 `make check` (the floorplan and scan check), `make summary` (placed picture and timing excerpt)
@@ -344,8 +288,8 @@ can change while a stage runs. `python3 model/make_cases.py` writes the test vec
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file (fal_coef_table.sv is generated by model/coef_table.py) |
-| eco/ | the release 1.2 change: patches of rtl/ and tb/ and the ECO's design list |
-| tb/ | locked sign-off testbench, behavioural models of both SRAM macros and the clock gate, and the list of open items (tb/pending) |
+| eco/ | the ECO of release 1.2 on release 1.1's database (patches of rtl/ and tb/ and its design list), outside the build; it runs at commit b0196b4 |
+| tb/ | sign-off testbench, locked behavioural models of both SRAM macros and the clock gate, and the list of open items (tb/pending) |
 | model/ | bit-exact Python reference model, coefficient table and vector generators |
 | tests/cases/ | test vectors written by model/make_cases.py |
 | constraints/ | one SDC per mode, `func` and `shift` |
