@@ -143,6 +143,7 @@ module fal #(
 
   // Loops
   logic [31:0]        loop_p;
+  logic [31:0]        loop_p_next;
   logic [13:0]        loop_fr;
   logic [18:0]        loop_f;
   logic [11:0]        loop_is;
@@ -423,6 +424,7 @@ module fal #(
     .full0        (full0),
     .full1        (full1),
     .P            (loop_p),
+    .P_next       (loop_p_next),
     .FR           (loop_fr),
     .F            (loop_f),
     .adv          (adv),
@@ -468,6 +470,7 @@ module fal #(
     .load_phase (load_phase),
     .load_fr    (load_fr),
     .P          (loop_p),
+    .P_next     (loop_p_next),
     .FR         (loop_fr)
   );
 

@@ -20,6 +20,7 @@ module fal_addr_gen #(
   input  logic               full0,
   input  logic               full1,
   input  logic [31:0]        P,
+  input  logic [31:0]        P_next,
   input  logic [13:0]        FR,
   input  logic [18:0]        F,
   output logic               adv,
@@ -149,7 +150,6 @@ module fal_addr_gen #(
   logic               fresh_q;
   logic               closed_q;
   logic signed [15:0] end_q;
-  logic signed [15:0] end_safe_q;
   logic signed [5:0]  carry_q;
 
   logic               v_a;
@@ -188,23 +188,16 @@ module fal_addr_gen #(
   assign end_next = $signed({1'b0, stored_pairs, 1'b0}) - 16'(offset);
 
   always_ff @(posedge clk) begin
-    closed_q   <= closed;
-    end_q      <= end_next;
-    end_safe_q <= end_next - 16'sd4;
+    closed_q <= closed;
+    end_q    <= end_next;
   end
 
-  // Position of the next step
-  // Without an advance in this cycle P holds, so the next step lies at
-  // floor(P) exactly. An advance moves P by less than 3.25 samples, so the
-  // safe test keeps four samples in hand and the step after it waits for a
-  // stall only within four samples of the end.
-  logic               inside_exact;
-  logic               inside_safe;
+  // Position of the next step, P as it stands after this edge
+  logic signed [15:0] position_next;
   logic               step_inside;
 
-  assign inside_exact = position < end_q;
-  assign inside_safe  = position < end_safe_q;
-  assign step_inside  = adv_q ? inside_safe : inside_exact;
+  assign position_next = adv_q ? P_next[31:16] : position;
+  assign step_inside   = position_next < end_q;
 
   // Next decision
   logic first_ready;
@@ -215,10 +208,12 @@ module fal_addr_gen #(
 
   assign first_ready = !fresh_q || (full0 && full1);
   assign issue_next  = busy_q && !draining_q && step_inside && first_ready && window_ok;
-  assign end_now     = busy_q && !draining_q && !adv_q && closed_q && !inside_exact;
+  assign end_now     = busy_q && !draining_q && closed_q && !step_inside && window_ok;
   assign drain_next  = draining_q && (drain_left_q != 4'd0) && window_ok;
   assign drain_end   = draining_q && adv_q && (drain_left_q == 4'd0);
 
+  // The end decision also makes the first drain advance, so the drain
+  // follows the last step without a gap and counts the other eight.
   // Advance and output valid on the free-running clock
   // Behind the align gate a flop cleared by the port would keep a power-up
   // or scan-loaded 1 through the first edge of a reset, since the gate opens
@@ -229,7 +224,7 @@ module fal_addr_gen #(
       adv_q     <= 1'b0;
       aln_valid <= 1'b0;
     end else if (load_enable) begin
-      adv_q     <= issue_next || drain_next;
+      adv_q     <= issue_next || end_now || drain_next;
       aln_valid <= adv_q && v_i2;
     end
   end
@@ -259,7 +254,7 @@ module fal_addr_gen #(
         drain_left_q <= 4'd0;
       end else if (end_now) begin
         draining_q   <= 1'b1;
-        drain_left_q <= DRAIN;
+        drain_left_q <= DRAIN - 4'd1;
       end else if (drain_next) begin
         drain_left_q <= drain_left_q - 4'd1;
       end else if (drain_end) begin
@@ -332,7 +327,7 @@ module fal_addr_gen #(
     end else if (adv_q) begin
       v_a      <= issue_q;
       first_a  <= first_q;
-      last_a   <= 1'b0;
+      last_a   <= issue_q && end_now;
       v_w1     <= v_a;
       first_w1 <= first_a;
       last_w1  <= last_a;

@@ -22,6 +22,7 @@ module fal_timing_loop (
   input  logic [15:0] load_phase,
   input  logic [13:0] load_fr,
   output logic [31:0] P,
+  output logic [31:0] P_next,
   output logic [13:0] FR
 );
 
@@ -344,6 +345,7 @@ module fal_timing_loop (
 
   // The step flag arrives late, so both sums are formed and it selects last
   assign p_next = issue ? p_next_step : p_next_hold;
+  assign P_next = p_next;
 
   assign fr_sum = {{2{FR[13]}}, FR} + {integral[14], integral};
 
