@@ -99,7 +99,9 @@ set_input_delay {*}$fabric -min 0    [get_ports fabric_rst_n]
 # ============================================================================
 
 # Chains 0 to 7 shift on core_clk and chain 8 on fabric_clk. The enable
-# reaches flops of both domains, so it carries a delay for each clock.
+# reaches flops of both domains, so it carries a delay for each clock. It is
+# held at 0 in this mode, so its delays here time no path, and its switch is
+# timed in the shift mode.
 set core_half   [expr {0.5 * $core_period}]
 set fabric_half [expr {0.5 * $fabric_period}]
 

@@ -23,14 +23,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ============================================================================
-# Mode
-# ============================================================================
-
-# Shift holds the enable high, so every scan mux selects SI and every clock
-# gate is open
-set_case_analysis 1 [get_ports scan_en]
-
-# ============================================================================
 # Boundary
 # ============================================================================
 
@@ -88,11 +80,31 @@ set_output_delay {*}$fabric -min 0            $fabric_outputs
 # ============================================================================
 
 # Chains 0 to 7 shift on core_clk and chain 8 on fabric_clk. The enable
-# reaches flops of both domains, so it carries a delay for each clock.
+# reaches flops and clock gates of both domains, so it carries a delay for
+# each clock. It is left free in this mode, so that its switch between shift
+# and capture is timed into every SE pin. The kit's scan flop checks D and SI
+# whatever SE holds, and a clock gate with SE free passes both clock edges.
 set_input_delay {*}$core   -max $core_half   [get_ports scan_en]
 set_input_delay {*}$core   -min 0            [get_ports scan_en]
 set_input_delay {*}$fabric -max $fabric_half [get_ports scan_en] -add_delay
 set_input_delay {*}$fabric -min 0            [get_ports scan_en] -add_delay
+
+# Each delay bounds the enable against the registers of its own clock. A
+# path from the delay of one clock to the registers of the other is bounded
+# by one shift period from the launching clock pin, as if the two clocks'
+# edges coincided, and has no hold check because the clocks have no phase
+# relation.
+set scan_enable_bound $core_period
+
+# Enable against fabric_clk into the core registers
+set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# No hold relation between fabric_clk and the core registers
+set_false_path -hold -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
+# Enable against core_clk into the fabric registers
+set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+# No hold relation between core_clk and the fabric registers
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
 
 set_input_delay  {*}$core   -max $core_half   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay  {*}$core   -min 0            [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

@@ -75,21 +75,28 @@ proc pad_cells {} {
     set_placement_padding -masters $masters -left 1 -right 1
 }
 
-# The flow times the functional SDC with scan_en left free, so that the
-# shift paths into SI get their hold repair in the same runs. Sign-off holds
-# scan_en by case analysis in each mode.
+# The flow times the functional SDC with scan_en left free, as sign-off's
+# shift mode leaves it, so that the enable's paths into the SE pins of the
+# scan flops and clock gates get their hold repair. Sign-off's functional
+# mode holds scan_en at 0.
 proc read_constraints {} {
     global root
     read_checked_sdc $root/constraints/fal.func.sdc
     unset_case_analysis [get_ports scan_en]
 
-    # The free enable carries a delay for each clock. Each one is meant only
-    # for the registers of its own clock, so the crossed pairs are false.
-    set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+    # The free enable carries a delay for each clock. The crossed pairs keep
+    # the shift SDC's bound of one shift period and have no hold check.
+    set shift_period 10000
+    set_max_delay $shift_period -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+    set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
 
-    # The enable switches at the shift rate, and sign-off times it only in
-    # shift mode at 10 ns, so here it gets ten core cycles
+    # Sign-off times the enable at the shift period of 10 ns, where its setup
+    # paths have nanoseconds to spare, so here setup gets ten cycles of its
+    # clock and repair spends nothing on them. The hold check stays on the
+    # launching edge with the functional -min delays of 0, which are those of
+    # shift, so hold is judged as sign-off judges it.
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]
 }
