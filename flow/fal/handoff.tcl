@@ -93,13 +93,12 @@ read_checked_sdc $out/${design}_model_$view.sdc
 # edge in OpenSTA: the condition of one falling CLK to GCLK arc then holds,
 # and the timer disables the unconditional arc beside it. The registers
 # behind the gates would lose their clock and the scan ports their arcs.
-# In shift the enable is therefore held at 1 on the scan flops only and
-# left free at the gates, which then pass both edges, as a gate with SE
-# high does. The gates' checks of SE are disabled, so that scan_en stays
-# without arcs as in the functional model. A load of scan_en other than
-# these stops the run.
+# The block's shift SDC leaves scan_en free, and the model holds it at 1 on
+# the scan flops only. The gates stay free and pass both edges, as a gate
+# with SE high does, and their checks of SE are disabled, so that scan_en
+# stays without arcs as in the functional model. A load of scan_en other
+# than these stops the run.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
     set flop_enables {}
     set gates {}
     set nets [get_nets scan_en]

@@ -82,9 +82,12 @@ read_spef -corner $corner $build/6_final.spef
 # Port case
 # ============================================================================
 
-# The block's own shift SDC as it stands, so at_mean_arrival chooses its
-# registers while the gates stop the clock
+# The block's own shift SDC with scan_en held at 1 on the port, as the
+# integrator's shift SDC holds it. The block's SDC leaves the port free, so
+# the case is set before it is read, and at_mean_arrival chooses its
+# registers while the gates stop the clock.
 set ::clock_tree_built 1
+set_case_analysis 1 [get_ports scan_en]
 read_sdc $root/constraints/$design.shift.sdc
 set stopped [unconstrained_endpoints]
 if {!$stopped} {
