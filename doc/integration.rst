@@ -361,6 +361,10 @@ AND of two flip-flops, and ``scan_out``, which comes from the last flop of its
 chain through a buffer. Every input is captured by a port register without
 reset (Interface, section 2).
 
+``scan_en`` is held at 0 in functional mode, so its budgets in the table
+bound no path there. Its switch between shift and capture is timed in shift
+mode, with a budget of 5.0 ns against each clock (section 7.2).
+
 6.3 Resets
 ----------
 
@@ -461,23 +465,61 @@ of release 1.1 do not apply to them.
 7.2 Shift Constraints
 ---------------------
 
-``fal.shift.sdc`` runs both clocks at 10 ns with the functional uncertainties,
-holds ``scan_en`` at 1 by case analysis and gives every port a budget of 50%
-of the period (5.0 ns) and a ``-min`` delay of 0, with the same driver and
-load as in functional mode. ``scan_en`` is timed against both clocks. The
+``fal.shift.sdc`` runs both clocks at 10 ns with the functional uncertainties
+and gives every port a budget of 50% of the period (5.0 ns) and a ``-min``
+delay of 0, with the same driver and load as in functional mode. The
 crossings keep their functional bound of 941 ps.
 
-The integrator's shift SDC keeps the case analysis on the ``scan_en`` port.
-At the top the block is timed through its shift models, which were written
-with every clock gate open (section 1.3), so the constant reaches no gate of
-the block and states the mode to the SoC's own logic on ``scan_en``. Read
-against the final netlist with the kit's views, the same case analysis stops
-the clock at the kit's clock gates and leaves 9,808 endpoints unconstrained at
-FF (run 19D). ``flow/fal/handoff_sdc.tcl`` therefore holds ``scan_en`` at 1 on
-the SE pins of the scan flops only, as the shift models do, both when it reads
-the block's own shift SDC for the reference arrivals and when it reads the
-written file back. A top that times the netlist in place of the models must do
-the same, and the header of the file says so.
+The block's shift SDC leaves ``scan_en`` free, so sign-off times its switch
+between shift and capture into the SE pin of every scan flop and every clock
+gate, with setup and hold at each corner. No constant is needed for this. The
+kit's scan flop checks D and SI whatever SE holds, and a clock gate whose SE
+pin is free passes both clock edges, so every register keeps its clock and no
+endpoint is left unconstrained. ``scan_en`` carries an input delay against
+each clock, and each delay bounds it against the registers of its own clock.
+A path from the delay of one clock to the registers of the other is bounded by
+one shift period (10 ns) from the launching clock pin and has no hold check,
+because the clocks have no phase relation. No multicycle path is set. The
+checks are listed below.
+
+=====================  ===========  ===============  ==========================
+Sinks of ``scan_en``   Clock        Input delay      Checks
+                                    (max, min)
+=====================  ===========  ===============  ==========================
+SE of the scan flops   core_clk,    5.0 ns, 0        setup and hold, every
+of chains 0 to 7       own delay                     corner
+SE of the scan flops   fabric_clk,  5.0 ns, 0        setup and hold, every
+of chain 8             own delay                     corner
+SE of the clock gates  clock of     5.0 ns, 0        setup and hold, every
+                       the gate                      corner
+Any of the above       other clock  5.0 ns, 0        10 ns bound, no hold check
+=====================  ===========  ===============  ==========================
+
+In functional mode ``scan_en`` stays at 0, so these paths are timed in shift
+mode only. The hold check does not depend on the period and is the same at
+any shift or capture rate. Run 19D's sign-off held ``scan_en`` at 1 on the
+port, so its shift figures below leave these paths out. The flow times them
+in every stage with ``scan_en`` free and the same ``-min`` delays, so its hold
+repair covers them. The flow's final reports of runs 18 and 19D read +2.6 ps
+of hold at FF on one of them, counted from a reference register that was
+picked before the parasitics were read. The routed repair of run 18, which
+reads the parasitics first as sign-off does, read at least +10.1 ps on every
+hold path, this one included.
+
+The integrator's shift SDC holds ``scan_en`` at 1 on the port, and
+``flow/fal/handoff_sdc.tcl`` adds that case analysis, which the block's own
+shift SDC does not carry. At the top the block is timed through its shift
+models, which were written with every clock gate open (section 1.3), so the
+constant reaches no gate of the block and states the mode to the SoC's own
+logic on ``scan_en``. Read against the final netlist with the kit's views, the
+same case analysis stops the clock at the kit's clock gates and leaves 9,808
+endpoints unconstrained at FF (run 19D). ``flow/fal/handoff_sdc.tcl``
+therefore holds ``scan_en`` at 1 on the SE pins of the scan flops only, as the
+shift models do, both when it reads the block's own shift SDC for the
+reference arrivals and when it reads the written file back. A top that times
+the netlist in place of the models must do the same, and the header of the
+file says so. Either reading leaves out the ``scan_en`` paths that sign-off
+times.
 
 With the gates open, the reference register of each clock is chosen among all
 the registers, as in sign-off, which passes the clock through the open gates.
@@ -506,7 +548,7 @@ unconstrained endpoints, and the read-back would reject the file.
 
 The worst slacks of run 19D's integrator SDC, read back in OpenSTA with the
 kit's views and ``scan_en`` held on the scan flops, are listed below beside
-those of sign-off. The read-back gives the block's own worst slacks, from the
+those of sign-off, which then held ``scan_en`` at 1 on the port. The read-back gives the block's own worst slacks, from the
 inputs and to the outputs as well as overall, within 0.001 ps.
 
 =======================  ==================================  ==========================================
@@ -537,7 +579,7 @@ trial (``make integration``) places two blocks in a small top, one at R0 and
 one mirrored (MY), from the abstract and the models alone, and routes chain 0
 and chain 8 from ``scan_out`` of the first block to ``scan_in`` of the second.
 It times the top at SS and at FF with the shift models and with the clocks,
-uncertainties and ``scan_en`` value of ``fal.shift.sdc``. The trial fails
+uncertainties and ``scan_en`` value of the integrator's ``fal.shift.sdc``. The trial fails
 unless every endpoint of the top is constrained and each link has a setup and
 a hold path, captured by the chain's clock. It also requires each model's
 library to be named after its file, since a functional model carries the same

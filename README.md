@@ -248,10 +248,18 @@ commit that makes it names that reason.
   again; the cause is not known.
 - Each timing model gives one arc per output: the SS model serves setup and the FF model hold,
   and each is too kind for the other check. In shift mode the kit's clock gate Liberty disables
-  the CLK to GCLK arc under the constant scan enable, so plain OpenSTA with the kit's views and
-  scan_en held on the port leaves 9,807 endpoints unconstrained at FF in run 18; sign-off reads the gates
-  without that condition. The shift models and the integrator shift SDC are written with scan_en
-  held on the scan flops only, which gives sign-off's figures (doc/integration.rst, section 7).
+  the CLK to GCLK arc under a constant scan enable, so plain OpenSTA with the kit's views and
+  scan_en held on the port leaves 9,807 endpoints unconstrained at FF in run 18. The shift models
+  and the integrator shift SDC are written with scan_en held on the scan flops only, so neither
+  carries a scan_en arc or path, and their figures equal sign-off's except on the scan_en paths
+  (doc/integration.rst, section 7.2).
+- Sign-off up to release 1.2 held scan_en by case analysis on the port in both modes, so its hold
+  figure of +10.1 ps leaves out the enable's paths into the SE pins of the scan flops and clock
+  gates. The flow's final report read +2.6 ps on one of them (runs/19), counted from a reference
+  register picked before the parasitics were read. The shift SDC now leaves scan_en free, and
+  sign-off times those paths against both clocks with setup and hold at every corner; the first
+  sign-off figure for them comes with the next layout run. In functional mode scan_en stays at 0,
+  so its functional budgets bound no path.
 - The integration trial joins the supply pins logically and builds no top grid, exercises 15 of
   241 pins per block and times with ideal top clocks and placement parasitics.
 - Spreading the window select logic before legalization (flow/fal/place.tcl) took the density
