@@ -579,9 +579,9 @@ trial (``make integration``) places two blocks in a small top, one at R0 and
 one mirrored (MY), from the abstract and the models alone, and routes chain 0
 and chain 8 from ``scan_out`` of the first block to ``scan_in`` of the second.
 It times the top at SS and at FF with the shift models and with the clocks,
-uncertainties and ``scan_en`` value of the integrator's ``fal.shift.sdc``. The trial fails
-unless every endpoint of the top is constrained and each link has a setup and
-a hold path, captured by the chain's clock. It also requires each model's
+uncertainties and ``scan_en`` value of the integrator's ``fal.shift.sdc``. The
+trial fails unless every endpoint of the top is constrained and each link has
+a setup and a hold path, captured by the chain's clock. It also requires each model's
 library to be named after its file, since a functional model carries the same
 scan arcs and would time the links alike. It then puts the SS shift model with
 the timing groups of its scan pins taken out in place of the SS shift model,
