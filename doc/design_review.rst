@@ -116,13 +116,13 @@ below with their severity, the fix and the test or run that covers each.
 |       | executes.                                |           |                                          |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
 | S2    | The last steps of a fragment need taps   | serious   | Fixed in the specification by the end-   | The padding rule is checked  |
-|       | beyond its end, and further beyond on    |           | of-fragment padding rule. A fragment     | bit-exact at every fragment  |
-|       | reader 1 with a skew. If the issue       |           | gives exactly L/2 steps, taps outside    | end in every bench run, at   |
-|       | waited for them, the last outputs,       |           | the fragment read 0 on both readers, and | the skew extremes in bench   |
-|       | aln_last and the save would wait for the |           | padding past the end counts as known     | run skew_ends, run 16.       |
-|       | next fragment and use its samples, and   |           | once the fragment is closed, so no step  |                              |
-|       | the root gates would stay open through a |           | waits for a later fragment               |                              |
-|       | seek.                                    |           | (Specification, sections 5.1 and 6.5).   |                              |
+|       | beyond its end, and further beyond on    |           | of-fragment padding rule. Taps outside   | bit-exact at every fragment  |
+|       | reader 1 with a skew. If the issue       |           | the fragment read 0 on both readers, and | end in every bench run, at   |
+|       | waited for them, the last outputs,       |           | padding past the end counts as known     | the skew extremes in bench   |
+|       | aln_last and the save would wait for the |           | once the fragment is closed, so no step  | run skew_ends, run 16.       |
+|       | next fragment and use its samples, and   |           | waits for a later fragment               |                              |
+|       | the root gates would stay open through a |           | (Specification, section 6.5).            |                              |
+|       | seek.                                    |           |                                          |                              |
 +-------+------------------------------------------+-----------+------------------------------------------+------------------------------+
 | S3    | A core reset that clears an accepted     | serious   | Fixed in the specification. A descriptor | Bench runs backpressure and  |
 |       | descriptor before its fragment starts,   |           | binds at its fragment's start and every  | reset_core, run 16.          |
@@ -332,4 +332,61 @@ documents and the bench.
 |       | ports, since the wait of the crossing is | (checks/refused_writes.py). The bench    | release 1.1's RTL. Listed as |
 |       | not fixed. A mutant that samples busy    | keeps its bounded check from the ports.  | a weakness of the bench.     |
 |       | one cycle late passes the bench.         |                                          |                              |
++-------+------------------------------------------+------------------------------------------+------------------------------+
+
+5. Review of the NCO Step Count
+===============================
+
+The step count that follows the NCO, the start offset of the running start
+(Specification, sections 5.1 and 5.3) and the move of ``aln_valid`` and the
+advance flag to the free-running clock were reviewed by a reviewer who had no
+part in them. The reviewer worked concrete cases through the RTL, the model
+and the bench, among them FR and KP at their limits, fragments without steps,
+coarse skew at its limits with a carried offset, core resets in the drain, a
+scan shift, the root gate rule and a split sector cut by max_pairs, and
+reported the findings below. The RTL matched the model in every case.
+
++-------+------------------------------------------+------------------------------------------+------------------------------+
+| ID    | Finding                                  | Fix, or reason for none                  | Covered by                   |
++=======+==========================================+==========================================+==============================+
+| N1    | The first version of the position test   | The timing loop gives the address        | Bench run workload, 2.0      |
+|       | was conservative by four samples after   | generator the next P, so the test is     | samples per cycle and        |
+|       | an advance, so each fragment end cost    | exact in every cycle. The end decision   | reader. Every bench run bit- |
+|       | three stall cycles with the readers'     | makes the first drain advance and marks  | exact with the model.        |
+|       | windows full, and the workload run gave  | the last step, so the drain follows it   |                              |
+|       | 1.997 aligned samples per cycle and      | without a gap (Specification, section    |                              |
+|       | reader against 2.0.                      | 3.5).                                    |                              |
++-------+------------------------------------------+------------------------------------------+------------------------------+
+| N2    | With KP = 0 and FR at -8,192 or +8,191   | None in the design. The running start    | Model self-test of the       |
+|       | the nine drain corrections move P by up  | continues from the position that the     | offset range and the         |
+|       | to nine samples. A running start then    | loop reached after its last correction,  | reviewer's cases kp0_ends at |
+|       | gives N = -9 or +12, so the next part    | which the nine corrections of the drain  | both limits, RTL equal to    |
+|       | starts nine samples behind the last step | move as they would move the next steps.  | the model.                   |
+|       | (its first steps read padding) or eleven | With the loop in lock they are small,    |                              |
+|       | samples past it.                         | and the bench cases carry 0 to 2.        |                              |
+|       |                                          | Specification, section 5.3 states the    |                              |
+|       |                                          | range, and the README lists it as a      |                              |
+|       |                                          | weakness.                                |                              |
++-------+------------------------------------------+------------------------------------------+------------------------------+
+| N3    | The case nco_ends queued a fragment      | The case leaves room between its         | Bench run seeds with         |
+|       | behind four others, so the RTL dropped   | fragments, and the bench fails on a      | nco_ends.                    |
+|       | it as an overrun and the bench waited    | fragment that the model expects and the  |                              |
+|       | for it until its watchdog ended the run. | RTL drops.                               |                              |
++-------+------------------------------------------+------------------------------------------+------------------------------+
+| N4    | The bench still gave its own fragments   | The bench takes every step count from    | Bench runs busy_writes and   |
+|       | one step per pair, counted a fragment    | the model, counts a fragment without     | seeds with nco_ends, which   |
+|       | without steps as dropped, and took such  | steps as aligned (Interface, section     | holds a fragment without     |
+|       | a fragment for idle in its model of the  | 7.7) and as busy in its gate model.      | steps.                       |
+|       | root gates.                              |                                          |                              |
++-------+------------------------------------------+------------------------------------------+------------------------------+
+| N5    | The documents kept the old rule in       | Specification, sections 3.5, 5.1, 5.3,   | Reading of the documents.    |
+|       | places (n = L/2, the issue rule,         | 5.4, 6.3, 6.5, 6.6, 8.4 and 11.2 and     |                              |
+|       | coordinate m holding sample m, the       | Interface, sections 3.3 and 5 state the  |                              |
+|       | running start keeping only the           | new rule. A restore starts within the    |                              |
+|       | fraction), said that a cut fragment      | fragment's first sample, because N is    |                              |
+|       | gives its aln_last, left the two flops   | not saved.                               |                              |
+|       | on the free-running clock out of the     |                                          |                              |
+|       | list of ungated flops, and did not say   |                                          |                              |
+|       | where a restore after a carried offset   |                                          |                              |
+|       | starts.                                  |                                          |                              |
 +-------+------------------------------------------+------------------------------------------+------------------------------+

@@ -155,9 +155,9 @@ being dropped (section 3.2), so a fragment cut by a full buffer sets no
 framing when its pairs reach max_pairs.
 
 A fragment that closes early is aligned in full, with L equal to twice the
-pairs stored, and gives its ``aln_last``. Its last steps, whose taps reach
-past the cut, read padding there and differ from the steps of the uncut
-fragment. The full test of the buffer keeps a margin of two words and sees
+pairs stored, and gives its ``aln_last`` unless it gives no step (section 5).
+Its last steps, whose taps reach past the cut, read padding there and differ
+from the steps of the uncut fragment. The full test of the buffer keeps a margin of two words and sees
 the fill's releases one cycle late, so the pair at which an overrun cuts a
 fragment depends on the timing of the fill and is not fixed. A check
 therefore compares a fragment that may be cut as a prefix of the model's

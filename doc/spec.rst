@@ -737,9 +737,13 @@ The gated units reset from the same ``reset_q`` (``core_reset``), so every
 gated control flop sees an edge in reset, at the edges that follow those at
 which the port was sampled low. The port itself never reaches a gate enable,
 because the gate latches at the tree root are clocked about 165 ps ahead of
-the registers and its budget leaves no time for that. The address generator
-also clears ``aln_valid`` from the port, so the output is low from the first
-cycle of a reset. The port registers of each reader (16 sample and 2 flag
+the registers and its budget leaves no time for that. The advance flag and
+``aln_valid`` of the address generator are therefore clocked by the ungated
+clock, with a load enable of ``gate_align | scan_en``, and cleared from the
+port. Behind the align gate they would see the first edge of a reset only
+once ``reset_q`` has opened it, and a power-up or scan-loaded 1 would last
+through the first cycle of the reset. ``aln_valid`` is low from the first
+cycle of every reset. The port registers of each reader (16 sample and 2 flag
 bits) stay on the ungated clock, and the reader's gate opens from the
 registered start flag, so the first pair of a fragment that starts from idle
 is kept.
@@ -781,8 +785,8 @@ the two fragment counters load on their write or count and on the core reset,
 with the reset part of the enable (``if (reset_q || load) q <= reset_q ? INIT
 : d;``), so they are gated as well. A reset that overrides the enable would
 leave a register on the free-running clock. About 140 flops stay ungated,
-which are the port registers, the reset registers, the status bits and the
-sequencer state. The SE pin of every ICG is driven by ``scan_en``.
+which are the port registers, the reset registers, the status bits, the
+sequencer state and the two flags of the address generator above. The SE pin of every ICG is driven by ``scan_en``.
 
 11.3 Clock tree
 ---------------
