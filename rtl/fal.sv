@@ -143,7 +143,8 @@ module fal #(
 
   // Loops
   logic [31:0]        loop_p;
-  logic [31:0]        loop_p_next;
+  logic [15:0]        whole_inside;
+  logic               next_inside;
   logic [13:0]        loop_fr;
   logic [18:0]        loop_f;
   logic [11:0]        loop_is;
@@ -424,7 +425,7 @@ module fal #(
     .full0        (full0),
     .full1        (full1),
     .P            (loop_p),
-    .P_next       (loop_p_next),
+    .next_inside  (next_inside),
     .FR           (loop_fr),
     .F            (loop_f),
     .adv          (adv),
@@ -447,7 +448,8 @@ module fal #(
     .aln_last     (aln_last),
     .done         (align_done),
     .busy         (align_busy),
-    .carry        (carry)
+    .carry        (carry),
+    .whole_inside (whole_inside)
   );
 
   fal_timing_loop u_timing (
@@ -470,7 +472,8 @@ module fal #(
     .load_phase (load_phase),
     .load_fr    (load_fr),
     .P          (loop_p),
-    .P_next     (loop_p_next),
+    .whole_inside (whole_inside),
+    .next_inside (next_inside),
     .FR         (loop_fr)
   );
 

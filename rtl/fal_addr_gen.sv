@@ -20,7 +20,7 @@ module fal_addr_gen #(
   input  logic               full0,
   input  logic               full1,
   input  logic [31:0]        P,
-  input  logic [31:0]        P_next,
+  input  logic               next_inside,
   input  logic [13:0]        FR,
   input  logic [18:0]        F,
   output logic               adv,
@@ -43,7 +43,8 @@ module fal_addr_gen #(
   output logic               aln_last,
   output logic               done,
   output logic               busy,
-  output logic signed [5:0]  carry
+  output logic signed [5:0]  carry,
+  output logic [15:0]        whole_inside
 );
 
   localparam bit                POW2    = (DEPTH & (DEPTH - 1)) == 0;
@@ -192,12 +193,20 @@ module fal_addr_gen #(
     end_q    <= end_next;
   end
 
-  // Position of the next step, P as it stands after this edge
-  logic signed [15:0] position_next;
+  // Position test of the next step, P as it stands after this edge
+  // The timing loop forms floor(P) after the edge as P[31:18] * 4 plus a
+  // value w of -1 to 7 from the top bits of its sum, so each w is tested here
+  // from registers and the loop selects one with its late sum.
+  logic signed [15:0] room;
   logic               step_inside;
 
-  assign position_next = adv_q ? P_next[31:16] : position;
-  assign step_inside   = position_next < end_q;
+  assign room = end_q - $signed({P[31:18], 2'b00});
+
+  for (genvar whole = 0; whole < 16; whole++) begin : g_inside
+    assign whole_inside[whole] = 16'(signed'(4'(whole))) < room;
+  end
+
+  assign step_inside = next_inside;
 
   // Next decision
   logic first_ready;

@@ -22,7 +22,8 @@ module fal_timing_loop (
   input  logic [15:0] load_phase,
   input  logic [13:0] load_fr,
   output logic [31:0] P,
-  output logic [31:0] P_next,
+  input  logic [15:0] whole_inside,
+  output logic        next_inside,
   output logic [13:0] FR
 );
 
@@ -345,7 +346,15 @@ module fal_timing_loop (
 
   // The step flag arrives late, so both sums are formed and it selects last
   assign p_next = issue ? p_next_step : p_next_hold;
-  assign P_next = p_next;
+
+  // Position test of the next step
+  // The whole samples of P after this edge are P[31:18] * 4 plus the top
+  // bits of the low sum, -1 to 7, so the address generator tests each
+  // value ahead and the late sum only selects one.
+  logic [3:0] next_whole;
+
+  assign next_whole  = !adv ? {2'b00, P[17:16]} : issue ? p_low_step[19:16] : p_low_hold[19:16];
+  assign next_inside = whole_inside[next_whole];
 
   assign fr_sum = {{2{FR[13]}}, FR} + {integral[14], integral};
 
