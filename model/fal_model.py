@@ -47,6 +47,9 @@ IS_MAX   = 2047
 PROP_MIN = -65536
 PROP_MAX = 65535
 
+OFFSET_MIN = -9
+OFFSET_MAX = 12
+
 
 def default_depth():
     path = os.path.join(ROOT, "rtl", "fal.sv")
@@ -157,6 +160,8 @@ class Aligner:
         self.frequency = 0
         self.skew = 0
         self.skew_integ = 0
+        self.offset = 0
+        self.end = 0
 
     def write(self, addr, data):
         data &= 0xFFFFFFFF
@@ -183,11 +188,16 @@ class Aligner:
         limit = f_limit(self.depth)
         return saturate(value, -limit, limit - 1)
 
-    # fragment start state
+    # Fragment start state. A running start counts the position reached from
+    # the first sample past the previous fragment, so its integer part becomes
+    # the new offset N and P keeps the fraction.
     def load(self, desc):
         if desc["start"] == START_RUNNING:
+            self.offset = (self.position >> 16) - self.end
             self.position &= 0xFFFF
+            assert OFFSET_MIN <= self.offset <= OFFSET_MAX, "start offset %d out of range" % self.offset
             return
+        self.offset = 0
         if desc["start"] == START_RESTORE:
             entry = self.state_mem[desc["slot"]]
         else:
@@ -204,18 +214,20 @@ class Aligner:
         if isinstance(desc, int):
             desc = unpack_desc(desc)
         length = min(len(samples0), 2 * desc["max_pairs"])
-        steps = length // 2
         coarse = desc["coarse"]
         self.load(desc)
+        offset = self.offset
+        self.end = length - offset
 
         def tap(reader, coordinate):
+            index = coordinate + offset
             if reader:
-                coordinate += coarse
+                index += coarse
                 source = samples1
             else:
                 source = samples0
-            if 0 <= coordinate < length:
-                return source[coordinate]
+            if 0 <= index < length:
+                return source[index]
             return 0
 
         stage_a = stage_w1 = stage_i2 = stage_i3 = None
@@ -225,9 +237,18 @@ class Aligner:
         outputs = []
         limit = f_limit(self.depth)
 
-        for advance in range(steps + DRAIN):
-            issue = advance < steps
+        # A step issues while output a of reader 0 lies inside the stored
+        # samples. The count is known only at the first step that fails, so the
+        # step then in stage A is marked last.
+        steps = None
+        advance = 0
+        while steps is None or advance < steps + DRAIN:
             p_now = self.position
+            issue = steps is None and (p_now >> 16) < self.end
+            if steps is None and not issue:
+                steps = advance
+                if stage_a:
+                    stage_a["last"] = True
             fr_now = self.frequency
             f_now = self.skew
             is_now = self.skew_integ
@@ -242,10 +263,11 @@ class Aligner:
                 next_a = {
                     "step": advance,
                     "position": p_now,
+                    "offset": offset,
                     "frequency": fr_now,
                     "skew": f_now,
                     "first": advance == 0,
-                    "last": advance == steps - 1,
+                    "last": False,
                     "base": ((pa0 >> 16) - 1, (pa1 >> 16) - 1),
                     "d": ((pb0 >> 16) - (pa0 >> 16), (pb1 >> 16) - (pa1 >> 16)),
                     "phase_a": ((pa0 >> 10) & 63, (pa1 >> 10) & 63),
@@ -345,6 +367,7 @@ class Aligner:
                     "T7": stage_t7, "P8": stage_p8,
                     "P": self.position, "FR": self.frequency, "F": self.skew, "IS": self.skew_integ,
                 })
+            advance += 1
 
         if desc["save"]:
             self.save(desc)

@@ -415,10 +415,77 @@ def case_reset_start():
     return case
 
 
+# ----------------------------------------------------------------------------
+# NCO at the fragment ends
+# ----------------------------------------------------------------------------
+
+NCO_SLICER = 1023
+NCO_GAINS  = 7 | 14 << 4
+NCO_LEVEL  = 0x30
+
+
+def smooth_wave(count, start=0):
+    index = np.arange(start, start + count)
+    wave = 52 * np.sin(2 * np.pi * index / 23.7) + 21 * np.sin(2 * np.pi * index / 61.3 + 0.4)
+    return np.round(wave).astype(int).tolist()
+
+
+def end_offsets(case):
+    """Start offset and step count of every aligned fragment of the case."""
+    aligner = model.Aligner()
+    for addr, data in case.config:
+        aligner.write(addr, data)
+    found = []
+    for flags, gap, desc, samples0, samples1 in case.fragments:
+        steps = len(aligner.run_fragment(samples0, samples1, desc))
+        found.append((aligner.offset, steps))
+    return found
+
+
+# The slicer threshold lies above every equalized sample, so the timing loop
+# never corrects and each step moves the NCO by exactly 2 * (1 + FR/65536).
+# Tags 1 and 2 differ only in their last 200 pairs, which only the steps past
+# L/2 reach at FR = -4,096, and tag 3 ends before L/2 steps at FR = +4,096.
+# The fragments after it carry the offset through running starts at
+# FR = +8,191, and the one with tag 6 gives no step.
+def case_nco_ends():
+    case = Case("nco_ends")
+    case.config = registers(slicer=NCO_SLICER, gains=NCO_GAINS)
+    case.config += seed(7, 0, -4096, 0.0) + seed(8, 0, 4096, 0.0)
+    rng = np.random.default_rng(1301)
+
+    pairs = 4000
+    level = [NCO_LEVEL] * (2 * pairs)
+    wave = smooth_wave(2 * pairs)
+    changed = wave[:2 * pairs - 400] + [model.signed(sample ^ 0x5A, 8) for sample in wave[2 * pairs - 400:]]
+    drawn = rng.integers(20, 101, 2 * pairs).tolist()
+    case.add_samples(wave, level, 20, model.pack_desc(0x01, start=model.START_SEED, zone=7))
+    case.add_samples(changed, level, 30, model.pack_desc(0x02, start=model.START_SEED, zone=7))
+    case.add_samples(drawn, level, 30, model.pack_desc(0x03, start=model.START_SEED, zone=8))
+
+    # Offsets 1 and 2 from two running starts, then a fragment of one pair.
+    # The phase of zone 9 and the length of the fragment with tag 5 are picked
+    # for these offsets, and the asserts below hold them.
+    phase = 0x4400
+    middle = 157
+    case.config += seed(9, phase, model.FR_MAX, 0.0)
+    case.add_samples(smooth_wave(600), smooth_wave(600, 7), 20,
+                     model.pack_desc(0x04, start=model.START_SEED, zone=9, coarse=3))
+    case.add_samples(smooth_wave(2 * middle, 600), smooth_wave(2 * middle, 607), 24,
+                     model.pack_desc(0x05, coarse=3))
+    case.add_samples(smooth_wave(2, 900), smooth_wave(2, 907), 24, model.pack_desc(0x06, coarse=3))
+    case.add_samples(smooth_wave(240, 1000), smooth_wave(240, 1007), 24, model.pack_desc(0x07, coarse=3))
+
+    found = end_offsets(case)
+    assert [offset for offset, _ in found[3:]] == [0, 1, 2, 0], "start offsets %s" % found
+    assert found[5][1] == 0 and all(steps > 0 for _, steps in found[:5] + found[6:])
+    return case
+
+
 CASES = (
     case_workload, case_idle, case_split, case_seeds, case_skew_ends, case_overrun,
     case_backpressure, case_ahb, case_reset_core, case_reset_fabric, case_first_cycle,
-    case_reset_start,
+    case_reset_start, case_nco_ends,
 )
 
 
@@ -473,7 +540,7 @@ def lock_trace(case, depth=None):
             stage = regs["A"]
             if not stage:
                 return
-            position = stage["position"] / 65536.0
+            position = stage["position"] / 65536.0 + stage["offset"]
             time = (position + first) * track.rho + track.start
             phase = (time + 0.5) % 1.0 - 0.5
             skew = (stage["skew"] / 4096.0 + coarse - track.delay) * track.rho

@@ -97,6 +97,9 @@ def test_skew_load_saturation():
 def test_reset_state():
     aligner = model.Aligner(64)
     assert (aligner.position, aligner.frequency, aligner.skew, aligner.skew_integ) == (0, 0, 0, 0)
+    assert aligner.offset == 0
+    aligner.load({"start": model.START_RUNNING})
+    assert (aligner.offset, aligner.position) == (0, 0)
     assert (aligner.g0, aligner.threshold, aligner.kp, aligner.ki, aligner.skp, aligner.ski) == ([32, 0, 0], 40, 7, 14, 3, 0)
 
 
@@ -145,6 +148,145 @@ def test_skew_loop_latency():
     for step in range(first + model.SKEW_LOOP):
         assert positions[step][2] == 0, "step %d saw F early" % step
     assert positions[first + model.SKEW_LOOP][2] == per_step[first]["s"] << 5
+
+
+# ----------------------------------------------------------------------------
+# Step count and start offset
+# ----------------------------------------------------------------------------
+
+def quiet_aligner(phase, fr, zone=1):
+    """Slicer threshold above every equalized sample, so P moves by 2 * (1 + FR) per step."""
+    aligner = model.Aligner(96)
+    aligner.write(model.ADDR_SLICER, 1023)
+    aligner.write(model.ADDR_GAINS, 7 | 14 << 4)
+    aligner.seed_mem[zone] = model.pack_entry(phase, fr, 0, 0)
+    return aligner
+
+
+def traced_run(aligner, samples0, samples1, desc):
+    """Outputs and the stage A record of every step."""
+    stages = []
+
+    def trace(advance, regs):
+        if regs["A"]:
+            stages.append(regs["A"])
+
+    outputs = aligner.run_fragment(samples0, samples1, desc, trace)
+    return outputs, stages
+
+
+def quiet_steps(phase, fr, length):
+    """Step count of the rule when the timing loop makes no correction."""
+    return -(-(length * 65536 - phase) // (2 * (65536 + fr)))
+
+
+def test_nco_ends_case():
+    case = make_cases.case_nco_ends()
+    aligner = model.Aligner()
+    for addr, data in case.config:
+        aligner.write(addr, data)
+    runs = []
+    for flags, gap, desc, samples0, samples1 in case.fragments:
+        outputs, stages = traced_run(aligner, samples0, samples1, desc)
+        runs.append((len(samples0), outputs, stages))
+
+    # B differs from A in its last 200 pairs only
+    (_, outputs_a, _), (_, outputs_b, _) = runs[0], runs[1]
+    assert len(outputs_a) == len(outputs_b)
+    changed = [step for step in range(len(outputs_a)) if outputs_a[step][:2] != outputs_b[step][:2]]
+    assert changed, "fragments with tags 1 and 2 give the same aln_sample0 in every step"
+    assert changed[0] * 1.875 > 8000 - 400 - 8, "tag 2 differs at step %d" % changed[0]
+    assert outputs_a[-1][:2] != outputs_b[-1][:2]
+
+    # every step of C has a tap of output a of reader 0 inside its samples
+    length, outputs_c, stages_c = runs[2]
+    padded = [stage["step"] for stage in stages_c if stage["base"][0] + stage["offset"] >= length]
+    assert not padded, "%d steps of tag 3 read only padding past its end, from step %d" % (len(padded), padded[0])
+    assert outputs_c[-1][:2] != (0, 0)
+
+    for (length, outputs, _), phase, fr in ((runs[0], 0, -4096), (runs[2], 0, 4096)):
+        assert len(outputs) == quiet_steps(phase, fr, length)
+    assert [len(outputs) for _, outputs, _ in runs[3:]] == [267, 140, 0, 107]
+
+
+def test_split_sector_positions():
+    rng = np.random.default_rng(77)
+    first, second = 1400, 1000
+    sector0 = rng.integers(-90, 91, first + second).tolist()
+    sector1 = rng.integers(-90, 91, first + second).tolist()
+
+    # timing loop active: the second part starts where the first one ended
+    aligner = model.Aligner(96)
+    for addr, data in make_cases.registers():
+        aligner.write(addr, data)
+    aligner.seed_mem[3] = model.pack_entry(0x6000, make_cases.fr_of(-2000), 0, 0)
+    traced_run(aligner, sector0[:first], sector1[:first], model.pack_desc(1, start=model.START_SEED, zone=3))
+    reached = aligner.position
+    outputs, stages = traced_run(aligner, sector0[first:], sector1[first:], model.pack_desc(2))
+    start = stages[0]
+    assert start["offset"] != 0, "the split lands on offset 0 and shows nothing"
+    assert (first + start["offset"]) * 65536 + start["position"] == reached, \
+        "part 2 starts at %.4f, part 1 reached %.4f" % (first + start["offset"] + start["position"] / 65536, reached / 65536)
+    taps = [sector0[index] if index >= first else 0 for index in range((reached >> 16) - 1, (reached >> 16) + 3)]
+    assert outputs[0][0] == model.interpolate(taps, (reached >> 10) & 63)
+
+    # no correction: the two parts take exactly the positions of the whole sector
+    def positions(runs):
+        found = []
+        aligner = quiet_aligner(0x2A00, -1500)
+        for low, high, start in runs:
+            _, stages = traced_run(aligner, sector0[low:high], sector1[low:high],
+                                   model.pack_desc(1, start=start, zone=1))
+            found += [(low + stage["offset"]) * 65536 + stage["position"] for stage in stages]
+        return found
+    whole = positions([(0, first + second, model.START_SEED)])
+    split = positions([(0, first, model.START_SEED), (first, first + second, model.START_RUNNING)])
+    assert split == whole, "split positions leave the whole sector's at step %d" % next(
+        step for step, (one, other) in enumerate(zip(split, whole + [None] * len(split))) if one != other)
+
+
+def test_zero_step_fragment():
+    fr = model.FR_MAX
+    step = 2 * (65536 + fr)
+    # first length at which the step past the end lands two samples beyond it
+    length = next(pairs * 2 for pairs in range(1, 400)
+                  if (quiet_steps(0, fr, pairs * 2) * step >> 16) == pairs * 2 + 2)
+    samples = make_cases.smooth_wave(length + 10)
+    aligner = quiet_aligner(0, fr)
+    aligner.run_fragment(samples[:length], samples[:length], model.pack_desc(1, start=model.START_SEED, zone=1))
+    before = (aligner.position & 0xFFFF, aligner.frequency, aligner.skew, aligner.skew_integ)
+
+    outputs, stages = traced_run(aligner, samples[length:length + 2], samples[length:length + 2], model.pack_desc(2))
+    assert aligner.offset == 2
+    assert outputs == [] and stages == [], "a fragment starting at its end gave %d steps" % len(outputs)
+    assert (aligner.position, aligner.frequency, aligner.skew, aligner.skew_integ) == before
+
+    outputs, stages = traced_run(aligner, samples[length + 2:], samples[length + 2:], model.pack_desc(3))
+    assert stages[0]["offset"] == 0 and stages[0]["position"] == before[0]
+    assert outputs[0][4] and len(outputs) == quiet_steps(before[0], fr, 8)
+
+
+def test_full_length_steps():
+    rng = np.random.default_rng(5)
+    samples0 = rng.integers(-100, 101, 16384).tolist()
+    samples1 = rng.integers(-100, 101, 16384).tolist()
+    for fr in (655, -655):
+        aligner = quiet_aligner(0x9000, fr)
+        outputs, stages = traced_run(aligner, samples0, samples1, model.pack_desc(1, start=model.START_SEED, zone=1))
+        want = quiet_steps(0x9000, fr, 16384)
+        assert len(outputs) == want, "FR %d: %d steps, want %d" % (fr, len(outputs), want)
+        assert stages[-1]["position"] >> 16 < 16384 <= (stages[-1]["position"] + 2 * (65536 + fr)) >> 16
+        assert outputs[-1][5] and not any(output[5] for output in outputs[:-1])
+
+
+def test_offset_range():
+    aligner = model.Aligner(96)
+    aligner.position = 13 << 16
+    try:
+        aligner.load({"start": model.START_RUNNING})
+    except AssertionError:
+        return
+    raise AssertionError("offset 13 accepted")
 
 
 # ----------------------------------------------------------------------------

@@ -79,8 +79,10 @@ A fragment longer than the `max_pairs` field of its descriptor is closed by the 
 There is one line per aligned step in output order, that is one line per cycle with `aln_valid`
 asserted. `frag_index` counts the fragment headers of frags.hex from 0, including dropped
 fragments, and `tag`, `first`, `last`, `sample1` and `sample0` are the values expected on
-`aln_tag`, `aln_first`, `aln_last`, `aln_sample1` and `aln_sample0`. Dropped fragments have no
-lines.
+`aln_tag`, `aln_first`, `aln_last`, `aln_sample1` and `aln_sample0`. The number of lines of a
+fragment is its step count, which follows the NCO and is not the number of pairs. Dropped
+fragments have no lines, and neither has an accepted fragment whose first step already lies at
+or past its end.
 
 A fragment with flag bit 3 may deliver fewer steps than listed, or none. When it is cut by a core
 reset, every step received matches. When it is cut by an overrun, the fragment closes early and
@@ -91,9 +93,10 @@ bounds the affected steps to these 4.
 ## 5. Cases
 
 The cases below are written for the default window depth of rtl/fal.sv (DEPTH = 96). Every case
-except reset_start sets its own loop gains (KP = 2, KI = 10, SKP = 5, SKI = 0) and equalizer taps
-in config.hex, and the timing and skew loops lock on every fragment of more than a few hundred
-steps while both readers carry samples. The config.hex of reset_start holds no writes, so the
+except reset_start and nco_ends sets its own loop gains (KP = 2, KI = 10, SKP = 5, SKI = 0) and
+equalizer taps in config.hex, and the timing and skew loops lock on every fragment of more than a
+few hundred steps while both readers carry samples. nco_ends sets the slicer threshold to 1,023,
+so every symbol slices to 0 and the NCO steps at the seeded FR throughout. The config.hex of reset_start holds no writes, so the
 registers keep their reset values and a fragment of that case can start in the first cycle after
 a core reset. The small-signal fragments of skew_ends stay below the slicer threshold, so the timing
 loop makes no correction there and the NCO steps at the seeded FR.
@@ -112,6 +115,7 @@ loop makes no correction there and the NCO steps at the seeded FR.
 | reset_fabric | 5 | 2,420 | traffic with restore and save for fabric resets at any time, and one core reset |
 | first_cycle | 7 | 2,886 | fragments of 2 to 64 pairs separated by 300 to 500 idle cycles |
 | reset_start | 2 | 184 | a fragment of 24 pairs from the reset state, then one of 40 pairs that runs on from it |
+| nco_ends | 7 | 12,750 | three fragments of 4,000 pairs at FR = -4,096, -4,096 and +4,096 (4,267, 4,267 and 3,765 steps), the second changed in its last 200 pairs only, then running starts at FR = +8,191 with start offsets 1 and 2 and a fragment of one pair that gives no step |
 
 In the ahb case, state slots 1 and 2 and seed zone 1 are in use. The testbench may read any
 entry at any time, and may write any entry except these. Reads of slots 1 and 2 return either the
