@@ -215,6 +215,13 @@ aln_last       high for step n-1 (with aln_first on a one-step fragment)
 aln_tag        tag of the fragment's descriptor
 =============  ============================================================
 
+The number of steps n is set by the NCO position (Specification, section 5.1).
+A fragment of L samples gives about L / (2 * (1 + FR/65536)) steps, so it
+gives more than L/2 steps when FR is negative and fewer when FR is positive.
+A fragment of at most 6 pairs after a running start can give no step. It then
+has no cycle with ``aln_valid``, so neither ``aln_first`` nor ``aln_last``
+marks it, and ``aln_tag`` keeps the tag of the fragment before.
+
 The port has no backpressure, and the joint equalizer takes every cycle with
 ``aln_valid`` high. Steps leave in order, and fragments leave in the order in
 which they were accepted, never interleaved. ``aln_valid`` can be low between

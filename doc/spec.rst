@@ -197,10 +197,13 @@ Step j is issued when all of the following hold:
 
 * both windows hold the coordinates b_r(j) to b_r(j)+5 of the step
   (section 7.2),
-* the fragment is closed or more than j+1 pairs of it are stored, so it is
-  known whether step j is the last one,
-* j < n, once the fragment is closed.
+* the position test of section 5.1, (P_j >>> 16) < E, holds.
 
+While a fragment is open, the first condition implies the second, because
+the window of reader 0 then holds coordinates up to (P_j >>> 16) + 4, and no
+coordinate past the stored samples of an open fragment is known yet
+(section 6.4). The length is needed only once the fragment is closed, and
+when the test then fails, no further step is issued and the drain follows.
 The first step of a fragment also waits until both windows are full
 (section 6.4). The rule sets timing only, never values. Because ``adv`` is
 registered, the test may be conservative, but it must not stall in steady
@@ -210,9 +213,11 @@ The test in fal_addr_gen is conservative in two ways. It compares the window
 pointer W_r of each reader with the base b_r held in stage A. A new step may
 enter stage A only while W_r >= b_r + 10 on both readers, because its own base
 can lie up to 4 coordinates past b_r, and a step held in stage A needs
-W_r >= b_r + 6. The pair count and the closed flag of the fragment reach the
-test two or three cycles after the pair is stored, so a fragment's last
-steps can wait a few cycles longer than the rule requires.
+W_r >= b_r + 6. Near the end of a closed fragment it stalls one cycle before
+each step whose position lies within 5 samples of E, and once more before the
+drain, so a fragment's last steps come a few cycles later than the rule
+requires. The drain length and the time from ``aln_last`` to the end of busy
+do not change.
 
 
 4. Descriptor Format
@@ -243,9 +248,29 @@ Bits   Field      Meaning
 
 A fragment is the run of sample pairs from a pair flagged start to a pair
 flagged end, both included and both readers together. Its length L is twice
-the number of pairs stored, at most 16,384 samples. A fragment of L samples
-gives n = L/2 steps, and every step gives two aligned samples per reader, so
-each reader produces exactly L aligned samples per fragment.
+the number of pairs stored, at most 16,384 samples. Every step gives two
+aligned samples per reader and moves the NCO by 2 * (1 + FR/65536) samples,
+plus the timing correction (section 8.4). The number of steps therefore
+follows the NCO and not the number of pairs.
+
+Each fragment has a signed integer start offset N (section 5.3), and its
+positions are counted in coordinates in which reader 0 coordinate m holds
+fragment sample m + N (section 6.3). E = L - N is the first coordinate past
+the stored samples of reader 0. Step j is issued if and only if::
+
+    (P_j >>> 16) < E
+
+where P_j is P as held when step j would enter stage A, after the updates of
+every earlier advance, which is the P that forms the positions of step j
+(section 7.2). Steps are issued in order, and the first j that fails the test
+is not issued, so the fragment has n = j steps. Output a of reader 0 of every
+step thus lies inside the stored samples. ``aln_first`` marks step 0 and
+``aln_last`` step n - 1.
+
+A fragment with FR < 0 gives more than L/2 steps, and one with FR > 0 gives
+fewer. n is 0 when the first step already lies at or past the end, which
+needs N >= L and so L <= 12. Such a fragment gives no aligned output, and its
+nine drain advances run without changing the loop state.
 
 Up to four fragments can be stored and not yet fully aligned, counting the one
 being aligned. They are aligned one at a time, in the order in which they were
@@ -269,27 +294,39 @@ The loop state is loaded while the pipeline is empty, after the previous
 fragment's drain and save and before the fill of the new fragment starts. The
 descriptor's start field selects the source, as listed below.
 
-=====  ==========  =========================================================
-Start  Name        Loop state at the first step
-=====  ==========  =========================================================
-0      running     P keeps its fraction (P mod 65536), FR, F and IS are kept
-1, 3   seed        entry ``zone`` of the seed memory
-2      restore     entry ``slot`` of the state memory
-=====  ==========  =========================================================
+=====  ==========  ==============================================================
+Start  Name        Start offset N and loop state at the first step
+=====  ==========  ==============================================================
+0      running     N = (P >>> 16) - E and P = P mod 65536, with the final P and
+                   E of the previous fragment, and FR, F and IS are kept
+1, 3   seed        N = 0, entry ``zone`` of the seed memory
+2      restore     N = 0, entry ``slot`` of the state memory
+=====  ==========  ==============================================================
 
-From a memory entry, P is loaded as {16'd0, phase}, FR and IS are taken as
-stored, and F is saturated to the range of section 7.1. The entry layout is
-given in Interface, section 8.1. After a core reset the running state is zero
-in all four values.
+A running start places the first step where the NCO stopped, counted from the
+new fragment's first sample, at sample N + P/65536. The final P of a fragment
+without steps is its start P, so the next offset is N - L. From a memory
+entry, P is loaded as {16'd0, phase}, FR and IS are taken as stored, and F is
+saturated to the range of section 7.1. The entry layout is given in
+Interface, section 8.1. After a core reset the running state is zero, and N,
+P, FR, F and IS are all 0.
+
+The last step starts from P below E, and the advance that issues it moves P
+by less than 3.25 samples (2 * (1 + 8,191/65,536) plus a correction below one
+sample). Each of the nine drain advances moves P by at most one sample either
+way, so a running start gives N in [-9, 12]. N is held as a 6-bit signed
+value.
 
 5.4 Save
 --------
 
 When the save bit is set, the sequencer writes {3'b0, IS, F, FR, P[15:0]}
 into entry ``slot`` of the state memory once the drain has ended. The saved
-phase is the fraction of the position of the next step. A fragment's save
-reaches the memory before the next fragment's state load, so a restore from
-the slot that the previous fragment saved reads that saved state.
+phase is the fraction of the position of the next step. N is not saved, so a
+restore places the first step within the new fragment's first sample. A
+fragment's save reaches the memory before the next fragment's state load, so
+a restore from the slot that the previous fragment saved reads that saved
+state.
 
 5.5 Turnaround
 --------------
@@ -339,9 +376,10 @@ entry together, and six read ports with a combinational select into the W1
 register.
 
 Positions are counted in coordinates, signed integers that restart with every
-fragment. Reader 0 coordinate m holds fragment sample m. Reader 1 coordinate m
-holds fragment sample m + C, where C is the descriptor's coarse skew.
-Coordinate m is kept in entry m mod DEPTH, taken non-negative.
+fragment. Reader 0 coordinate m holds fragment sample m + N, where N is the
+fragment's start offset (section 5.3). Reader 1 coordinate m holds fragment
+sample m + N + C, where C is the descriptor's coarse skew. Coordinate m is
+kept in entry m mod DEPTH, taken non-negative.
 
 6.4 Fill, underrun and stall
 ----------------------------
@@ -370,8 +408,8 @@ loop values are the same as without the stall.
 --------------------------------
 
 A sample outside [0, L) reads as 0 on both readers. For reader 0 this is every
-coordinate below 0 or at L and above. For reader 1 it is every coordinate m
-with m + C outside [0, L). Padding past the end is known as soon as the
+coordinate m with m + N outside [0, L). For reader 1 it is every coordinate m
+with m + N + C outside [0, L). Padding past the end is known as soon as the
 fragment is closed, so the last steps never wait for samples of a later
 fragment, and every fragment finishes from its own data. Buffer contents
 beyond a fragment's ends, such as the other part of a split sector, never
@@ -382,10 +420,13 @@ reach its taps.
 
 The fine skew range follows from the window coordinates at the first step of
 a fragment. Every start state leaves P in [0, 1), so the first step has
-b_0 = -1, and both windows then hold coordinates 2 - G to G + 1. For a fine
-skew of f samples the first step of reader 1 has the base b_1 = floor(P + f) - 1,
-which is floor(f) - 1 or floor(f), and needs coordinates b_1 to b_1 + 5. These
-lie inside the window when::
+b_0 = -1, and both windows then hold coordinates 2 - G to G + 1. This holds
+for the running start too, because its whole samples go into N and only the
+fraction stays in P, and N shifts the samples against the coordinates without
+changing any arithmetic in coordinates. For a fine skew of f samples the
+first step of reader 1 has the base b_1 = floor(P + f) - 1, which is
+floor(f) - 1 or floor(f), and needs coordinates b_1 to b_1 + 5. These lie
+inside the window when::
 
     2 - G <= floor(f) - 1        and        floor(f) + 5 <= G + 1
 
@@ -527,11 +568,14 @@ Stage N9 updates the NCO at every advance::
     P  <- P + (issue ? 2 * (65536 + FR) : 0) + (P8 valid ? prop : 0)
     FR <- sat(FR + (P8 valid ? int : 0))
 
-Here issue means that a new step enters stage A at this advance, and FR on
-the right is the value before the edge. Stage Q5 applies the skew update of
+Here issue means that a new step enters stage A at this advance, which
+follows the position test of section 5.1, and FR on the right is the value
+before the edge. An issuing advance thus moves P by 2 * (1 + FR/65536)
+samples before the correction. Stage Q5 applies the skew update of
 section 8.3 at every advance where X4 holds a valid step. After the drain of
 section 3.1 every issued step has been applied, and P, FR, F and IS are the
-final state of the fragment.
+final state of the fragment, from which a running start takes its offset
+(section 5.3).
 
 
 9. Registers

@@ -16,6 +16,14 @@ module fal_tb;
   localparam int FRAG_LIMIT   = 512;
   localparam int MISS_PRINTS  = 30;
   localparam int RESULT_SLOTS = 256;
+  localparam int TIMING_STEPS = 9;
+
+  // A step whose position lies within 5 samples of the fragment's end may
+  // wait a cycle. One step moves at least 0.75 samples, so the steady rate
+  // leaves out the last END_STEPS steps of every fragment.
+  localparam int END_STEPS    = 7;
+
+  localparam logic [63:0] OWN_SEED = 64'h0;
 
   localparam logic [11:0] REG_STATUS     = 12'h000;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h004;
@@ -223,6 +231,7 @@ module fal_tb;
   int          spare_zone [4];
   int          spare_slot [2];
   logic [63:0] spare_value [4];
+  int          own_zone = 0;
 
   // shadows of what was written over AHB
   logic [31:0] config_register [8];
@@ -239,6 +248,18 @@ module fal_tb;
 
   function automatic int coarse_skew(input logic [47:0] desc);
     return int'($signed(desc[34:25]));
+  endfunction
+
+  // steps of a seeded fragment of L samples while the timing loop makes no correction
+  function automatic int nco_steps(input logic [63:0] entry, input int length);
+    longint position = longint'(entry[15:0]);
+    longint advance = 2 * (65536 + longint'($signed(entry[29:16])));
+    int steps = 0;
+    while ((position >>> 16) < longint'(length)) begin
+      position += advance;
+      steps++;
+    end
+    return steps;
   endfunction
 
   function automatic logic [47:0] make_desc(input logic [7:0] tag, input logic [1:0] start, input logic save,
@@ -279,7 +300,8 @@ module fal_tb;
     return 1'b1;
   endfunction
 
-  function automatic void load_case(input string name);
+  // A base above 0 appends the case's fragments to those already run.
+  function automatic void load_case(input string name, input int base);
     string folder = {"tests/cases/", name, "/"};
     int line;
     int step;
@@ -295,7 +317,7 @@ module fal_tb;
     $readmemh({folder, "frags.hex"}, frag_mem);
     $readmemh({folder, "expect.hex"}, expect_mem);
     config_count = int'(config_mem[0]);
-    frag_count = int'(frag_mem[0]);
+    frag_count = base + int'(frag_mem[0]);
     expect_count = int'(expect_mem[0]);
     if (config_count >= CONFIG_WORDS || frag_count > FRAG_LIMIT / 2 || expect_count >= EXPECT_WORDS) begin
       miss($sformatf("case %s exceeds the testbench tables", name));
@@ -304,7 +326,7 @@ module fal_tb;
 
     // fragment headers
     line = 1;
-    for (int f = 0; f < frag_count; f++) begin
+    for (int f = base; f < frag_count; f++) begin
       frag_flags[f] = frag_mem[line][87:80];
       frag_gap[f] = int'(frag_mem[line][79:64]);
       frag_pairs[f] = int'(frag_mem[line][63:48]);
@@ -334,9 +356,9 @@ module fal_tb;
 
     // steps of each fragment, in fragment order
     step = 1;
-    for (int f = 0; f < frag_count; f++) begin
+    for (int f = base; f < frag_count; f++) begin
       expect_first[f] = step;
-      while (step <= expect_count && step_fragment(expect_mem[step]) == f) begin
+      while (step <= expect_count && step_fragment(expect_mem[step]) == f - base) begin
         expect_steps[f]++;
         step++;
       end
@@ -344,12 +366,19 @@ module fal_tb;
     if (step != expect_count + 1)
       miss("expect.hex steps are not in fragment order");
 
+    // An accepted fragment can give no step, which looks like a drop when the
+    // fragment may also be cut, so such a case cannot be checked here.
+    for (int f = base; f < frag_count; f++)
+      if (expect_steps[f] == 0 && frag_flags[f][1:0] == 2'b00 && frag_flags[f][3])
+        miss($sformatf("fragment %0d of %s may be cut and gives no step", f - base, name));
+
     // entries the case uses, and spares for the testbench's own accesses
-    for (int i = 0; i < 128; i++) begin
-      zone_used[i] = 1'b0;
-      slot_used[i] = 1'b0;
-    end
-    for (int f = 0; f < frag_count; f++) begin
+    if (base == 0)
+      for (int i = 0; i < 128; i++) begin
+        zone_used[i] = 1'b0;
+        slot_used[i] = 1'b0;
+      end
+    for (int f = base; f < frag_count; f++) begin
       if (frag_desc[f][9:8] != 2'd0 && frag_desc[f][9:8] != 2'd2)
         zone_used[frag_desc[f][17:11]] = 1'b1;
       if (frag_desc[f][9:8] == 2'd2 || frag_desc[f][10])
@@ -361,11 +390,21 @@ module fal_tb;
       if (config_mem[i][43:42] == 2'b10)
         slot_used[config_mem[i][41:35]] = 1'b1;
     end
+    if (base > 0) begin
+      for (int i = 0; i < 4; i++)
+        if (zone_used[spare_zone[i]] || zone_used[own_zone])
+          miss($sformatf("case %s uses a seed zone of the testbench", name));
+      return;
+    end
     line = 0;
-    for (int zone = 126; zone > 1 && line < 4; zone--)
+    for (int zone = 126; zone > 1 && line < 5; zone--)
       if (!zone_used[zone]) begin
-        spare_zone[line] = zone;
-        spare_value[line] = {8'h5A, 8'(zone), 16'hC3E1, 32'h0F1E2D3C + 32'(line) * 32'h01030507};
+        if (line < 4) begin
+          spare_zone[line] = zone;
+          spare_value[line] = {8'h5A, 8'(zone), 16'hC3E1, 32'h0F1E2D3C + 32'(line) * 32'h01030507};
+        end else begin
+          own_zone = zone;
+        end
         line++;
       end
     line = 0;
@@ -376,9 +415,12 @@ module fal_tb;
       end
   endfunction
 
-  // append a fragment of random samples to the table (framing checked only)
+  // Append a fragment of random samples to the table (framing checked only).
+  // Its step count is known only while no timing correction reaches the NCO,
+  // so an aligned one starts from OWN_SEED and has at most TIMING_STEPS steps.
   function automatic int add_own_fragment(input logic [7:0] flags, input int gap, input int pairs, input logic [47:0] desc);
     int f = frag_count;
+    int length = 2 * ((pairs < max_pairs(desc)) ? pairs : max_pairs(desc));
     int steps;
     frag_flags[f] = flags;
     frag_gap[f] = gap;
@@ -388,7 +430,9 @@ module fal_tb;
     for (int p = 0; p < pairs; p++)
       frag_mem[frag_words_used + p] = {56'd0, 32'($urandom)};
     frag_words_used += pairs;
-    steps = (flags[1:0] != 2'b00) ? 0 : ((pairs < max_pairs(desc)) ? pairs : max_pairs(desc));
+    steps = (flags[1:0] != 2'b00) ? 0 : nco_steps(OWN_SEED, length);
+    if (steps > 0 && (desc[9:8] != 2'd1 || desc[17:11] != 7'(own_zone) || steps > TIMING_STEPS))
+      miss($sformatf("own fragment %0d (tag %02x) has no known step count", f, desc[7:0]));
     expect_first[f] = expect_count + 1;
     expect_steps[f] = steps;
     expect_loose[f] = 1'b1;
@@ -427,6 +471,7 @@ module fal_tb;
   bit          evaluated    [FRAG_LIMIT];
   int          received     [FRAG_LIMIT];
   longint      first_seen   [FRAG_LIMIT];
+  longint      steady_seen  [FRAG_LIMIT];
   longint      last_seen    [FRAG_LIMIT];
   realtime     start_time   [FRAG_LIMIT];
   realtime     last_time    [FRAG_LIMIT];
@@ -491,9 +536,9 @@ module fal_tb;
     end else if (n != m) begin
       miss($sformatf("fragment %0d (tag %02x) gave %0d of %0d steps%s", f, frag_desc[f][7:0], n, m,
                      choose(by_reset, " before a core reset", "")));
-    end else if (got_last) begin
-      steady_steps += n;
-      steady_cycles += last_seen[f] - first_seen[f] + 1;
+    end else if (got_last && n > END_STEPS) begin
+      steady_steps += n - END_STEPS;
+      steady_cycles += steady_seen[f] - first_seen[f] + 1;
     end
 
     if (!by_reset && n > 0) begin
@@ -508,7 +553,11 @@ module fal_tb;
     if (evaluated[g] || !started[g])
       return;
     evaluated[g] = 1'b1;
-    if (expect_steps[g] == 0) begin
+    if (expect_steps[g] == 0 && frag_flags[g][1:0] == 2'b00) begin
+      aligned_since_reset++;
+      if (frag_pairs[g] > max_pairs(frag_desc[g]))
+        status_must[FRAMING] = 1'b1;
+    end else if (expect_steps[g] == 0) begin
       dropped_since_reset++;
       if (frag_flags[g][1])
         status_must[PAIRING] = 1'b1;
@@ -574,6 +623,8 @@ module fal_tb;
     received_mem[expect_first[f] + pos] = {aln_first, aln_last, aln_tag, aln_sample1, aln_sample0};
     received[f]++;
     last_seen[f] = core_cycle;
+    if (pos == expect_steps[f] - 1 - END_STEPS)
+      steady_seen[f] = core_cycle;
     if (!frag_flags[f][3])
       compare_step(f, pos, 1'b1, 1'b1);
     if (aln_last) begin
@@ -683,6 +734,7 @@ module fal_tb;
   localparam int SEQUENCER_TAIL  = 6;
   localparam int GATE_RESET      = 3;
   localparam int GATE_START0     = 4;
+  localparam int ZERO_STEP_SPAN  = 256;
 
   // enables as the taps in the gate cells see them, with +root_gates only
   bit          root_gate_check = 1'b0;
@@ -719,6 +771,9 @@ module fal_tb;
   // A fragment is taken as accepted when it gave a step. One that gave none
   // and may have been cut by a reset before its first step leaves gate_align
   // free until that reset; the readers are then held to gate_align as seen.
+  // An accepted fragment without steps has no last step to time its end by,
+  // so it leaves gate_align free until the next fragment is accepted, for at
+  // most ZERO_STEP_SPAN cycles beyond its own pairs.
   function automatic void check_root_gates();
     int      cycles = gate_record.size();
     bit      reset_at [] = new[cycles + 2];
@@ -782,6 +837,18 @@ module fal_tb;
         if (busy_end == cut)
           for (longint c = accepted + SEQUENCER_START; c <= busy_end; c++)
             busy_may[c] = 1'b1;
+      end else if (expect_steps[f] == 0 && frag_flags[f][1:0] == 2'b00) begin
+        busy_end = accepted + frag_pairs[f] + ZERO_STEP_SPAN;
+        if (busy_end > cut)
+          busy_end = cut;
+        for (int g = f + 1; g < frag_count; g++)
+          if (started[g] && frag_flags[g][1:0] == 2'b00) begin
+            if (start_cycle[g] + 1 + SEQUENCER_START < busy_end)
+              busy_end = start_cycle[g] + 1 + SEQUENCER_START;
+            break;
+          end
+        for (longint c = accepted + SEQUENCER_START; c <= busy_end; c++)
+          busy_may[c] = 1'b1;
       end
     end
 
@@ -1379,7 +1446,7 @@ module fal_tb;
   endtask
 
   task automatic setup_case(input string name);
-    load_case(name);
+    load_case(name, 0);
     watchdog_cycles = 150000;
     for (int f = 0; f < frag_count; f++)
       watchdog_cycles += 6 * (frag_pairs[f] + frag_gap[f]);
@@ -1387,6 +1454,7 @@ module fal_tb;
     check_config();
     for (int i = 0; i < 4; i++)
       write_entry(SEED_BASE, spare_zone[i], spare_value[i]);
+    write_entry(SEED_BASE, own_zone, OWN_SEED);
   endtask
 
   task automatic wait_fabric(input int cycles);
@@ -1580,6 +1648,7 @@ module fal_tb;
       received[f] = 0;
       start_cycle[f] = 0;
       first_seen[f] = 0;
+      steady_seen[f] = 0;
       last_seen[f] = 0;
       last_given[f] = 1'b0;
       desc_taken[f] = 1'b0;
@@ -1622,6 +1691,19 @@ module fal_tb;
   task automatic run_case(input string name);
     setup_case(name);
     stream_fragments(0, frag_count);
+    wait_traffic_done();
+    end_checks();
+  endtask
+
+  // another case after the run's own, with no reset between them
+  task automatic run_appended(input string name);
+    int base = frag_count;
+    load_case(name, base);
+    for (int f = base; f < frag_count; f++)
+      watchdog_cycles += 6 * (frag_pairs[f] + frag_gap[f]);
+    apply_config(1'b0);
+    check_config();
+    stream_fragments(base, frag_count);
     wait_traffic_done();
     end_checks();
   endtask
@@ -1767,7 +1849,7 @@ module fal_tb;
     int f;
     int saver = -1;
 
-    load_case("ahb");
+    load_case("ahb", 0);
     watchdog_cycles = 250000;
 
     // power-on values, with writes to unused offsets first
@@ -1860,6 +1942,7 @@ module fal_tb;
     check_read(SEED_BASE + 12'(8 * spare_zone[1] + 4), 32'h5555_6666, "high half read twice");
     write_entry(SEED_BASE, spare_zone[0], spare_value[0]);
     write_entry(SEED_BASE, spare_zone[1], spare_value[1]);
+    write_entry(SEED_BASE, own_zone, OWN_SEED);
 
     // case traffic with saves, AHB beside the sequencer
     apply_config(1'b0);
@@ -1917,7 +2000,7 @@ module fal_tb;
 
     irq_enable_value = 32'h8;
     ahb_write(REG_IRQ_ENABLE, irq_enable_value);
-    f = add_own_fragment(8'h00, 30, 10, make_desc(8'hE3, 2'd0, 1'b0, 0, 0, 0, 4));
+    f = add_own_fragment(8'h00, 30, 10, make_desc(8'hE3, 2'd1, 1'b0, own_zone, 0, 0, 4));
     stream_fragments(f, frag_count);
     wait_traffic_done();
     monitor_finish();
@@ -2243,7 +2326,7 @@ module fal_tb;
     join
 
     // own fragment without save
-    f = add_own_fragment(8'h00, 20, 96, make_desc(8'hB7, 2'd0, 1'b0, 0, 0, 0, 0));
+    f = add_own_fragment(8'h00, 20, 8, make_desc(8'hB7, 2'd1, 1'b0, own_zone, 0, 0, 0));
     fork
       stream_fragments(f, frag_count);
       begin
@@ -2262,6 +2345,7 @@ module fal_tb;
   endtask
 
   initial begin : main
+    string then_name;
     clear_tables();
     if (!$value$plusargs("test=%s", run_name)) begin
       $display("no +test=NAME given");
@@ -2288,8 +2372,12 @@ module fal_tb;
       "reset_fabric": run_reset_fabric();
       "first_cycle":  run_first_cycle();
       "busy_writes":  run_busy_writes();
+      "nco_ends":     run_case("nco_ends");
       default:        miss($sformatf("unknown run %s", run_name));
     endcase
+    // +then=NAME streams case NAME after the run's own traffic, so one run covers both
+    if ($value$plusargs("then=%s", then_name))
+      run_appended(then_name);
     finish_bench();
   end
 
