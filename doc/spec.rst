@@ -213,11 +213,14 @@ The test in fal_addr_gen is conservative in two ways. It compares the window
 pointer W_r of each reader with the base b_r held in stage A. A new step may
 enter stage A only while W_r >= b_r + 10 on both readers, because its own base
 can lie up to 4 coordinates past b_r, and a step held in stage A needs
-W_r >= b_r + 6. Near the end of a closed fragment it stalls one cycle before
-each step whose position lies within 5 samples of E, and once more before the
-drain, so a fragment's last steps come a few cycles later than the rule
-requires. The drain length and the time from ``aln_last`` to the end of busy
-do not change.
+W_r >= b_r + 6. The position test compares the position of the next step,
+taken from the next P of the timing loop, with an end coordinate formed from
+the pairs stored one cycle before. While the fragment is open this end is too
+small, never too large, and once the fragment is closed it is exact, so the
+end of a fragment costs no stall. The cycle in which the test fails on a
+closed fragment makes the first drain advance and marks the step that enters
+or is held in stage A as the last, so the drain follows the last step without
+a gap.
 
 
 4. Descriptor Format

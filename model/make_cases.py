@@ -469,7 +469,10 @@ def case_nco_ends():
     phase = 0x4400
     middle = 157
     case.config += seed(9, phase, model.FR_MAX, 0.0)
-    case.add_samples(smooth_wave(600), smooth_wave(600, 7), 20,
+
+    # Alignment runs about 300 cycles behind the stream after tag 3, so the
+    # long gap lets it finish before four short fragments fill the queue.
+    case.add_samples(smooth_wave(600), smooth_wave(600, 7), 600,
                      model.pack_desc(0x04, start=model.START_SEED, zone=9, coarse=3))
     case.add_samples(smooth_wave(2 * middle, 600), smooth_wave(2 * middle, 607), 24,
                      model.pack_desc(0x05, coarse=3))

@@ -18,11 +18,6 @@ module fal_tb;
   localparam int RESULT_SLOTS = 256;
   localparam int TIMING_STEPS = 9;
 
-  // A step whose position lies within 5 samples of the fragment's end may
-  // wait a cycle. One step moves at least 0.75 samples, so the steady rate
-  // leaves out the last END_STEPS steps of every fragment.
-  localparam int END_STEPS    = 7;
-
   localparam logic [63:0] OWN_SEED = 64'h0;
 
   localparam logic [11:0] REG_STATUS     = 12'h000;
@@ -471,7 +466,6 @@ module fal_tb;
   bit          evaluated    [FRAG_LIMIT];
   int          received     [FRAG_LIMIT];
   longint      first_seen   [FRAG_LIMIT];
-  longint      steady_seen  [FRAG_LIMIT];
   longint      last_seen    [FRAG_LIMIT];
   realtime     start_time   [FRAG_LIMIT];
   realtime     last_time    [FRAG_LIMIT];
@@ -536,9 +530,9 @@ module fal_tb;
     end else if (n != m) begin
       miss($sformatf("fragment %0d (tag %02x) gave %0d of %0d steps%s", f, frag_desc[f][7:0], n, m,
                      choose(by_reset, " before a core reset", "")));
-    end else if (got_last && n > END_STEPS) begin
-      steady_steps += n - END_STEPS;
-      steady_cycles += steady_seen[f] - first_seen[f] + 1;
+    end else if (got_last) begin
+      steady_steps += n;
+      steady_cycles += last_seen[f] - first_seen[f] + 1;
     end
 
     if (!by_reset && n > 0) begin
@@ -623,8 +617,6 @@ module fal_tb;
     received_mem[expect_first[f] + pos] = {aln_first, aln_last, aln_tag, aln_sample1, aln_sample0};
     received[f]++;
     last_seen[f] = core_cycle;
-    if (pos == expect_steps[f] - 1 - END_STEPS)
-      steady_seen[f] = core_cycle;
     if (!frag_flags[f][3])
       compare_step(f, pos, 1'b1, 1'b1);
     if (aln_last) begin
@@ -1648,7 +1640,6 @@ module fal_tb;
       received[f] = 0;
       start_cycle[f] = 0;
       first_seen[f] = 0;
-      steady_seen[f] = 0;
       last_seen[f] = 0;
       last_given[f] = 1'b0;
       desc_taken[f] = 1'b0;
