@@ -287,7 +287,8 @@ A sector interrupted by a servo wedge arrives as two fragments with a gap
 between them. The stitcher stores the second fragment directly after the
 first. The formatter gives the second fragment the running start, so the
 loops continue from the state reached at the end of the first, and the NCO
-keeps its fractional phase. Every fragment is still aligned from its own
+continues from the position it reached, counted from the second fragment's
+first sample (section 5.3). Every fragment is still aligned from its own
 samples, with padding beyond its ends (section 6.5).
 
 5.3 Start state
@@ -1111,7 +1112,10 @@ workload        sustained back-to-back fragments with buffer wrap, prints
 idle            configuration only, then no traffic, for the idle power
 split           split sectors with running start across a servo gap, every
                 continuation starting from idle with the root gates shut
-seeds           seed and restore starts, saves and read-back of saved states
+seeds           seed and restore starts, saves and read-back of saved states,
+                then case nco_ends: FR of -4,096 and +4,096 at the fragment
+                ends, running starts with offsets 1 and 2, and a fragment
+                without steps
 skew_ends       coarse skew at its limits, fine skew driven to both ends,
                 padding at both fragment ends
 overrun         full buffer and full queue, cut and dropped fragments
