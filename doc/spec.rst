@@ -1127,14 +1127,11 @@ reset_core      one-cycle core resets in mid-traffic and during AHB accesses,
                 descriptors presented again
 reset_fabric    one-cycle fabric resets in mid-read, reads after the reset
 first_cycle     a transfer on every port in the first cycle after each reset
-busy_writes     release 1.2: writes to EQ0, EQ1, SLICER and GAINS inside busy
+busy_writes     writes to EQ0, EQ1, SLICER and GAINS inside busy
                 on the split case, outputs bit-exact, refused flag and its
                 interrupt, and writes taken at the first fabric edge after
                 busy falls
 ==============  ===============================================================
-
-The release 1.2 bench is the release 1.1 bench with the patch of the
-engineering change, whose other runs expect STATUS bit 4 and IRQ_ENABLE bit 4.
 
 The same runs check the gate-level netlists with the project's SRAM models.
 
