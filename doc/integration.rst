@@ -12,17 +12,15 @@ Brive-FAL Integration Datasheet, Release 1.2
 100 MHz in shift mode. Each figure below names the run that produced it.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-Release 1.2 is an engineering change of release 1.1: a write to EQ0, EQ1,
-SLICER or GAINS while STATUS.busy is high is refused and sets STATUS.refused
-(Interface, section 7.8). It was made on release 1.1's routed database with
-every cell of that database left in place. The outline, the pins and their
-order, the supply straps and the clock tree are release 1.1's, and the
-abstract is byte for byte release 1.1's. Two scan flops were added, one to
-each of chains 6 and 7 (section 7.1), and 33 cells in all. The figures of
-release 1.2 come from run 19D, whose database passed the whole sign-off and
-its release check; it was built from a copy of release 1.1's build folder,
-and the release run from an empty build folder has yet to repeat them.
-
+Release 1.2 adds four changes to release 1.1 and is laid out from its RTL in
+run 21 (Interface, sections 5 and 7.8, and Specification, sections 5.1 and
+5.3): configuration writes refused while busy, a step count that follows the
+NCO with the running start's offset, ``aln_valid`` low from the first cycle
+of a core reset, and ``scan_en`` timed in shift mode (section 7.2). Run 21 is
+still running, so the figures below are those of run 19D, release 1.2's
+earlier engineering change on release 1.1's database, with the same outline,
+pins and pin order. Each names its run, and run 21's replace them when it
+has signed off.
 
 1. Views
 ========
@@ -30,9 +28,8 @@ and the release run from an empty build folder has yet to repeat them.
 1.1 Files
 ---------
 
-``make handoff`` builds the views into ``build/fal_eco1/handoff`` from the
-final database of the engineering change (``make eco``), which starts from
-release 1.1's final database (``make final``). None of them is committed, because each one is
+``make handoff`` builds the views into ``build/fal/handoff`` from the final
+database (``make final``). None of them is committed, because each one is
 built again from the repository. The files are listed below.
 
 ================  ===============================  ==============================================
@@ -49,17 +46,17 @@ fal_shift_ss.lib  flow/fal/handoff.tcl             scan shift mode timing model 
                   (``VIEW=shift_ss``)
 fal_shift_ff.lib  flow/fal/handoff.tcl             scan shift mode timing model at FF
                   (``VIEW=shift_ff``)
-fal.v             flow/fal/eco_finish.tcl          final netlist with the clock tree and the
+fal.v             flow/fal/finish.tcl              final netlist with the clock tree and the
                                                    stitched scan chains, fillers and taps left out
-fal.spef          flow/fal/eco_finish.tcl          parasitics extracted from the final layout
-fal.gds           flow/fal/eco_finish.tcl          layout with fillers, the six SRAMs as empty
+fal.spef          flow/fal/finish.tcl              parasitics extracted from the final layout
+fal.gds           flow/fal/finish.tcl              layout with fillers, the six SRAMs as empty
                                                    cells
 fal.func.sdc      flow/fal/handoff_sdc.tcl         functional mode constraints
                   (``MODE=func``)
 fal.shift.sdc     flow/fal/handoff_sdc.tcl         scan shift mode constraints
                   (``MODE=shift``)
-fal.chains.txt    flow/fal/eco.tcl (from           scan chains: for each chain its clock, length
-                  flow/fal/scan.tcl's list)        and ports, then its flops from ``scan_in`` on
+fal.chains.txt    flow/fal/scan.tcl                scan chains: for each chain its clock, length
+                                                   and ports, then its flops from ``scan_in`` on
 ================  ===============================  ==============================================
 
 A top that uses the netlist and parasitics also needs the kit's views of the
