@@ -143,7 +143,7 @@ module fal #(
 
   // Loops
   logic [31:0]        loop_p;
-  logic [15:0]        whole_inside;
+  logic [15:0]        end_coord;
   logic               next_inside;
   logic [13:0]        loop_fr;
   logic [18:0]        loop_f;
@@ -449,7 +449,7 @@ module fal #(
     .done         (align_done),
     .busy         (align_busy),
     .carry        (carry),
-    .whole_inside (whole_inside)
+    .end_coord    (end_coord)
   );
 
   fal_timing_loop u_timing (
@@ -472,7 +472,7 @@ module fal #(
     .load_phase (load_phase),
     .load_fr    (load_fr),
     .P          (loop_p),
-    .whole_inside (whole_inside),
+    .end_coord  (end_coord),
     .next_inside (next_inside),
     .FR         (loop_fr)
   );

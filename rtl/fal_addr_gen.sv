@@ -44,7 +44,7 @@ module fal_addr_gen #(
   output logic               done,
   output logic               busy,
   output logic signed [5:0]  carry,
-  output logic [15:0]        whole_inside
+  output logic [15:0]        end_coord
 );
 
   localparam bit                POW2    = (DEPTH & (DEPTH - 1)) == 0;
@@ -193,19 +193,11 @@ module fal_addr_gen #(
     end_q    <= end_next;
   end
 
-  // Position test of the next step, P as it stands after this edge
-  // The timing loop forms floor(P) after the edge as P[31:18] * 4 plus a
-  // value w of -1 to 7 from the top bits of its sum, so each w is tested here
-  // from registers and the loop selects one with its late sum.
-  logic signed [15:0] room;
-  logic               step_inside;
+  // Position test of the next step, P as it stands after this edge,
+  // formed in the timing loop against end_q
+  logic step_inside;
 
-  assign room = end_q - $signed({P[31:18], 2'b00});
-
-  for (genvar whole = 0; whole < 16; whole++) begin : g_inside
-    assign whole_inside[whole] = 16'(signed'(4'(whole))) < room;
-  end
-
+  assign end_coord   = end_q;
   assign step_inside = next_inside;
 
   // Next decision
