@@ -143,8 +143,7 @@ module fal #(
 
   // Loops
   logic [31:0]        loop_p;
-  logic [15:0]        end_coord;
-  logic               next_inside;
+  logic [16:0]        prop_step;
   logic [13:0]        loop_fr;
   logic [18:0]        loop_f;
   logic [11:0]        loop_is;
@@ -425,7 +424,8 @@ module fal #(
     .full0        (full0),
     .full1        (full1),
     .P            (loop_p),
-    .next_inside  (next_inside),
+    .prop_step    (prop_step),
+    .load         (load),
     .FR           (loop_fr),
     .F            (loop_f),
     .adv          (adv),
@@ -448,8 +448,7 @@ module fal #(
     .aln_last     (aln_last),
     .done         (align_done),
     .busy         (align_busy),
-    .carry        (carry),
-    .end_coord    (end_coord)
+    .carry        (carry)
   );
 
   fal_timing_loop u_timing (
@@ -472,8 +471,7 @@ module fal #(
     .load_phase (load_phase),
     .load_fr    (load_fr),
     .P          (loop_p),
-    .end_coord  (end_coord),
-    .next_inside (next_inside),
+    .prop_step  (prop_step),
     .FR         (loop_fr)
   );
 

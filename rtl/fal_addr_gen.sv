@@ -20,7 +20,8 @@ module fal_addr_gen #(
   input  logic               full0,
   input  logic               full1,
   input  logic [31:0]        P,
-  input  logic               next_inside,
+  input  logic signed [16:0] prop_step,
+  input  logic               load,
   input  logic [13:0]        FR,
   input  logic [18:0]        F,
   output logic               adv,
@@ -43,8 +44,7 @@ module fal_addr_gen #(
   output logic               aln_last,
   output logic               done,
   output logic               busy,
-  output logic signed [5:0]  carry,
-  output logic [15:0]        end_coord
+  output logic signed [5:0]  carry
 );
 
   localparam bit                POW2    = (DEPTH & (DEPTH - 1)) == 0;
@@ -183,22 +183,86 @@ module fal_addr_gen #(
 
   // End of the stored samples in reader 0 coordinates
   // The limit counts the pairs stored so far, so it is exact once the
-  // fragment is closed and too small, never too large, before.
+  // fragment is closed and too small, never too large, before. The position
+  // test reads it one cycle later than end_q, with the closed flag of the
+  // same cycle.
   logic signed [15:0] end_next;
+  logic signed [15:0] end_lag_q;
+  logic signed [15:0] end_step_q;
+  logic               closed_lag_q;
 
   assign end_next = $signed({1'b0, stored_pairs, 1'b0}) - 16'(offset);
 
   always_ff @(posedge clk) begin
-    closed_q <= closed;
-    end_q    <= end_next;
+    closed_q     <= closed;
+    closed_lag_q <= closed_q;
+    end_q        <= end_next;
+    end_lag_q    <= end_q;
+    end_step_q   <= end_next - end_q;
   end
 
-  // Position test of the next step, P as it stands after this edge,
-  // formed in the timing loop against end_q
-  logic step_inside;
+  // Position test of the next step, P as it stands after this edge
+  // distance_q holds end_lag_q - floor(P). An edge moves floor(P) by the
+  // carry out of P[15:0] plus its increment (none, correction, or step and
+  // correction), which takes a short sum, so the test compares each carry
+  // with the distance and the advance and step flags only select a result.
+  logic signed [16:0] distance_q;
+  logic signed [16:0] prop_wide;
+  logic        [17:0] stride;
+  logic signed [19:0] sum_prop;
+  logic signed [19:0] sum_both;
+  logic signed [3:0]  carry_prop;
+  logic signed [3:0]  carry_both;
+  logic signed [3:0]  carry_applied;
+  logic               inside_hold;
+  logic               inside_prop;
+  logic               inside_both;
+  logic               step_inside;
 
-  assign end_coord   = end_q;
-  assign step_inside = next_inside;
+  assign prop_wide  = prop_step;
+  assign stride     = {~FR[13], FR[13], FR[13], FR, 1'b0};
+  assign sum_prop   = $signed({4'd0, P[15:0]}) + 20'(prop_wide);
+  assign sum_both   = $signed({4'd0, P[15:0]}) + $signed({2'b00, stride}) + 20'(prop_wide);
+  assign carry_prop = sum_prop[19:16];
+  assign carry_both = sum_both[19:16];
+
+  assign inside_hold = 17'sd0 < distance_q;
+  assign inside_prop = 17'(carry_prop) < distance_q;
+  assign inside_both = 17'(carry_both) < distance_q;
+  assign step_inside = !adv_q  ? inside_hold
+                     : issue_q ? inside_both
+                     :           inside_prop;
+
+  assign carry_applied = !adv_q ? 4'sd0 : issue_q ? carry_both : carry_prop;
+
+  // The carry arrives late, so it takes only the low three bits, and the
+  // bits above choose among their three sums formed ahead
+  logic signed [16:0] distance_base;
+  logic signed [4:0]  distance_low;
+  logic signed [1:0]  distance_borrow;
+  logic        [13:0] distance_high;
+  logic        [13:0] distance_up;
+  logic        [13:0] distance_down;
+  logic signed [16:0] distance_next;
+
+  assign distance_base   = distance_q + 17'(end_step_q);
+  assign distance_low    = $signed({2'b00, distance_base[2:0]}) - 5'(carry_applied);
+  assign distance_borrow = distance_low[4:3];
+  assign distance_high   = distance_base[16:3];
+  assign distance_up     = distance_high + 14'd1;
+  assign distance_down   = distance_high - 14'd1;
+  assign distance_next   = (distance_borrow == 2'sd1)  ? {distance_up, distance_low[2:0]}
+                         : (distance_borrow == -2'sd1) ? {distance_down, distance_low[2:0]}
+                         : {distance_high, distance_low[2:0]};
+
+  // P restarts at the load or reset with no whole samples
+  always_ff @(posedge clk) begin
+    if (core_reset || load) begin
+      distance_q <= 17'(end_q);
+    end else begin
+      distance_q <= distance_next;
+    end
+  end
 
   // Next decision
   logic first_ready;
@@ -209,7 +273,7 @@ module fal_addr_gen #(
 
   assign first_ready = !fresh_q || (full0 && full1);
   assign issue_next  = busy_q && !draining_q && step_inside && first_ready && window_ok;
-  assign end_now     = busy_q && !draining_q && closed_q && !step_inside && window_ok;
+  assign end_now     = busy_q && !draining_q && closed_lag_q && !step_inside && window_ok;
   assign drain_next  = draining_q && (drain_left_q != 4'd0) && window_ok;
   assign drain_end   = draining_q && adv_q && (drain_left_q == 4'd0);
 

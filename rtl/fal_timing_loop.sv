@@ -22,8 +22,7 @@ module fal_timing_loop (
   input  logic [15:0] load_phase,
   input  logic [13:0] load_fr,
   output logic [31:0] P,
-  input  logic [15:0] end_coord,
-  output logic        next_inside,
+  output logic [16:0] prop_step,
   output logic [13:0] FR
 );
 
@@ -347,36 +346,7 @@ module fal_timing_loop (
   // The step flag arrives late, so both sums are formed and it selects last
   assign p_next = issue ? p_next_step : p_next_hold;
 
-  // Position test of the next step
-  // floor(P) after this edge lies below the end coordinate E exactly when
-  // this edge's increment lies below E * 65536 - P. That room comes from
-  // registers, so each increment is compared with it ahead and the late
-  // step and valid flags only select a result.
-  logic signed [32:0] room_full;
-  logic signed [20:0] room;
-  logic signed [20:0] stride_wide;
-  logic signed [20:0] prop_wide;
-
-  assign room_full   = $signed({end_coord[15], end_coord, 16'd0}) - $signed({P[31], P});
-  assign room        = (room_full > 33'sd1048575) ? 21'sd1048575
-                     : (room_full < -33'sd1048576) ? -21'sd1048576
-                     : 21'(room_full);
-  assign stride_wide = $signed({3'b000, stride});
-  assign prop_wide   = 21'(prop_p8);
-
-  logic inside_hold;
-  logic inside_prop;
-  logic inside_step;
-  logic inside_both;
-
-  assign inside_hold = room > 21'sd0;
-  assign inside_prop = prop_wide < room;
-  assign inside_step = stride_wide < room;
-  assign inside_both = stride_wide + prop_wide < room;
-
-  assign next_inside = !adv  ? inside_hold
-                     : issue ? (v_p8 ? inside_both : inside_step)
-                     :         (v_p8 ? inside_prop : inside_hold);
+  assign prop_step = prop;
 
   assign fr_sum = {{2{FR[13]}}, FR} + {integral[14], integral};
 
