@@ -144,6 +144,7 @@ module fal #(
   // Loops
   logic [31:0]        loop_p;
   logic [16:0]        prop_step;
+  logic               prop_valid;
   logic [13:0]        loop_fr;
   logic [18:0]        loop_f;
   logic [11:0]        loop_is;
@@ -425,6 +426,7 @@ module fal #(
     .full1        (full1),
     .P            (loop_p),
     .prop_step    (prop_step),
+    .prop_valid   (prop_valid),
     .load         (load),
     .FR           (loop_fr),
     .F            (loop_f),
@@ -472,6 +474,7 @@ module fal #(
     .load_fr    (load_fr),
     .P          (loop_p),
     .prop_step  (prop_step),
+    .prop_valid (prop_valid),
     .FR         (loop_fr)
   );
 

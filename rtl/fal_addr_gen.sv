@@ -21,6 +21,7 @@ module fal_addr_gen #(
   input  logic               full1,
   input  logic [31:0]        P,
   input  logic signed [16:0] prop_step,
+  input  logic               prop_valid,
   input  logic               load,
   input  logic [13:0]        FR,
   input  logic [18:0]        F,
@@ -203,57 +204,59 @@ module fal_addr_gen #(
 
   // Position test of the next step, P as it stands after this edge
   // distance_q holds end_lag_q - floor(P). An edge moves floor(P) by the
-  // carry out of P[15:0] plus its increment (none, correction, or step and
-  // correction), which takes a short sum, so the test compares each carry
-  // with the distance and the advance and step flags only select a result.
+  // carry out of P[15:0] plus its increment (none, correction, step, or step
+  // and correction), -1 to 5. The test and the next distance are formed for
+  // every carry from registers, so each late carry only picks one, and the
+  // advance, step and valid flags pick among the carries.
   logic signed [16:0] distance_q;
   logic signed [16:0] prop_wide;
   logic        [17:0] stride;
   logic signed [19:0] sum_prop;
+  logic signed [19:0] sum_step;
   logic signed [19:0] sum_both;
   logic signed [3:0]  carry_prop;
+  logic signed [3:0]  carry_step;
   logic signed [3:0]  carry_both;
-  logic signed [3:0]  carry_applied;
-  logic               inside_hold;
-  logic               inside_prop;
-  logic               inside_both;
-  logic               step_inside;
 
   assign prop_wide  = prop_step;
   assign stride     = {~FR[13], FR[13], FR[13], FR, 1'b0};
   assign sum_prop   = $signed({4'd0, P[15:0]}) + 20'(prop_wide);
+  assign sum_step   = $signed({4'd0, P[15:0]}) + $signed({2'b00, stride});
   assign sum_both   = $signed({4'd0, P[15:0]}) + $signed({2'b00, stride}) + 20'(prop_wide);
   assign carry_prop = sum_prop[19:16];
+  assign carry_step = sum_step[19:16];
   assign carry_both = sum_both[19:16];
 
-  assign inside_hold = 17'sd0 < distance_q;
-  assign inside_prop = 17'(carry_prop) < distance_q;
-  assign inside_both = 17'(carry_both) < distance_q;
-  assign step_inside = !adv_q  ? inside_hold
-                     : issue_q ? inside_both
-                     :           inside_prop;
-
-  assign carry_applied = !adv_q ? 4'sd0 : issue_q ? carry_both : carry_prop;
-
-  // The carry arrives late, so it takes only the low three bits, and the
-  // bits above choose among their three sums formed ahead
+  // Entry k stands for a carry of k - 1
   logic signed [16:0] distance_base;
-  logic signed [4:0]  distance_low;
-  logic signed [1:0]  distance_borrow;
-  logic        [13:0] distance_high;
-  logic        [13:0] distance_up;
-  logic        [13:0] distance_down;
+  logic        [6:0]  ahead;
+  logic signed [16:0] moved [7];
+
+  assign distance_base = distance_q + 17'(end_step_q);
+
+  for (genvar k = 0; k < 7; k++) begin : g_carry
+    assign ahead[k] = distance_q > 17'(k - 1);
+    assign moved[k] = distance_base - 17'(k - 1);
+  end
+
+  function automatic logic ahead_at(input logic [6:0] values, input logic signed [3:0] whole);
+    return (whole >= -4'sd1 && whole <= 4'sd5) ? values[3'(whole + 4'sd1)] : 1'b0;
+  endfunction
+
+  function automatic logic signed [16:0] moved_at(input logic signed [16:0] values [7],
+                                                  input logic signed [3:0] whole);
+    return (whole >= -4'sd1 && whole <= 4'sd5) ? values[3'(whole + 4'sd1)] : values[1];
+  endfunction
+
+  logic               step_inside;
   logic signed [16:0] distance_next;
 
-  assign distance_base   = distance_q + 17'(end_step_q);
-  assign distance_low    = $signed({2'b00, distance_base[2:0]}) - 5'(carry_applied);
-  assign distance_borrow = distance_low[4:3];
-  assign distance_high   = distance_base[16:3];
-  assign distance_up     = distance_high + 14'd1;
-  assign distance_down   = distance_high - 14'd1;
-  assign distance_next   = (distance_borrow == 2'sd1)  ? {distance_up, distance_low[2:0]}
-                         : (distance_borrow == -2'sd1) ? {distance_down, distance_low[2:0]}
-                         : {distance_high, distance_low[2:0]};
+  assign step_inside   = !adv_q  ? ahead[1]
+                       : issue_q ? (prop_valid ? ahead_at(ahead, carry_both) : ahead_at(ahead, carry_step))
+                       :           (prop_valid ? ahead_at(ahead, carry_prop) : ahead[1]);
+  assign distance_next = !adv_q  ? moved[1]
+                       : issue_q ? (prop_valid ? moved_at(moved, carry_both) : moved_at(moved, carry_step))
+                       :           (prop_valid ? moved_at(moved, carry_prop) : moved[1]);
 
   // P restarts at the load or reset with no whole samples
   always_ff @(posedge clk) begin

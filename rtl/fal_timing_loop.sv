@@ -23,6 +23,7 @@ module fal_timing_loop (
   input  logic [13:0] load_fr,
   output logic [31:0] P,
   output logic [16:0] prop_step,
+  output logic        prop_valid,
   output logic [13:0] FR
 );
 
@@ -346,7 +347,8 @@ module fal_timing_loop (
   // The step flag arrives late, so both sums are formed and it selects last
   assign p_next = issue ? p_next_step : p_next_hold;
 
-  assign prop_step = prop;
+  assign prop_step  = prop_p8;
+  assign prop_valid = v_p8;
 
   assign fr_sum = {{2{FR[13]}}, FR} + {integral[14], integral};
 
