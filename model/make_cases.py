@@ -447,7 +447,7 @@ def end_offsets(case):
 # Tags 1 and 2 differ only in their last 200 pairs, which only the steps past
 # L/2 reach at FR = -4,096, and tag 3 ends before L/2 steps at FR = +4,096.
 # The fragments after it carry the offset through running starts at
-# FR = +8,191, and the one with tag 6 gives no step.
+# FR = +8,191, and those with tags 6 and 9 give no step.
 def case_nco_ends():
     case = Case("nco_ends")
     case.config = registers(slicer=NCO_SLICER, gains=NCO_GAINS)
@@ -479,9 +479,17 @@ def case_nco_ends():
     case.add_samples(smooth_wave(2, 900), smooth_wave(2, 907), 24, model.pack_desc(0x06, coarse=3))
     case.add_samples(smooth_wave(240, 1000), smooth_wave(240, 1007), 24, model.pack_desc(0x07, coarse=3))
 
+    # Tag 9 gives no step and stands alone. Tag 8 leaves it offset 2, its
+    # alignment ends well inside the 300 idle cycles before it, and tag 10
+    # starts 400 cycles after it, later than the 256 cycles past its pairs
+    # for which the bench leaves the align gate free.
+    case.add_samples(smooth_wave(48, 1300), smooth_wave(48, 1307), 24, model.pack_desc(0x08, coarse=3))
+    case.add_samples(smooth_wave(2, 1400), smooth_wave(2, 1407), 300, model.pack_desc(0x09, coarse=3))
+    case.add_samples(smooth_wave(80, 1500), smooth_wave(80, 1507), 400, model.pack_desc(0x0A, coarse=3))
+
     found = end_offsets(case)
-    assert [offset for offset, _ in found[3:]] == [0, 1, 2, 0], "start offsets %s" % found
-    assert found[5][1] == 0 and all(steps > 0 for _, steps in found[:5] + found[6:])
+    assert [offset for offset, _ in found[3:]] == [0, 1, 2, 0, 0, 2, 0], "start offsets %s" % found
+    assert [index for index, (_, steps) in enumerate(found) if steps == 0] == [5, 8]
     return case
 
 

@@ -206,7 +206,7 @@ def test_nco_ends_case():
 
     for (length, outputs, _), phase, fr in ((runs[0], 0, -4096), (runs[2], 0, 4096)):
         assert len(outputs) == quiet_steps(phase, fr, length)
-    assert [len(outputs) for _, outputs, _ in runs[3:]] == [267, 140, 0, 107]
+    assert [len(outputs) for _, outputs, _ in runs[3:]] == [267, 140, 0, 107, 22, 0, 36]
 
 
 def test_split_sector_positions():

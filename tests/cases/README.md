@@ -115,7 +115,7 @@ loop makes no correction there and the NCO steps at the seeded FR.
 | reset_fabric | 5 | 2,420 | traffic with restore and save for fabric resets at any time, and one core reset |
 | first_cycle | 7 | 2,886 | fragments of 2 to 64 pairs separated by 300 to 500 idle cycles |
 | reset_start | 2 | 184 | a fragment of 24 pairs from the reset state, then one of 40 pairs that runs on from it |
-| nco_ends | 7 | 13,330 | three fragments of 4,000 pairs at FR = -4,096, -4,096 and +4,096 (4,267, 4,267 and 3,765 steps), the second changed in its last 200 pairs only, then running starts at FR = +8,191 with start offsets 1 and 2 and a fragment of one pair that gives no step |
+| nco_ends | 10 | 14,119 | three fragments of 4,000 pairs at FR = -4,096, -4,096 and +4,096 (4,267, 4,267 and 3,765 steps), the second changed in its last 200 pairs only, then running starts at FR = +8,191 with start offsets 1 and 2 and a fragment of one pair that gives no step, and a second such fragment alone between 300 and 400 idle cycles |
 
 In the ahb case, state slots 1 and 2 and seed zone 1 are in use. The testbench may read any
 entry at any time, and may write any entry except these. Reads of slots 1 and 2 return either the
