@@ -361,12 +361,6 @@ module fal_tb;
     if (step != expect_count + 1)
       miss("expect.hex steps are not in fragment order");
 
-    // An accepted fragment can give no step, which looks like a drop when the
-    // fragment may also be cut, so such a case cannot be checked here.
-    for (int f = base; f < frag_count; f++)
-      if (expect_steps[f] == 0 && frag_flags[f][1:0] == 2'b00 && frag_flags[f][3])
-        miss($sformatf("fragment %0d of %s may be cut and gives no step", f - base, name));
-
     // entries the case uses, and spares for the testbench's own accesses
     if (base == 0)
       for (int i = 0; i < 128; i++) begin
@@ -476,6 +470,7 @@ module fal_tb;
 
   int          aligned_since_reset = 0;
   int          dropped_since_reset = 0;
+  int          either_since_reset = 0;
   logic [4:0]  status_must = '0;
   logic [4:0]  status_may = '0;
   longint      steady_steps = 0;
@@ -547,7 +542,13 @@ module fal_tb;
     if (evaluated[g] || !started[g])
       return;
     evaluated[g] = 1'b1;
-    if (expect_steps[g] == 0 && frag_flags[g][1:0] == 2'b00) begin
+
+    // Without steps, an overrun drop looks like an accepted fragment
+    if (expect_steps[g] == 0 && frag_flags[g][1:0] == 2'b00 && frag_flags[g][3]) begin
+      either_since_reset++;
+      if (frag_pairs[g] > max_pairs(frag_desc[g]))
+        status_may[FRAMING] = 1'b1;
+    end else if (expect_steps[g] == 0 && frag_flags[g][1:0] == 2'b00) begin
       aligned_since_reset++;
       if (frag_pairs[g] > max_pairs(frag_desc[g]))
         status_must[FRAMING] = 1'b1;
@@ -643,6 +644,20 @@ module fal_tb;
     status_may = '0;
     aligned_since_reset = 0;
     dropped_since_reset = 0;
+    either_since_reset = 0;
+  endfunction
+
+  // COUNT against the fragments since the last core reset
+  function automatic bit count_matches(input logic [31:0] count);
+    int aligned = int'(count[15:0]);
+    int dropped = int'(count[31:16]);
+    return aligned >= aligned_since_reset && dropped >= dropped_since_reset &&
+           aligned + dropped == aligned_since_reset + dropped_since_reset + either_since_reset;
+  endfunction
+
+  function automatic string count_wanted();
+    return $sformatf("aligned %0d dropped %0d%s", aligned_since_reset, dropped_since_reset,
+                     choose(either_since_reset > 0, $sformatf(" and %0d more in either field", either_since_reset), ""));
   endfunction
 
   function automatic void monitor_finish();
@@ -765,7 +780,8 @@ module fal_tb;
   // free until that reset; the readers are then held to gate_align as seen.
   // An accepted fragment without steps has no last step to time its end by,
   // so it leaves gate_align free until the next fragment is accepted, for at
-  // most ZERO_STEP_SPAN cycles beyond its own pairs.
+  // most ZERO_STEP_SPAN cycles beyond its own pairs. The same holds when it
+  // may have been cut, since it may then also have been dropped.
   function automatic void check_root_gates();
     int      cycles = gate_record.size();
     bit      reset_at [] = new[cycles + 2];
@@ -821,14 +837,6 @@ module fal_tb;
           busy_end = cut;
         for (longint c = accepted + SEQUENCER_START; c <= busy_end; c++)
           busy_must[c] = 1'b1;
-      end else if (frag_flags[f][3] && cut < cycles) begin
-        busy_end = cut;
-        for (int g = f + 1; g < frag_count; g++)
-          if (started[g] && received[g] > 0 && first_seen[g] < busy_end)
-            busy_end = first_seen[g];
-        if (busy_end == cut)
-          for (longint c = accepted + SEQUENCER_START; c <= busy_end; c++)
-            busy_may[c] = 1'b1;
       end else if (expect_steps[f] == 0 && frag_flags[f][1:0] == 2'b00) begin
         busy_end = accepted + frag_pairs[f] + ZERO_STEP_SPAN;
         if (busy_end > cut)
@@ -841,6 +849,14 @@ module fal_tb;
           end
         for (longint c = accepted + SEQUENCER_START; c <= busy_end; c++)
           busy_may[c] = 1'b1;
+      end else if (frag_flags[f][3] && cut < cycles) begin
+        busy_end = cut;
+        for (int g = f + 1; g < frag_count; g++)
+          if (started[g] && received[g] > 0 && first_seen[g] < busy_end)
+            busy_end = first_seen[g];
+        if (busy_end == cut)
+          for (longint c = accepted + SEQUENCER_START; c <= busy_end; c++)
+            busy_may[c] = 1'b1;
       end
     end
 
@@ -1487,8 +1503,8 @@ module fal_tb;
     monitor_finish();
     check_status_bits("after traffic", 1'b1);
     ahb_read(REG_COUNT, count);
-    if (count[15:0] != 16'(aligned_since_reset) || count[31:16] != 16'(dropped_since_reset))
-      miss($sformatf("COUNT %08x, want aligned %0d dropped %0d", count, aligned_since_reset, dropped_since_reset));
+    if (!count_matches(count))
+      miss($sformatf("COUNT %08x, want %s", count, count_wanted()));
     check_irq("after traffic");
   endtask
 
@@ -1715,6 +1731,7 @@ module fal_tb;
   endtask
 
   task automatic run_idle();
+    logic [31:0] count;
     servo_noise = 1'b0;
     setup_case("idle");
     stream_fragments(0, frag_count);
@@ -1728,7 +1745,9 @@ module fal_tb;
     if (irq_seen)
       miss("ahb_irq rose while idle");
     check_status_bits("after idle", 1'b1);
-    check_read(REG_COUNT, {16'(dropped_since_reset), 16'(aligned_since_reset)}, "COUNT after idle");
+    ahb_read(REG_COUNT, count);
+    if (!count_matches(count))
+      miss($sformatf("COUNT after idle %08x, want %s", count, count_wanted()));
   endtask
 
   task automatic run_overrun();
@@ -2084,14 +2103,26 @@ module fal_tb;
     return last_time[f] - core_high + real'(busy_tail(f)) * core_period;
   endfunction
 
+  // latest end of busy behind a fragment without steps
+  function automatic realtime zero_step_fall(input int f);
+    return start_time[f] - core_high + real'(BUSY_RISE + frag_pairs[f] + ZERO_STEP_SPAN + busy_tail(f)) * core_period;
+  endfunction
+
   // The core executes a transfer between the edge that takes it and the edge
   // that ends it. A transfer within the busy cycles of one fragment gives 1,
-  // one clear of every fragment's gives 0, and any other gives -1.
+  // one clear of every fragment's gives 0, and any other gives -1. A fragment
+  // without steps has no last step to time its fall by, so it only keeps a
+  // transfer from counting as clear.
   function automatic int busy_relation(input realtime taken, input realtime ended);
     bit clear = 1'b1;
     for (int f = 0; f < frag_count; f++) begin
-      if (!started[f] || expect_steps[f] == 0)
+      if (!started[f] || (expect_steps[f] == 0 && frag_flags[f][1:0] != 2'b00))
         continue;
+      if (expect_steps[f] == 0) begin
+        if (busy_rise(f) < ended && taken < zero_step_fall(f))
+          clear = 1'b0;
+        continue;
+      end
       if (busy_rise(f) <= taken && (last_given[f] ? busy_fall(f) >= ended : !evaluated[f]))
         return 1;
       if (busy_rise(f) < ended && !(last_given[f] && busy_fall(f) <= taken))

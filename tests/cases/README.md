@@ -84,11 +84,12 @@ fragment is its step count, which follows the NCO and is not the number of pairs
 fragments have no lines, and neither has an accepted fragment whose first step already lies at
 or past its end.
 
-A fragment with flag bit 3 may deliver fewer steps than listed, or none. When it is cut by a core
-reset, every step received matches. When it is cut by an overrun, the fragment closes early and
-its last samples are read as padding, so the last 4 steps received and their `aln_last` are not
-compared. The overrun case keeps the coarse skew at 0 and the fine skew under 2 samples, which
-bounds the affected steps to these 4.
+A fragment with flag bit 3 may deliver fewer steps than listed, or none. When it lists no step, an
+accepted fragment and one dropped by an overrun look the same at the aligned port, so it may count
+in either field of COUNT. When it is cut by a core reset, every step received matches. When it is
+cut by an overrun, the fragment closes early and its last samples are read as padding, so the last
+4 steps received and their `aln_last` are not compared. The overrun case keeps the coarse skew at
+0 and the fine skew under 2 samples, which bounds the affected steps to these 4.
 
 ## 5. Cases
 
