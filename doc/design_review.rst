@@ -349,38 +349,42 @@ reported the findings below. The RTL matched the model in every case.
 +-------+------------------------------------------+------------------------------------------+------------------------------+
 | ID    | Finding                                  | Fix, or reason for none                  | Covered by                   |
 +=======+==========================================+==========================================+==============================+
-| N1    | The first version of the position test   | The timing loop gives the address        | Bench run workload, 2.0      |
-|       | was conservative by four samples after   | generator the next P, so the test is     | samples per cycle and        |
-|       | an advance, so each fragment end cost    | exact in every cycle. The end decision   | reader. Every bench run bit- |
-|       | three stall cycles with the readers'     | makes the first drain advance and marks  | exact with the model.        |
-|       | windows full, and the workload run gave  | the last step, so the drain follows it   |                              |
-|       | 1.997 aligned samples per cycle and      | without a gap (Specification, section    |                              |
-|       | reader against 2.0.                      | 3.5).                                    |                              |
+| N1    | The first version of the position test   | The address generator keeps the distance | Bench run workload, 2.0      |
+|       | was conservative by four samples after   | from the end to floor(P) in a register   | samples per cycle and        |
+|       | an advance, so each fragment end cost    | and forms the test for every carry of    | reader. Every bench run bit- |
+|       | three stall cycles with the readers'     | the NCO sum ahead, so the test is exact  | exact with the model.        |
+|       | windows full, and the workload run gave  | in every cycle. The end decision makes   |                              |
+|       | 1.997 aligned samples per cycle and      | the first drain advance and marks the    |                              |
+|       | reader against 2.0.                      | last step, so the drain follows it       |                              |
+|       |                                          | without a gap (Specification, section    |                              |
+|       |                                          | 3.5).                                    |                              |
 +-------+------------------------------------------+------------------------------------------+------------------------------+
-| N2    | With KP = 0 and FR at -8,192 or +8,191   | None in the design. The running start    | Model self-test of the       |
-|       | the nine drain corrections move P by up  | continues from the position that the     | offset range and the         |
-|       | to nine samples. A running start then    | loop reached after its last correction,  | reviewer's cases kp0_ends at |
-|       | gives N = -9 or +12, so the next part    | which the nine corrections of the drain  | both limits, RTL equal to    |
-|       | starts nine samples behind the last step | move as they would move the next steps.  | the model.                   |
-|       | (its first steps read padding) or eleven | With the loop in lock they are small,    |                              |
+| N2    | With KP = 0 and FR at -8,192 or +8,191   | None in the design. The running start    | Model self-test              |
+|       | the nine drain corrections move P by up  | continues from the position that the     | test_offset_range. The       |
+|       | to nine samples. A running start then    | loop reached after its last correction,  | reviewer's runs at both      |
+|       | gives N = -9 or +12, so the next part    | which the nine corrections of the drain  | limits, RTL equal to the     |
+|       | starts nine samples behind the last step | move as they would move the next steps.  | model, are not kept in the   |
+|       | (its first steps read padding) or eleven | With the loop in lock they are small,    | tree.                        |
 |       | samples past it.                         | and the bench cases carry 0 to 2.        |                              |
 |       |                                          | Specification, section 5.3 states the    |                              |
 |       |                                          | range, and the README lists it as a      |                              |
 |       |                                          | weakness.                                |                              |
 +-------+------------------------------------------+------------------------------------------+------------------------------+
 | N3    | The case nco_ends queued a fragment      | The case leaves room between its         | Bench run seeds with         |
-|       | behind four others, so the RTL dropped   | fragments, and the bench fails on a      | nco_ends.                    |
-|       | it as an overrun and the bench waited    | fragment that the model expects and the  |                              |
-|       | for it until its watchdog ended the run. | RTL drops.                               |                              |
+|       | behind four others, so the RTL dropped   | fragments.                               | nco_ends.                    |
+|       | it as an overrun and the bench waited    |                                          |                              |
+|       | for it until its watchdog ended the run. |                                          |                              |
 +-------+------------------------------------------+------------------------------------------+------------------------------+
-| N4    | The bench still gave its own fragments   | The bench takes every step count from    | Bench runs busy_writes and   |
-|       | one step per pair, counted a fragment    | the model, counts a fragment without     | seeds with nco_ends, which   |
-|       | without steps as dropped, and took such  | steps as aligned (Interface, section     | holds a fragment without     |
-|       | a fragment for idle in its model of the  | 7.7) and as busy in its gate model.      | steps.                       |
-|       | root gates.                              |                                          |                              |
+| N4    | The bench still gave its own fragments   | The bench takes every step count from    | Bench runs busy_writes, ahb  |
+|       | one step per pair, counted a fragment    | the model, counts a fragment without     | and seeds with nco_ends.     |
+|       | without steps as dropped, and took such  | steps as aligned (Interface, section     | Each of these checks failed  |
+|       | a fragment for idle in its model of the  | 7.7), or in either field of COUNT where  | once on a mutated copy       |
+|       | root gates.                              | it may be cut, and as busy in its gate   | (runs/21, section 2), and    |
+|       |                                          | model. Case nco_ends holds a fragment    | the gate mutation is kept in |
+|       |                                          | without steps between idle periods.      | tests/cases/root_gates.      |
 +-------+------------------------------------------+------------------------------------------+------------------------------+
-| N5    | The documents kept the old rule in       | Specification, sections 3.5, 5.1, 5.3,   | Reading of the documents.    |
-|       | places (n = L/2, the issue rule,         | 5.4, 6.3, 6.5, 6.6, 8.4 and 11.2 and     |                              |
+| N5    | The documents kept the old rule in       | Specification, sections 3.5, 5.1 to 5.4, | Reading of the documents.    |
+|       | places (n = L/2, the issue rule,         | 6.3, 6.5, 6.6, 8.4 and 11.2 and          |                              |
 |       | coordinate m holding sample m, the       | Interface, sections 3.3 and 5 state the  |                              |
 |       | running start keeping only the           | new rule. A restore starts within the    |                              |
 |       | fraction), said that a cut fragment      | fragment's first sample, because N is    |                              |

@@ -213,9 +213,10 @@ The test in fal_addr_gen is conservative in two ways. It compares the window
 pointer W_r of each reader with the base b_r held in stage A. A new step may
 enter stage A only while W_r >= b_r + 10 on both readers, because its own base
 can lie up to 4 coordinates past b_r, and a step held in stage A needs
-W_r >= b_r + 6. The position test compares the position of the next step,
-taken from the next P of the timing loop, with an end coordinate formed from
-the pairs stored one cycle before. While the fragment is open this end is too
+W_r >= b_r + 6. The position test keeps the distance from the end to
+floor(P) in a register, with the end taken two cycles after the pair count
+that the fills see, and compares it with the whole samples that each possible
+increment of P adds at this edge. While the fragment is open this end is too
 small, never too large, and once the fragment is closed it is exact, so the
 end of a fragment costs no stall. The cycle in which the test fails on a
 closed fragment makes the first drain advance and marks the step that enters

@@ -121,6 +121,12 @@ eco_cones.py, eco_finish.tcl) and configuration (signoff/fal_eco1.toml) stay in 
 outside the build and CI. They run at commit b0196b4, whose Makefile applies them to release
 1.1's RTL and database (`make eco`, `make signoff`).
 
+Run 21 lays out commit aa945d9 from a fresh clone with an empty build folder (runs/21_release_1_2.rst).
+Before it, the position test of the step count was read at placement and in synthesis in four
+forms, which missed timing by 261, 73, 66 and 67 ps at SS; the form of aa945d9 keeps a distance
+register and picks a test formed ahead for each carry of the NCO sum (runs/21, section 1). The
+change of the step count was reviewed by cases (doc/design_review.rst, section 5).
+
 Release 1.1 (commit 6a7afcb, run 18) is the signed-off release until run 21 has signed off.
 
 ## Targets and results
@@ -226,6 +232,19 @@ commit that makes it names that reason.
   241 pins per block and times with ideal top clocks and placement parasitics.
 - Spreading the window select logic before legalization (flow/fal/place.tcl) took the density
   there from 46% to 37% but changed the markers after the router's first pass by 1% (runs/12).
+- A running start continues from the position that the timing loop reached after the nine
+  corrections of the drain. Far from lock (KP = 0 and FR at a limit) they move it by up to nine
+  samples, so the second part of a split sector starts up to nine samples behind the last step of
+  the first or up to eleven past it (design review, finding N2). The bench cases carry offsets of
+  0 to 2.
+- While a fragment without steps is in its free window, the bench's root gate check accepts
+  gate_align open or closed, so a gate that closes early or never opens for such a fragment is not
+  caught, only one held open past the window.
+- A fragment that may be cut and gives no step is counted in either field of COUNT, because an
+  accepted fragment and one dropped by an overrun look the same at the aligned port. No case holds
+  such a fragment, so no run exercises that path.
+- The busy_writes run takes a fragment without steps as possibly busy until 256 cycles past its
+  pairs and checks no transfer in that time. Its case has no such fragment.
 - Release 1.2: the bench cannot place a write on one core cycle from the ports, since the
   crossing's wait is not fixed, so a change that samples busy one cycle late passes it;
   checks/refused_writes.py catches it on fal_regs alone (runs/19, section 1).
