@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import glob
 import os
 import re
 import sys
@@ -13,6 +14,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gatesim
+import root_gates
 from gatesim import CheckError, ROOT
 
 PASS = "RESET X PASS"
@@ -23,6 +25,17 @@ OUTPUTS = {
     "fabric": ["ahb_hreadyout", "ahb_hresp", "ahb_irq"],
 }
 CLOCKS = {"core_clk": "core", "fabric_clk": "fabric"}
+RESET_PORTS = {"core_rst_n": "core_clk", "fabric_rst_n": "fabric_clk"}
+
+# Outputs fixed in every cycle of a reset and in the first cycle after it
+IN_RESET = {
+    "core":   {"desc_ready": "0", "aln_valid": "0"},
+    "fabric": {"ahb_hreadyout": "1", "ahb_hresp": "0", "ahb_irq": "0"},
+}
+AFTER_RESET = {
+    "core":   {"desc_ready": "1", "aln_valid": "0"},
+    "fabric": {},
+}
 PHASES = ("reset_1", "idle_1", "reset_2", "idle_2", "read")
 RESET_PHASES = ("reset_1", "reset_2")
 CHECKED_PHASES = ("idle_1", "idle_2", "read")
@@ -32,14 +45,22 @@ DUMPS = {"reset_1": "idle_1", "idle_1": "idle_1", "reset_2": "idle_2", "idle_2":
 
 def arguments():
     parser = argparse.ArgumentParser(
-        description="Check that the resets leave no control output unknown.")
-    parser.add_argument("netlist")
+        description="Check the control outputs in and after resets, from power-up and after "
+                    "a shift.")
+    parser.add_argument("netlist", nargs="?")
     parser.add_argument("chains", nargs="?")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "gatesim", "reset_x"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cut-reset", metavar="FLOP",
                         help="simulate a copy of the netlist in which FLOP holds its state")
-    return parser.parse_args()
+    parser.add_argument("--mutation", metavar="FILE",
+                        help="synthesize rtl/ with this mutation applied and simulate that netlist")
+    options = parser.parse_args()
+    if bool(options.netlist) == bool(options.mutation):
+        parser.error("give either a netlist or --mutation")
+    if options.mutation and options.chains:
+        parser.error("--mutation takes no chain list")
+    return options
 
 
 def unknown(value):
@@ -96,6 +117,20 @@ def verilog_name(net):
     return "\\%s " % net
 
 
+# The mutant is synthesized by the flow's own script, so that its clock
+# gates are inferred as in the block
+def synthesize(mutation_path, folder):
+    gatesim.require("yosys")
+    mutation = root_gates.Mutation(mutation_path, "reset")
+    rtl = mutation.apply(folder)
+    netlist = os.path.join(folder, "1_synth.v")
+    sources = " ".join(sorted(glob.glob(os.path.join(rtl, "*.sv"))))
+    gatesim.run(["env", "BUILD=" + folder, "NETLIST=" + netlist, "SOURCES=" + sources,
+                 "yosys", "-c", os.path.join(ROOT, "flow", "fal", "synth.tcl")],
+                os.path.join(folder, "synth.log"), timeout=1800)
+    return netlist
+
+
 # ----------------------------------------------------------------------------
 # Log
 # ----------------------------------------------------------------------------
@@ -104,7 +139,9 @@ class Record:
 
     def __init__(self):
         self.unknown = {}
+        self.wrong = {}
         self.cycles = {}
+        self.edges = {}
         self.unknown_edges = {}
         self.closed_roots = {}
         self.reads = []
@@ -132,35 +169,45 @@ def read_log(path, gate_domains):
                 if phase not in RESET_PHASES:
                     in_reset = set()
 
-            # Outputs of one cycle; a domain is checked from the first cycle
-            # after its reset has been sampled low in a reset phase
+            # Outputs of one cycle. A domain is in reset in a cycle whose
+            # opening edge sampled its reset low, and it is checked for
+            # unknowns from the first cycle after that reset.
             elif kind in OUTPUTS:
                 domain = kind
                 cycle = int(words[1])
+                previous = state.get(domain, (None, None))[1]
                 current = None
+                fixed = {}
                 if phase in RESET_PHASES and words[2] != "1":
                     in_reset.add(domain)
                     current = "reset"
+                    fixed = IN_RESET[domain]
                 elif phase in CHECKED_PHASES or domain in in_reset:
                     current = "checked"
+                    if previous == "reset":
+                        fixed = AFTER_RESET[domain]
                 state[domain] = (phase, current)
                 last[domain] = cycle
                 if current is None:
                     continue
                 record.cycles.setdefault((phase, domain, current), []).append(cycle)
                 for name, value in zip(OUTPUTS[domain], words[3:]):
-                    if unknown(value):
-                        key = (phase, domain, current, name)
+                    key = (phase, domain, current, name)
+                    if name in fixed and value != fixed[name]:
+                        record.wrong.setdefault(key, []).append((cycle, value))
+                    elif unknown(value):
                         record.unknown.setdefault(key, []).append(cycle)
 
-            # A gate edge closes the cycle of the last output line of its domain
+            # A gate edge closes the cycle of the last output line of its
+            # domain, cycle 0 before the first line
             elif kind in ("xclock", "root"):
                 gate = int(words[1])
                 domain = gate_domains.get(gate)
+                value = words[2] if kind == "root" else "x"
+                record.edges.setdefault((domain, last.get(domain, 0)), {})[gate] = value
                 closed, current = state.get(domain, (None, None))
                 if current is None:
                     continue
-                value = words[2] if kind == "root" else "x"
                 if unknown(value):
                     key = (closed, current)
                     record.unknown_edges.setdefault(key, []).append((last[domain], gate))
@@ -268,6 +315,58 @@ class Cones:
 
 
 # ----------------------------------------------------------------------------
+# Reset paths
+# ----------------------------------------------------------------------------
+
+def wrong_text(name, found, fixed):
+    by_value = {}
+    for cycle, value in found:
+        by_value.setdefault(value, []).append(cycle)
+    parts = ["%s in %s" % (value, ranges(cycles)) for value, cycles in sorted(by_value.items())]
+    return "%s %s (must be %s)" % (name, ", ".join(parts), fixed[name])
+
+
+def clock_path(netlist, driven, directions, flop, gate_index, edge):
+    parts = []
+    source = netlist.clock_source(flop, driven, directions)
+    while source in gate_index:
+        value = edge.get(gate_index[source], "known")
+        parts.append("%s (enable %s)" % (source, value))
+        source = netlist.clock_source(source, driven, directions)
+    text = "%s, clock %s" % (flop, source)
+    if parts:
+        text += " through " + ", ".join(parts) + " at the edge opening the cycle"
+    return text
+
+
+# A flop that takes a reset port must see the edge that first samples the
+# port low, so no clock gate may stand between it and the clock port. No
+# gate enable may depend on a reset port either.
+def port_rules(netlist, driven, directions, flops, gates):
+    problems = []
+    taking = {port: [] for port in RESET_PORTS}
+    for flop in flops:
+        inputs = set()
+        for net in netlist.data_nets(flop):
+            inputs |= netlist.fanin_flops(net, driven, directions)[1]
+        for port, clock in RESET_PORTS.items():
+            if port not in inputs:
+                continue
+            taking[port].append(flop)
+            source = netlist.clock_source(flop, driven, directions)
+            if source != clock:
+                problems.append("%s takes %s but is clocked by %s" % (flop, port, source))
+    for gate in gates:
+        inputs = set()
+        for net in netlist.instances[gate][1].get("ENA", []):
+            inputs |= netlist.fanin_flops(net, driven, directions)[1]
+        for port in RESET_PORTS:
+            if port in inputs:
+                problems.append("clock gate %s has %s in its enable" % (gate, port))
+    return problems, taking
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -277,6 +376,10 @@ def main():
     os.makedirs(options.build, exist_ok=True)
 
     # Inputs
+    if options.mutation:
+        options.netlist = synthesize(options.mutation, os.path.abspath(options.build))
+        print("netlist %s: rtl/ with %s" % (os.path.relpath(options.netlist, ROOT),
+                                           os.path.relpath(options.mutation, ROOT)))
     netlist = gatesim.Netlist(options.netlist)
     netlist.check_ports()
     positions = {}
@@ -316,6 +419,8 @@ def main():
     gatesim.write_probes(os.path.join(options.build, "gatesim_flops.svh"),
                          {"write_state": probes})
     gatesim.write_gate_monitors(os.path.join(options.build, "gatesim_gates.svh"), gates, roots)
+    gatesim.check_flop_models(netlist, models)
+    gatesim.write_unknown_edges(os.path.join(options.build, "gatesim_edges.svh"), flops, macros)
     log_path = os.path.join(options.build, "reset.log")
     testbench = os.path.join(ROOT, "checks", "reset_x_tb.sv")
     gatesim.simulate(options.build, "reset_x_tb", [testbench, netlist_path] + models,
@@ -324,7 +429,7 @@ def main():
     failed = False
 
     # Control outputs by phase
-    print("%-8s %-7s %-8s %-10s %s" % ("phase", "domain", "state", "cycles", "X or Z"))
+    print("%-8s %-7s %-8s %-10s %s" % ("phase", "domain", "state", "cycles", "result"))
     for phase in PHASES:
         for domain in OUTPUTS:
             for state in ("reset", "checked"):
@@ -332,20 +437,48 @@ def main():
                 if not where:
                     continue
                 bad = []
+                free = []
+                fixed = (IN_RESET if state == "reset" else AFTER_RESET)[domain]
                 for name in OUTPUTS[domain]:
-                    cycles = record.unknown.get((phase, domain, state, name))
-                    if cycles:
-                        bad.append("%s in %s" % (name, ranges(cycles)))
-                if bad and state == "checked":
-                    failed = True
-                result = "; ".join(bad) if bad else "none"
-                if bad and state == "reset":
-                    result += " (in reset, not checked)"
+                    key = (phase, domain, state, name)
+                    if key in record.wrong:
+                        bad.append(wrong_text(name, record.wrong[key], fixed))
+                    cycles = record.unknown.get(key)
+                    if cycles and state == "checked":
+                        bad.append("%s X in %s" % (name, ranges(cycles)))
+                    elif cycles:
+                        free.append("%s X in %s" % (name, ranges(cycles)))
+                failed |= bool(bad)
+                result = "; ".join(bad) if bad else "ok"
+                if free:
+                    result += "; %s (not fixed in reset)" % ", ".join(free)
                 print("%-8s %-7s %-8s %-10s %s" % (phase, domain, state,
                                                    "%d-%d" % (where[0], where[-1]), result))
 
-    # Clock gates: root gates open in reset, no edge with an unknown enable
-    # after it, where the simulator would clock the flops behind optimistically
+    # Flops behind the outputs that a reset left wrong, at the first miss
+    gate_index = {name: index for index, name in enumerate(gates)}
+    firsts = {}
+    for (phase, domain, _, name), found in record.wrong.items():
+        cycle, value = found[0]
+        miss = (PHASES.index(phase), cycle, name, phase, domain, value)
+        if name not in firsts or miss < firsts[name]:
+            firsts[name] = miss
+    for _, cycle, name, phase, domain, value in sorted(firsts.values()):
+        print("%s in %s cycle %d is %s:" % (name, phase, cycle, value))
+        for flop in sorted(netlist.fanin_flops(name, driven, directions)[0]):
+            print("  %s" % clock_path(netlist, driven, directions, flop, gate_index,
+                                      record.edges.get((domain, cycle - 1), {})))
+
+    # Flops that take a reset port, and clock gate enables
+    problems, taking = port_rules(netlist, driven, directions, flops, gates)
+    failed |= bool(problems)
+    print("ports    %s" % ", ".join("%d flops take %s" % (len(taking[port]), port)
+                                   for port in RESET_PORTS))
+    for line in problems:
+        print("ports    " + line)
+
+    # Clock gates: root gates open in reset, and no edge with an unknown
+    # enable after it
     print("clock    root gates: %s" % names(roots))
     for phase in PHASES:
         for cycle, gate, value in record.closed_roots.get(phase, []):
@@ -367,7 +500,7 @@ def main():
             else:
                 counts = ", ".join("%d in cycle %d" % (len(by_cycle[cycle]), cycle)
                                    for cycle in sorted(by_cycle))
-                print("%-8s unknown gate enables at edges closing reset cycles: %s (not checked)"
+                print("%-8s unknown gate enables at edges closing reset cycles: %s"
                       % (phase, counts))
                 print("%-8s   last ones: %s" % ("", names(by_cycle[max(by_cycle)])))
 

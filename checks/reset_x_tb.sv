@@ -13,7 +13,6 @@ module reset_x_tb;
   localparam real     FABRIC_HALF   = 1000;
   localparam real     FABRIC_START  = 250.5;
   localparam real     LOG_DELAY     = 100;
-  localparam int      BEFORE_RESET  = 4;
   localparam int      CORE_RESET    = 8;
   localparam int      FABRIC_RESET  = 4;
   localparam int      IDLE_CYCLES   = 200;
@@ -92,6 +91,7 @@ module reset_x_tb;
 
   `include "gatesim_flops.svh"
   `include "gatesim_gates.svh"
+  `include "gatesim_edges.svh"
 
   // ==========================================================================
   // Clocks and cycle log
@@ -143,13 +143,8 @@ module reset_x_tb;
     write_state(log_handle, core_cycle);
   endtask
 
-  // Both resets fall together at a core falling edge and rise on their own
-  // clocks after their own cycle counts
-  task automatic reset_both();
-    @(negedge core_clk);
-    scan_en      = 1'b0;
-    core_rst_n   = 1'b0;
-    fabric_rst_n = 1'b0;
+  // Both resets rise on their own clocks after their own cycle counts
+  task automatic release_both();
     fork
       begin
         repeat (CORE_RESET) @(negedge core_clk);
@@ -160,6 +155,15 @@ module reset_x_tb;
         fabric_rst_n = 1'b1;
       end
     join
+  endtask
+
+  // Both resets fall together at a core falling edge
+  task automatic reset_both();
+    @(negedge core_clk);
+    scan_en      = 1'b0;
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    release_both();
   endtask
 
   // The shift is shorter than the chains, so the unknowns of the functional
@@ -233,8 +237,8 @@ module reset_x_tb;
     log_handle   = $fopen(log_path, "w");
     core_cycle   = 0;
     fabric_cycle = 0;
-    core_rst_n   = 1'b1;
-    fabric_rst_n = 1'b1;
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
     scan_en      = 1'b0;
     scan_in      = 9'd0;
     shifting     = 1'b0;
@@ -244,11 +248,11 @@ module reset_x_tb;
     ahb_hwrite   = 1'b0;
     ahb_hsize    = 3'd2;
 
-    mark("power_on");
-    repeat (BEFORE_RESET) @(negedge core_clk);
-
+    // The first reset is low from power-up, so the first edge of each clock
+    // samples it with every flop and gate latch still unknown. Any run of
+    // cycles before the reset leaves a state that this one covers.
     mark("reset_1");
-    reset_both();
+    release_both();
     mark("idle_1");
     repeat (IDLE_CYCLES) @(negedge core_clk);
     dump("idle_1");
