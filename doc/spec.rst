@@ -1079,9 +1079,11 @@ The same runs check the gate-level netlists with the project's SRAM models.
 
 The project's own scripts cover the following:
 
-* a four-state reset simulation (Icarus) of the final netlist, in which no
-  control output is unknown after a reset while idle and after a scan shift
-  sequence,
+* a four-state reset simulation (Icarus) of the final netlist from power-up
+  and after a scan shift sequence, in which a clock edge behind an unknown
+  gate enable leaves its flops unknown, ``desc_ready``, ``aln_valid`` and the
+  AHB response and interrupt hold their reset values from the first cycle of
+  each reset, and no control output is unknown after it,
 * a four-state simulation of fragments after core resets (while idle, in
   mid-fragment and straight after a shift sequence), in which every
   ``aln_*`` output is known and equal to the model's from the first cycles

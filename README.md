@@ -223,6 +223,9 @@ commit that makes it names that reason.
   the next fragment start, which reloads them from known values. checks/reset_fragment.py shows
   it harmless at gate level for fragments after every kind of core reset, with one seed and the
   front end already closed when the mid-fragment reset falls.
+- checks/reset_fragment.py clocks the flops behind a clock gate with an unknown enable as if the
+  gate were open, so its check of aln_valid in reset cycles passes a flop that misses the first
+  edge of a reset. checks/reset_x.py takes such an edge as unknown and judges the reset cycles.
 - Each SRAM view carries 128.9 uW of leakage, 0.773 mW of release 1.1's idle figure of 1.830 mW,
   which no gate removes (runs/18).
 - The SRAM gate rule is checked on the RTL only (checks/root_gates.py in every bench run), with
@@ -291,7 +294,7 @@ each target's output stays together:
 | Check | Script | Limit |
 |---|---|---|
 | Scan shift through all nine chains, parity included | checks/scan_shift.py | every bit out and in every flop as expected |
-| Four-state reset, idle and straight after a shift | checks/reset_x.py | no control output unknown after reset |
+| Four-state reset from power-up and after a shift, edges behind unknown gate enables taken as unknown | checks/reset_x.py | desc_ready, aln_valid and the AHB response and interrupt at their reset values from the first cycle of each reset, no control output unknown after it, no flop that takes a reset port behind a clock gate, and the mutation of tests/cases/reset_x fails it |
 | Four-state fragments after core resets (idle, mid-fragment, after a shift) | checks/reset_fragment.py | every aln_ output known and equal to the model's |
 | Clock skew, port registers, insertion delay | checks/measure.py | 80 ps at every corner, 30 ps at SS and FF |
 | Flops behind clock gates | checks/measure.py | at least 92% |

@@ -1,10 +1,11 @@
 # Test vectors
 
-Every folder here but `root_gates/`, `sram_gates/` and `sram_cases/` holds one test case of the
-aligner, written by `model/make_cases.py` from the bit-exact model in `model/fal_model.py`.
-`root_gates/` and `sram_gates/` hold the RTL mutations of the root clock gates and of the SRAM
-macro clock gates that `checks/root_gates.py` must catch, and `sram_cases/` those that
-`checks/sram_cases.py` must fail on, all written by hand. The case files are generated and must
+Every folder here but `root_gates/`, `sram_gates/`, `sram_cases/` and `reset_x/` holds one test
+case of the aligner, written by `model/make_cases.py` from the bit-exact model in
+`model/fal_model.py`. `root_gates/` and `sram_gates/` hold the RTL mutations of the root clock
+gates and of the SRAM macro clock gates that `checks/root_gates.py` must catch, `sram_cases/`
+those that `checks/sram_cases.py` must fail on, and `reset_x/` the one that
+`checks/reset_x.py --mutation` must fail on, all written by hand. The case files are generated and must
 not be edited: run
 `python3 model/make_cases.py` to write them again, and
 `python3 model/fal_model.py tests/cases/NAME --trace` to print the stage registers of every
