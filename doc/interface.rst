@@ -426,10 +426,9 @@ Bits   Field     Access  Reset  Meaning
 
 EQ0, EQ1, SLICER and GAINS are used at every step of a fragment. A write to
 any of them while STATUS.busy is high is refused, so that no fragment sees its
-taps, threshold or gains change part way through. Release 1.1, the base of
-the release 1.2 engineering change, executed such a write, which took effect
-at a step that was not fixed, and had neither STATUS bit 4 nor IRQ_ENABLE
-bit 4 (both read 0 and ignored writes).
+taps, threshold or gains change part way through. Release 1.1 executed such
+a write, which took effect at a step that was not fixed, and had neither
+STATUS bit 4 nor IRQ_ENABLE bit 4 (both read 0 and ignored writes).
 
 The outcome is decided in one core cycle: the cycle in which the core side
 executes the write, which ends with the core edge that raises ack (section
