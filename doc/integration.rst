@@ -419,8 +419,9 @@ no other mode, and no capture mode of its own is constrained.
 7. Scan
 =======
 
-Every figure of this section comes from run 19D, the engineering change of
-release 1.2 on release 1.1's final database, and its hand-off views.
+The chains of section 7.1 come from run 21. The other figures of this
+section come from run 19D, the engineering change of release 1.2 on release
+1.1's final database, and its hand-off views, until run 21 has signed off.
 
 7.1 Chains
 ----------
@@ -430,41 +431,40 @@ each stage of a chain inverts. After N shift cycles ``scan_out`` shows the bit
 applied at ``scan_in`` N cycles earlier, inverted when N is odd. Chains 0 to 7
 are on ``core_clk`` and chain 8 on ``fabric_clk``, so no chain crosses a clock
 domain and none has a lockup latch. The chains are stitched by location after
-global placement. The chains of run 19D are listed below, from the
-flow's chain list, which the hand-off carries as ``fal.chains.txt`` with
-each chain's flops in shift order.
+global placement. The chains of run 21 are listed below, from the flow's
+chain list after placement, which the hand-off carries as
+``fal.chains.txt`` with each chain's flops in shift order. No later stage
+changes them.
 
 =====  ==========  ======  ==================  ================
 Chain  Clock       Flops   Ports               scan_out against
                                                scan_in
 =====  ==========  ======  ==================  ================
-0      core_clk    660     scan_in[0],         same
+0      core_clk    666     scan_in[0],         same
                            scan_out[0]
-1      core_clk    661     scan_in[1],         inverted
+1      core_clk    667     scan_in[1],         inverted
                            scan_out[1]
-2      core_clk    661     scan_in[2],         inverted
+2      core_clk    667     scan_in[2],         inverted
                            scan_out[2]
-3      core_clk    661     scan_in[3],         inverted
+3      core_clk    667     scan_in[3],         inverted
                            scan_out[3]
-4      core_clk    660     scan_in[4],         same
+4      core_clk    666     scan_in[4],         same
                            scan_out[4]
-5      core_clk    661     scan_in[5],         inverted
+5      core_clk    667     scan_in[5],         inverted
                            scan_out[5]
-6      core_clk    662     scan_in[6],         same
+6      core_clk    667     scan_in[6],         inverted
                            scan_out[6]
-7      core_clk    662     scan_in[7],         same
+7      core_clk    667     scan_in[7],         inverted
                            scan_out[7]
 8      fabric_clk  105     scan_in[8],         inverted
                            scan_out[8]
 =====  ==========  ======  ==================  ================
 
 A flop at position k from ``scan_in`` holds the applied bit inverted when k is
-even. A full load takes 662 cycles of ``core_clk`` and 105 cycles of
-``fabric_clk``. Release 1.2 inserted ``u_regs.refused_q_reg`` into chain 6
-right after ``u_regs.status_q[0]_reg`` and ``u_regs.irq_enable_q[4]_reg``
-into chain 7 right after ``u_regs.irq_enable_q[0]_reg``. Chains 6 and 7
-were 661 flops long in release 1.1, with ``scan_out`` inverted, so patterns
-of release 1.1 do not apply to them.
+even. A full load takes 667 cycles of ``core_clk`` and 105 cycles of
+``fabric_clk``. The chains are stitched again from the placement of release
+1.2, so no pattern of release 1.1 applies to them.
+
 
 7.2 Shift Constraints
 ---------------------

@@ -58,12 +58,10 @@ Every output except ``scan_out`` comes straight from a flip-flop, apart from
 ``ahb_hreadyout``, which is the AND of two flip-flops (section 6.1). The pin
 edges are given in Specification, section 12.3.
 
-The scan chains are stitched in the layout. In release 1.2 (run 19D) chains
-0 to 7 hold 660, 661, 661, 661, 660, 661, 662 and 662 flops and chain 8 holds
-105. Release 1.2 added the flops of STATUS bit 4 to chain 6 and of
-IRQ_ENABLE bit 4 to chain 7, which held 661 each in release 1.1. The
-inversion along each chain is given in the Integration Datasheet, section
-7.1, and the order of its flops in the hand-off's chain list
+The scan chains are stitched in the layout. In release 1.2 (run 21) chains
+0 to 7 hold 666, 667, 667, 667, 666, 667, 667 and 667 flops and chain 8 holds
+105. The inversion along each chain is given in the Integration Datasheet,
+section 7.1, and the order of its flops in the hand-off's chain list
 (``fal.chains.txt``).
 
 
