@@ -78,11 +78,26 @@ runs ``make final ROUTE_THREADS=14`` on this machine (Yosys 0.69+post,
 OpenROAD 26Q2). Sign-off and ``make release`` follow from a clone of the
 release commit with the same build folder, as for release 1.0.
 
+The stages so far are listed below, started at 01:30:49.
+
 ==========================  ============  ======================================
 Stage                       Time          Result
 ==========================  ============  ======================================
-Synthesis                   running
+Synthesis                   6 min         44,101 cells (release 1.1: 42,663)
+Floorplan                   2 min         the frozen outline, 47.14% starting
+                                          utilization of the synthesized cells
+Placement                   19 min        42,447 cells, 6,067.1 um2, -10.7 ps
+                                          (TNS -42.3 ps), hold -20.8 ps before
+                                          the tree; 46.66% by the floorplan
+                                          check (46 +- 1)
+Clock tree                  running
 ==========================  ============  ======================================
+
+The worst path after placement runs from ``u_timing.P[17]_reg`` to
+``u_addr.raddr1[27]_reg``, the window address of stage A, which release
+1.1 placed with +22.7 ps. The position test is not among the failing paths.
+The tree stage repairs setup and hold; its result decides whether the run
+goes on to the route.
 
 4. Open
 =======

@@ -60,8 +60,14 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC     
 19A   6a7afcb   route      not read    n/a        not read    0         2       n/a           19_release_1_2
 19A   6a7afcb   sign-off   +11.5       0          +10.1       0         0       6,448         19_release_1_2
 19D   d98ff6a   sign-off   +11.0       0          +10.1       0         0       6,450         19_release_1_2
+21a   e5ef14a   placement  -261.2      not read   -21.1       n/a       n/a     not read      21_release_1_2
+21b   c0786f2   placement  -73.0       not read   -20.9       n/a       n/a     not read      21_release_1_2
+21    aa945d9   placement  -10.7       -42.3      -20.8       n/a       n/a     6,067         21_release_1_2
 ====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
 
+Run 21 lays out release 1.2 from its RTL. Rows 21a and 21b are placements
+of earlier forms of the position test, stopped after placement; run 21 is
+the run of commit aa945d9 (runs/21, section 1).
 Rows 19A are release 1.1 rebuilt on this machine from a fresh clone, at the
 route (router markers after the last pass) and through the whole sign-off
 run on its final database (runs/19, section 2), as the start of the release

@@ -125,7 +125,11 @@ Run 21 lays out commit aa945d9 from a fresh clone with an empty build folder (ru
 Before it, the position test of the step count was read at placement and in synthesis in four
 forms, which missed timing by 261, 73, 66 and 67 ps at SS; the form of aa945d9 keeps a distance
 register and picks a test formed ahead for each carry of the NCO sum (runs/21, section 1). The
-change of the step count was reviewed by cases (doc/design_review.rst, section 5).
+change of the step count was reviewed by cases (doc/design_review.rst, section 5). Run 21 has
+placed the block at -10.7 ps at SS (TNS -42.3 ps, on the window address paths of stage A that
+release 1.1 placed at +22.7 ps) and 46.66% starting utilization, and its clock tree stage is
+running. On this machine the detailed route takes about five hours, so the run goes on in its own
+build folder, where make keeps every stage whose inputs are unchanged.
 
 Release 1.1 (commit 6a7afcb, run 18) is the signed-off release until run 21 has signed off.
 
