@@ -66,6 +66,13 @@ Step counts of the bench's own          own fragment of busy_writes with 12 pair
 fragments                               of ahb with a running start                 step count
 ======================================  ==========================================  ===========================================
 
+checks/reset_x.py, which now judges the outputs from the first cycle of
+each reset, failed on a placed netlist of the RTL before the change
+(``aln_valid`` unknown in the first reset cycle behind ``u_gate_align``) and
+on its mutation tests/cases/reset_x/late_port_resets.txt, and passes on a
+netlist written from run 21's placed database (5,439 flops, 199 clock gates,
+70 s).
+
 The model's new self-tests (nco_ends, split positions, a fragment without
 steps, FR of +-655 at L = 16,384, the offset range) each failed on a copy of
 the model with n = L/2 and no carried offset.
