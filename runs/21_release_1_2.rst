@@ -97,14 +97,20 @@ Placement                   19 min        42,447 cells, 6,067.1 um2, -10.7 ps
                                           (TNS -42.3 ps), hold -20.8 ps before
                                           the tree; 46.66% by the floorplan
                                           check (46 +- 1)
-Clock tree                  running
+Clock tree                  33 min        core skew 57.6 / 36.0 ps at SS / FF
+                                          (placement RC), +2.2 ps setup, +9.0
+                                          ps hold at FF, 2,905 hold and setup
+                                          buffers, 97.4% of flops gated
+Detailed route              running       14 threads, started 02:30
 ==========================  ============  ======================================
 
 The worst path after placement runs from ``u_timing.P[17]_reg`` to
 ``u_addr.raddr1[27]_reg``, the window address of stage A, which release
 1.1 placed with +22.7 ps. The position test is not among the failing paths.
-The tree stage repairs setup and hold; its result decides whether the run
-goes on to the route.
+The tree stage repaired it, and its +2.2 ps compares with release 1.1's
++3.0 ps after the tree (trial 17F), so the run goes on to the route. The
+tree's skew on placement parasitics is 57.6 ps at SS against release 1.1's
+38.4 ps, within the 80 ps limit; the extracted skew is read at sign-off.
 
 4. Open
 =======

@@ -63,6 +63,7 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC     
 21a   e5ef14a   placement  -261.2      not read   -21.1       n/a       n/a     not read      21_release_1_2
 21b   c0786f2   placement  -73.0       not read   -20.9       n/a       n/a     not read      21_release_1_2
 21    aa945d9   placement  -10.7       -42.3      -20.8       n/a       n/a     6,067         21_release_1_2
+21    aa945d9   cts        +2.2        0          +9.0        n/a       n/a     not read      21_release_1_2
 ====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
 
 Run 21 lays out release 1.2 from its RTL. Rows 21a and 21b are placements

@@ -127,7 +127,8 @@ forms, which missed timing by 261, 73, 66 and 67 ps at SS; the form of aa945d9 k
 register and picks a test formed ahead for each carry of the NCO sum (runs/21, section 1). The
 change of the step count was reviewed by cases (doc/design_review.rst, section 5). Run 21 has
 placed the block at -10.7 ps at SS (TNS -42.3 ps, on the window address paths of stage A that
-release 1.1 placed at +22.7 ps) and 46.66% starting utilization, and its clock tree stage is
+release 1.1 placed at +22.7 ps) and 46.66% starting utilization. After the clock tree it holds
++2.2 ps setup at SS and +9.0 ps hold at FF (release 1.1: +3.0 ps), and its detailed route is
 running. On this machine the detailed route takes about five hours, so the run goes on in its own
 build folder, where make keeps every stage whose inputs are unchanged.
 
