@@ -620,8 +620,9 @@ pulse may be a single cycle long, and no port accepts a transfer while the
 logic behind it is in reset. The cycle-exact behaviour at the ports is given
 in Interface, section 10.
 
-A few flip-flops also take the reset port itself, so that an output is right
-from the first cycle of reset. On the core side these are ``adv`` and
+A few flip-flops also take the reset port itself and are clocked straight
+from their domain's clock, ahead of every clock gate, so that an output is
+right from the first cycle of reset. On the core side these are ``adv`` and
 ``aln_valid``, and ``desc_ready`` is computed from the port so that it rises in
 the first cycle after reset. On the fabric side the response and interrupt
 flip-flops of the AHB port take the port, so ``ahb_hreadyout``, ``ahb_hresp``
