@@ -94,12 +94,14 @@ read_checked_sdc $out/${design}_model_$view.sdc
 # and the timer disables the unconditional arc beside it. The registers
 # behind the gates would lose their clock and the scan ports their arcs.
 # The block's shift SDC leaves scan_en free, and the model holds it at 1 on
-# the scan flops only. The gates stay free and pass both edges, as a gate
-# with SE high does, and their checks of SE are disabled, so that scan_en
-# stays without arcs as in the functional model. A load of scan_en other
-# than these stops the run.
+# the scan flops only, and on the logic inputs that it reaches (the load
+# enable of the advance and aln_valid flops). The gates stay free and pass
+# both edges, as a gate with SE high does, and their checks of SE are
+# disabled, so that scan_en stays without arcs as in the functional model.
+# A register or SRAM pin on scan_en other than these stops the run.
 if {$mode eq "shift"} {
     set flop_enables {}
+    set logic_enables {}
     set gates {}
     set nets [get_nets scan_en]
     while {[llength $nets]} {
@@ -114,6 +116,8 @@ if {$mode eq "shift"} {
                 lappend flop_enables $pin
             } elseif {[string match ICG* $master] && $name eq "SE"} {
                 lappend gates $cell
+            } elseif {![regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} $master]} {
+                lappend logic_enables $pin
             } else {
                 error "handoff: scan_en reaches [get_full_name $pin] ($master)"
             }
@@ -122,9 +126,9 @@ if {$mode eq "shift"} {
     if {![llength $flop_enables] || ![llength $gates]} {
         error "handoff: scan_en reaches [llength $flop_enables] scan flops and [llength $gates] clock gates"
     }
-    set_case_analysis 1 $flop_enables
+    set_case_analysis 1 [concat $flop_enables $logic_enables]
     set_disable_timing -from CLK -to SE $gates
-    puts "handoff: scan_en held at 1 on [llength $flop_enables] scan flops, free on [llength $gates] clock gates"
+    puts "handoff: scan_en held at 1 on [llength $flop_enables] scan flops and [llength $logic_enables] logic inputs, free on [llength $gates] clock gates"
 }
 check_constraints
 

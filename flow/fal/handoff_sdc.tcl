@@ -72,15 +72,16 @@ proc setup_warnings {} {
     return [lsearch -all -inline -regexp [split $log \n] {^(Warning|Error)}]
 }
 
-# Shift holds scan_en at 1 on the SE pins of the scan flops only and
-# leaves it free at the clock gates, as the shift timing models do. With SE
+# Shift holds scan_en at 1 on the SE pins of the scan flops and on the
+# logic inputs that it reaches, and leaves it free at the clock gates, as the shift timing models do. With SE
 # at 1 the kit's clock gate passes no rising edge in OpenSTA, while
 # sign-off passes the clock through the open gates. The gates' checks of
-# SE are disabled, as a constant enable has none. A load of scan_en other
-# than these stops the run.
+# SE are disabled, as a constant enable has none. A register or SRAM pin
+# on scan_en other than these stops the run.
 proc hold_scan_enable {} {
     global scan_flop
     set flop_enables {}
+    set logic_enables {}
     set gates {}
     set nets [get_nets scan_en]
     while {[llength $nets]} {
@@ -95,6 +96,8 @@ proc hold_scan_enable {} {
                 lappend flop_enables $pin
             } elseif {[string match ICG* $master] && $name eq "SE"} {
                 lappend gates $cell
+            } elseif {![regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} $master]} {
+                lappend logic_enables $pin
             } else {
                 error "handoff_sdc: scan_en reaches [get_full_name $pin] ($master)"
             }
@@ -103,9 +106,9 @@ proc hold_scan_enable {} {
     if {![llength $flop_enables] || ![llength $gates]} {
         error "handoff_sdc: scan_en reaches [llength $flop_enables] scan flops and [llength $gates] clock gates"
     }
-    set_case_analysis 1 $flop_enables
+    set_case_analysis 1 [concat $flop_enables $logic_enables]
     set_disable_timing -from CLK -to SE $gates
-    puts "handoff_sdc: scan_en held at 1 on [llength $flop_enables] scan flops, free on [llength $gates] clock gates"
+    puts "handoff_sdc: scan_en held at 1 on [llength $flop_enables] scan flops and [llength $logic_enables] logic inputs, free on [llength $gates] clock gates"
 }
 
 proc slacks {side args} {
