@@ -85,7 +85,10 @@ runs ``make final ROUTE_THREADS=14`` on this machine (Yosys 0.69+post,
 OpenROAD 26Q2). Sign-off and ``make release`` follow from a clone of the
 release commit with the same build folder, as for release 1.0.
 
-The stages so far are listed below, started at 01:30:49.
+The stages are listed below. The run started at 01:30:49 and stopped in
+the detailed route, since the machine was stopped. The same command then
+ran again in the same folder at 04:03:22, make kept every stage up to the
+tree, and the route started again from the tree's database.
 
 ==========================  ============  ======================================
 Stage                       Time          Result
@@ -101,7 +104,15 @@ Clock tree                  33 min        core skew 57.6 / 36.0 ps at SS / FF
                                           (placement RC), +2.2 ps setup, +9.0
                                           ps hold at FF, 2,905 hold and setup
                                           buffers, 97.4% of flops gated
-Detailed route              running       14 threads, started 02:30
+Route                       3 h 59 min    0 overflow at global route; detailed
+                                          route in 3 h 45 min at 14 threads, 0
+                                          markers after pass 7, 337,285 um
+Routed repair               34 min        one round: 8 slew and 90 hold buffers,
+                                          194 nets routed again, 0 markers
+Finish                      4 min         fill, GDS, netlist and SPEF
+Sign-off and own checks     65 min        SIGNOFF PASS (28 passed), 8 of 9
+                                          own checks passing; reset_fragment
+                                          fails
 ==========================  ============  ======================================
 
 The worst path after placement runs from ``u_timing.P[17]_reg`` to
@@ -112,8 +123,86 @@ The tree stage repaired it, and its +2.2 ps compares with release 1.1's
 tree's skew on placement parasitics is 57.6 ps at SS against release 1.1's
 38.4 ps, within the 80 ps limit; the extracted skew is read at sign-off.
 
-4. Open
+Global routing left no overflow (27.4% of the resources used) and repaired
+25 setup endpoints from -45.6 ps, the worst at ``u_addr.adv_reg``, with 9
+buffers and 33 resized cells, and 71 hold endpoints with 57 buffers. The
+detailed route left the markers below after each pass.
+
+=====  =======  ==============
+Pass   Markers  Time
+=====  =======  ==============
+0      15,343   35.8 min
+1      2,632    53.1 min
+2      2,057    39.1 min
+3      62       28.8 min
+4      17       39.7 min
+5      1        15.2 min
+6      1        under 1 min
+7      0        13.2 min
+=====  =======  ==============
+
+Passes 4 to 7 kept only a few of the 14 threads busy, and the route took
+3 h 45 min against release 1.1's 1 h 56 min at 12 threads (run 18), with
+a third fewer markers after pass 0. The routed repair read the extracted
+wiring at +10.9 ps setup at SS and -1.4 ps hold at FF in the flow's view,
+added 8 slew and 90 hold buffers, routed 194 nets again, and read +16.5 ps
+and +8.6 ps after its first round with no marker. The second round runs only
+below 5 ps of hold or with markers left, so it was not run. The finish
+stage's report gives +16.5 ps setup at SS, on ``u_addr.first_i3_reg`` to
+``u_timing.sum_a_q[12]_reg``, and +6.6 ps hold at FF, with its reference
+registers picked before the parasitics are read.
+
+4. Sign-off
+===========
+
+A fresh clone of commit b9907ac, whose flow inputs equal those of aa945d9,
+ran ``make signoff SIGNOFF_ARGS="-j 10 --record"`` on run 21's build folder,
+and make rebuilt no stage. The sign-off command gave SIGNOFF PASS, 28 passed,
+and wrote its figures into runs/signoff.csv:
+
+======================================  ==========================================
+Figure                                  Run 21, sign-off
+======================================  ==========================================
+Setup, func, SS                         +16.5 ps, ``u_addr.first_i3_reg`` to
+                                        ``u_timing.sum_a_q[12]_reg``
+Hold, FF, func and shift                +8.55 ps, a scan link into
+                                        ``u_fill0.queue_q[0][118]_reg``
+Setup, shift, SS                        +756.5 ps
+Static IR drop, VDD / VSS               1.12% / 0.76% (estimate)
+Block power, workload                   35.9 mW (estimate)
+Cell area, wire length                  6,603.6 um2, 337,390 um
+Core skew, extracted, SS / FF / TT      62.7 / 43.0 / 48.8 ps (own check)
+Port registers to mean, SS / FF         28.3 / 23.0 ps (own check)
+======================================  ==========================================
+
+The shift mode now leaves ``scan_en`` free, so the hold figure covers its
+paths into every SE pin. Its worst hold path is a scan link, so every
+``scan_en`` path holds at least +8.55 ps at FF, over the +3 ps goal.
+
+Eight of the nine own checks passed. checks/reset_fragment.py failed on the
+final netlist: in every reset kind of both cases ``aln_valid`` is unknown
+through the first fragment after the reset, and no step is received (power
+on, first_cycle: unknown in cycles 160 to 3634, 0 of 56 steps). The check
+traces the unknown back six cycles through ``u_addr.adv_reg``, the window
+bases ``u_addr.base0_a`` and ``base1_a``, ``u_addr.closed_q`` and
+``end_q`` to ``u_addr.carry``, and names as sources the unwritten outputs of
+the seed and state SRAMs and sequencer entries behind clock gates that have
+not opened since power-up. The cause is not traced yet. The check passed on
+release 1.1 and on trial 19D, which had no carried start offset. Its
+``--rtl`` mode does not compile the new RTL in Icarus, which rejects the
+unpacked array argument of ``moved_at`` in rtl/fal_addr_gen.sv.
+
+The hand-off scripts stopped on ``scan_en``'s new logic load (the OR of
+the load enable of ``adv_q`` and ``aln_valid``). handoff.tcl and
+handoff_sdc.tcl now hold that input at 1 in shift mode, and the SS shift
+model was then written. flow/fal/shift_port_case.tcl stops on the same
+load and has not been changed. ``make release`` was not run.
+
+5. Open
 =======
 
-- The rest of the run, the whole sign-off with the project's own checks,
-  and ``make release``.
+- The cause of the reset_fragment failure, its mend, and a new layout or
+  ECO if the RTL changes.
+- flow/fal/shift_port_case.tcl on ``scan_en``'s logic load, the rest of the
+  hand-off views, ``make release``, and the datasheet figures (still run
+  19D's).

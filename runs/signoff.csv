@@ -1,23 +1,23 @@
 name,figure,value
 fal,bench_aligned_samples_per_cycle,2
-fal,bench_cycles,13700
-fal,bench_idle_end_ns,6778.7
-fal,bench_idle_start_ns,1133.6
-fal,bench_traffic_end_ns,12812.4
-fal,bench_traffic_start_ns,461.6
-fal,cell_area_um2,6448.31
+fal,bench_cycles,13708
+fal,bench_idle_end_ns,6813.6
+fal,bench_idle_start_ns,1167.6
+fal,bench_traffic_end_ns,12820.9
+fal,bench_traffic_start_ns,495.6
+fal,cell_area_um2,6603.57
 fal,core_area_um2,17492.7
 fal,die_area_um2,18333.8
-fal,excepted_endpoints,324
-fal,exceptions,18
-fal,hold_slack_ns,0.010109
-fal,max_delays_ns,0.941
+fal,excepted_endpoints,11604
+fal,exceptions,21
+fal,hold_slack_ns,0.00855
+fal,max_delays_ns,10.941
 fal,period_ns,0.941
-fal,power_mw,35.5506
-fal,setup_slack_ns,0.011519
-fal,synth_cells,42657
-fal,timed_endpoints,22972
-fal,wire_length_um,324719
+fal,power_mw,35.8847
+fal,setup_slack_ns,0.016533
+fal,synth_cells,44095
+fal,timed_endpoints,28824
+fal,wire_length_um,337387
 fal_eco1,bench_aligned_samples_per_cycle,2
 fal_eco1,bench_cycles,13700
 fal_eco1,bench_idle_end_ns,6778.7

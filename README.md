@@ -125,12 +125,13 @@ Run 21 lays out commit aa945d9 from a fresh clone with an empty build folder (ru
 Before it, the position test of the step count was read at placement and in synthesis in four
 forms, which missed timing by 261, 73, 66 and 67 ps at SS; the form of aa945d9 keeps a distance
 register and picks a test formed ahead for each carry of the NCO sum (runs/21, section 1). The
-change of the step count was reviewed by cases (doc/design_review.rst, section 5). Run 21 has
-placed the block at -10.7 ps at SS (TNS -42.3 ps, on the window address paths of stage A that
-release 1.1 placed at +22.7 ps) and 46.66% starting utilization. After the clock tree it holds
-+2.2 ps setup at SS and +9.0 ps hold at FF (release 1.1: +3.0 ps), and its detailed route is
-running. On this machine the detailed route takes about five hours, so the run goes on in its own
-build folder, where make keeps every stage whose inputs are unchanged.
+change of the step count was reviewed by cases (doc/design_review.rst, section 5). Run 21 routed
+the block with no marker, and the sign-off command gave **SIGNOFF PASS** on it (28 passed,
+setup +16.5 ps at SS, hold +8.55 ps at FF in both modes with scan_en timed in shift mode). The
+project's own check checks/reset_fragment.py fails on its final netlist: aln_valid stays unknown
+through the first fragment after each core reset in the four-state simulation. The cause is not
+traced, so release 1.2 is not signed off and `make release` was not run (runs/21_release_1_2.rst,
+section 4).
 
 Release 1.1 (commit 6a7afcb, run 18) is the signed-off release until run 21 has signed off.
 
@@ -185,6 +186,9 @@ commit that makes it names that reason.
 
 ## Known weaknesses
 
+- checks/reset_fragment.py fails on run 21's final netlist (aln_valid unknown through the first
+  fragment after each core reset, cause not traced), and its `--rtl` mode does not compile the
+  release 1.2 RTL in Icarus. flow/fal/shift_port_case.tcl stops on scan_en's logic load.
 - Two control mutants survive sign-off's mutant run: the enables of the reader linger counters
   in rtl/fal_seq.sv (line 641 inverted, line 644 stuck at 0). They only keep one reader's root
   gate open longer and change no port, and sign-off's bench may not reach inside the design.
