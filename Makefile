@@ -334,6 +334,7 @@ FUNCTION := lock,design,bench,coverage,mutants
 ci:
 	time python3 model/test_model.py
 	time python3 checks/refused_writes.py --build $(CHECKS)/refused_writes
+	time python3 checks/reset_fragment.py --rtl --build $(CHECKS)/reset_fragment_rtl
 	mkdir -p build/signoff
 	( time $(SIGNOFF) --only $(FUNCTION) --out build/signoff/ci-function ) \
 	    > build/signoff/ci-function.log 2>&1 & function=$$!; \

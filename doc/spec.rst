@@ -218,7 +218,12 @@ floor(P) in a register, with the end taken two cycles after the pair count
 that the fills see, and compares it with the whole samples that each possible
 increment of P adds at this edge. While the fragment is open this end is too
 small, never too large, and once the fragment is closed it is exact, so the
-end of a fragment costs no stall. The cycle in which the test fails on a
+end of a fragment costs no stall. The register loads the end at each
+fragment start and follows the end's change in every cycle after it, so a
+wrong end at the load cancels out one cycle later. The end counts from the
+pair count of the open fragment and the start offset of section 5.3, and the
+core reset clears both (section 10.1), so that no power-up value enters the
+distance register even for that cycle. The cycle in which the test fails on a
 closed fragment makes the first drain advance and marks the step that enters
 or is held in stage A as the last, so the drain follows the last step without
 a gap.
@@ -615,7 +620,9 @@ Offset              Name        Content
 Both resets are synchronous and active low. Each unit registers its domain's
 reset once, straight from the port, so every unit of a domain enters and
 leaves reset on the same edge, one cycle after the port. Control state is
-reset. Datapath registers, port registers and SRAM contents are not. A reset
+reset, and so are the pair count of the open fragment and the start offset
+of a running start, which the end of the stored samples reads (section 3.5).
+Datapath registers, port registers and SRAM contents are not. A reset
 pulse may be a single cycle long, and no port accepts a transfer while the
 logic behind it is in reset. The cycle-exact behaviour at the ports is given
 in Interface, section 10.
@@ -828,11 +835,12 @@ so the data is still valid when the wrapper captures it at edge t + 3 with
 the macro's clock already stopped.
 
 Below the root gates synthesis infers register-level gates from clean enables
-(``if (adv) q <= d;``). The descriptor slot, the state staging register and
-the AHB holding registers load only on a transfer and are gated by that
-enable. The configuration registers (IRQ_ENABLE, EQ0, EQ1, SLICER, GAINS) and
-the two fragment counters load on their write or count and on the core reset,
-with the reset part of the enable (``if (reset_q || load) q <= reset_q ? INIT
+(``if (adv) q <= d;``). The descriptor slot, the state staging register
+(its start offset aside) and the AHB holding registers load only on a
+transfer and are gated by that enable. The configuration registers
+(IRQ_ENABLE, EQ0, EQ1, SLICER, GAINS), the two fragment counters, the start
+offset and the pair count of the open fragment load on their write, count or
+staging and on the core reset, with the reset part of the enable (``if (reset_q || load) q <= reset_q ? INIT
 : d;``), so they are gated as well. A reset that overrides the enable would
 leave a register on the free-running clock. About 140 flops stay ungated,
 which are the port registers, the reset registers, the status bits, the
@@ -1147,10 +1155,10 @@ The project's own scripts cover the following:
   gate enable leaves its flops unknown, ``desc_ready``, ``aln_valid`` and the
   AHB response and interrupt hold their reset values from the first cycle of
   each reset, and no control output is unknown after it,
-* a four-state simulation of fragments after core resets (while idle, in
-  mid-fragment and straight after a shift sequence), in which every
-  ``aln_*`` output is known and equal to the model's from the first cycles
-  allowed,
+* a four-state simulation of fragments after core resets (after power-up,
+  while idle, in mid-fragment and straight after a shift sequence), in which
+  every ``aln_*`` output is known and equal to the model's from the first
+  cycles allowed, of the final netlist and, in every CI run, of the RTL,
 * the root gate rule of section 11.2, checked cycle by cycle in every
   testbench run on the RTL with the enables tapped at the gate cells, and
   shown to fail on the two linger mutants that the sign-off bench, which

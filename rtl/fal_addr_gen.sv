@@ -230,7 +230,7 @@ module fal_addr_gen #(
   // Entry k stands for a carry of k - 1
   logic signed [16:0] distance_base;
   logic        [6:0]  ahead;
-  logic signed [16:0] moved [7];
+  logic [6:0][16:0]   moved;
 
   assign distance_base = distance_q + 17'(end_step_q);
 
@@ -239,13 +239,21 @@ module fal_addr_gen #(
     assign moved[k] = distance_base - 17'(k - 1);
   end
 
-  function automatic logic ahead_at(input logic [6:0] values, input logic signed [3:0] whole);
-    return (whole >= -4'sd1 && whole <= 4'sd5) ? values[3'(whole + 4'sd1)] : 1'b0;
+  // The entry index is unsigned: a signed index of 4 to 6 in three bits
+  // would read as -4 to -2, outside the array
+  function automatic logic [2:0] entry_of(input logic signed [3:0] whole);
+    logic [3:0] index;
+    index = $unsigned(whole) + 4'd1;
+    return index[2:0];
   endfunction
 
-  function automatic logic signed [16:0] moved_at(input logic signed [16:0] values [7],
+  function automatic logic ahead_at(input logic [6:0] values, input logic signed [3:0] whole);
+    return (whole >= -4'sd1 && whole <= 4'sd5) ? values[entry_of(whole)] : 1'b0;
+  endfunction
+
+  function automatic logic signed [16:0] moved_at(input logic [6:0][16:0] values,
                                                   input logic signed [3:0] whole);
-    return (whole >= -4'sd1 && whole <= 4'sd5) ? values[3'(whole + 4'sd1)] : values[1];
+    return (whole >= -4'sd1 && whole <= 4'sd5) ? values[entry_of(whole)] : values[1];
   endfunction
 
   logic               step_inside;

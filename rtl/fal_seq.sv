@@ -363,14 +363,20 @@ module fal_seq #(
     end
   end
 
-  // Pair count and limit of the open fragment
+  // Pair count and limit of the open fragment. The count is cleared in
+  // reset, so that its first load rests on no power-up value; the reset is
+  // part of the load enable, as for the counters below.
+  always_ff @(posedge clk) begin
+    if (reset_q || accept || store_now) begin
+      open_pairs_q <= reset_q ? 14'd0 : pairs_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      open_pairs_q <= pairs_next;
       pairs_left_q <= slot_q[MAXPAIRS +: 13] - 13'd1;
       at_limit_q   <= slot_q[MAXPAIRS +: 13] == 13'd2;
     end else if (store_now) begin
-      open_pairs_q <= pairs_next;
       pairs_left_q <= pairs_left_q - 13'd1;
       at_limit_q   <= pairs_left_q == 13'd2;
     end
@@ -525,18 +531,31 @@ module fal_seq #(
   // State staging, from the running loops or from a memory entry
   assign fetched_f = seq_rdata[48:30];
 
+  logic stage_running;
+  logic stage_fetched;
+
+  assign stage_running = (align_state == ALIGN_FETCH) && (cur_start == START_RUNNING);
+  assign stage_fetched = (align_state == ALIGN_WAIT) && seq_rvalid;
+
+  // The start offset is cleared in reset: the end of the stored samples
+  // reads it before the first staging, and the distance register loads
+  // that end
   always_ff @(posedge clk) begin
-    if ((align_state == ALIGN_FETCH) && (cur_start == START_RUNNING)) begin
+    if (reset_q || stage_running || stage_fetched) begin
+      stage_offset <= (!reset_q && stage_running) ? carry : 6'sd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_running) begin
       stage_phase  <= loop_phase;
       stage_fr     <= loop_fr;
       stage_f      <= loop_f;
       stage_is     <= loop_is;
-      stage_offset <= carry;
-    end else if ((align_state == ALIGN_WAIT) && seq_rvalid) begin
+    end else if (stage_fetched) begin
       stage_phase  <= seq_rdata[15:0];
       stage_fr     <= seq_rdata[29:16];
       stage_is     <= seq_rdata[60:49];
-      stage_offset <= 6'sd0;
       if (fetched_f > F_MAX) begin
         stage_f <= F_MAX;
       end else if (fetched_f < F_MIN) begin

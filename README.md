@@ -275,7 +275,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-test, the cycle-exact check of refused writes
-(checks/refused_writes.py), `signoff run signoff/fal.toml --only lock,design,bench,coverage,mutants`,
+(checks/refused_writes.py), the four-state fragments after core resets on the RTL
+(`checks/reset_fragment.py --rtl`), `signoff run signoff/fal.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, `signoff run --early` on the placed database, the
 floorplan check and the two clock gate checks. `make signoff` builds every stage from synthesis
 to the GDS and runs the whole `signoff run signoff/fal.toml`, with the project's own checks on
@@ -285,7 +286,7 @@ the final netlist and database beside it:
 |---|---|---|
 | Scan shift through all nine chains, parity included | checks/scan_shift.py | every bit out and in every flop as expected |
 | Four-state reset from power-up and after a shift, edges behind unknown gate enables taken as unknown | checks/reset_x.py | desc_ready, aln_valid and the AHB response and interrupt at their reset values from the first cycle of each reset, no control output unknown after it, no flop that takes a reset port behind a clock gate, and the mutation of tests/cases/reset_x fails it |
-| Four-state fragments after core resets (idle, mid-fragment, after a shift) | checks/reset_fragment.py | every aln_ output known and equal to the model's |
+| Four-state fragments after core resets (power-up, idle, mid-fragment, after a shift) | checks/reset_fragment.py | every aln_ output known and equal to the model's, on the final netlist and, in `make ci`, on the RTL |
 | Clock skew, port registers, insertion delay | checks/measure.py | 80 ps at every corner, 30 ps at SS and FF |
 | Flops behind clock gates | checks/measure.py | at least 92% |
 | SLVT share of cells | checks/measure.py | at most 35% |
