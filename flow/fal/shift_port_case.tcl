@@ -124,11 +124,14 @@ set stopped_slacks [hold_slacks]
 # Gates open
 # ============================================================================
 
-# The enable moves to the scan flops' SE pins and leaves the gates free, as
-# in flow/fal/handoff_sdc.tcl. The port delays keep the registers chosen
-# above, as a file written from this reading would.
+# The enable moves to the scan flops' SE pins and to the logic inputs that
+# it reaches (the load enable of the advance and aln_valid flops), and
+# leaves the gates free, as in flow/fal/handoff_sdc.tcl. The port delays
+# keep the registers chosen above, as a file written from this reading
+# would.
 unset_case_analysis [get_ports scan_en]
 set flop_enables {}
+set logic_enables {}
 set gates {}
 set nets [get_nets scan_en]
 while {[llength $nets]} {
@@ -143,6 +146,8 @@ while {[llength $nets]} {
             lappend flop_enables $pin
         } elseif {[string match ICG* $master] && $name eq "SE"} {
             lappend gates $cell
+        } elseif {![regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} $master]} {
+            lappend logic_enables $pin
         } else {
             error "shift_port_case: scan_en reaches [get_full_name $pin] ($master)"
         }
@@ -151,7 +156,7 @@ while {[llength $nets]} {
 if {![llength $flop_enables] || ![llength $gates]} {
     error "shift_port_case: scan_en reaches [llength $flop_enables] scan flops and [llength $gates] clock gates"
 }
-set_case_analysis 1 $flop_enables
+set_case_analysis 1 [concat $flop_enables $logic_enables]
 set_disable_timing -from CLK -to SE $gates
 
 set open [unconstrained_endpoints]
