@@ -129,9 +129,14 @@ change of the step count was reviewed by cases (doc/design_review.rst, section 5
 the block with no marker, and the sign-off command gave **SIGNOFF PASS** on it (28 passed,
 setup +16.5 ps at SS, hold +8.55 ps at FF in both modes with scan_en timed in shift mode). The
 project's own check checks/reset_fragment.py fails on its final netlist: aln_valid stays unknown
-through the first fragment after each core reset in the four-state simulation. The cause is not
-traced, so release 1.2 is not signed off and `make release` was not run (runs/21_release_1_2.rst,
-section 4).
+through the first fragment after each core reset in the four-state simulation
+(runs/21_release_1_2.rst, section 4). Three causes were traced after the run: the entry index of
+the position test was signed, so a simulator that follows the language reads X for a carry of 3
+to 5 (Yosys read the intended entry); and the end of the stored samples, which the distance
+register loads at a fragment start, rested on the staged start offset and on the open fragment's
+pair count, neither of them reset. Commit d60848d mends all three in the RTL, and the check passes
+on its RTL and its synthesized netlist. Run 22 lays that commit out (runs/22_release_1_2.rst);
+release 1.2 is signed off only once run 22 gives SIGNOFF PASS with every own check.
 
 Release 1.1 (commit 6a7afcb, run 18) is the signed-off release until run 21 has signed off.
 
@@ -187,8 +192,12 @@ commit that makes it names that reason.
 ## Known weaknesses
 
 - checks/reset_fragment.py fails on run 21's final netlist (aln_valid unknown through the first
-  fragment after each core reset, cause not traced), and its `--rtl` mode does not compile the
-  release 1.2 RTL in Icarus. flow/fal/shift_port_case.tcl stops on scan_en's logic load.
+  fragment after each core reset). The RTL of commit d60848d mends its causes, and run 22, which
+  lays it out, has not signed off yet.
+- The four-state checks (checks/reset_x.py, checks/reset_fragment.py) read a net as unknown
+  wherever it depends on an unknown flop through logic that two-state values resolve, such as
+  Q and QN of one flop meeting in one gate (run 21's pair count). They do not tell such a case
+  from a real power-up dependence, so each failure is traced by hand.
 - Two control mutants survive sign-off's mutant run: the enables of the reader linger counters
   in rtl/fal_seq.sv (line 641 inverted, line 644 stuck at 0). They only keep one reader's root
   gate open longer and change no port, and sign-off's bench may not reach inside the design.
