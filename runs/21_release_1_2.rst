@@ -187,22 +187,23 @@ traces the unknown back six cycles through ``u_addr.adv_reg``, the window
 bases ``u_addr.base0_a`` and ``base1_a``, ``u_addr.closed_q`` and
 ``end_q`` to ``u_addr.carry``, and names as sources the unwritten outputs of
 the seed and state SRAMs and sequencer entries behind clock gates that have
-not opened since power-up. The cause is not traced yet. The check passed on
+not opened since power-up. The causes were traced after the run
+(runs/22_release_1_2.rst, section 1). The check passed on
 release 1.1 and on trial 19D, which had no carried start offset. Its
-``--rtl`` mode does not compile the new RTL in Icarus, which rejects the
+``--rtl`` mode did not compile this RTL in Icarus, which rejects the
 unpacked array argument of ``moved_at`` in rtl/fal_addr_gen.sv.
 
 The hand-off scripts stopped on ``scan_en``'s new logic load (the OR of
 the load enable of ``adv_q`` and ``aln_valid``). handoff.tcl and
 handoff_sdc.tcl now hold that input at 1 in shift mode, and the SS shift
 model was then written. flow/fal/shift_port_case.tcl stops on the same
-load and has not been changed. ``make release`` was not run.
+load; commit 9d5f831 changes it in the same way. ``make release`` was not
+run.
 
 5. Open
 =======
 
-- The cause of the reset_fragment failure, its mend, and a new layout or
-  ECO if the RTL changes.
-- flow/fal/shift_port_case.tcl on ``scan_en``'s logic load, the rest of the
-  hand-off views, ``make release``, and the datasheet figures (still run
-  19D's).
+- The reset_fragment failure: its causes are mended in the RTL at commit
+  d60848d, which run 22 lays out.
+- The rest of the hand-off views, ``make release`` and the datasheet
+  figures (still run 19D's) follow run 22's sign-off.
