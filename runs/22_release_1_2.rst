@@ -83,7 +83,23 @@ Stage                       Time          Result
 ==========================  ============  ======================================
 Synthesis                   6 min         44,086 cells, 9,173.1 um2 (run 21:
                                           44,101)
+Floorplan                   1 min         the frozen outline, 47.10% starting
+                                          utilization of the synthesized cells
+Placement                   21 min        42,444 cells, 6,065.4 um2, -18.6 ps
+                                          (TNS -216.9 ps), hold -21.0 ps before
+                                          the tree; 46.65% by the floorplan
+                                          check (46 +- 1), every rule met
+Clock tree                  40 min        core skew 50.3 / 34.3 ps at SS / FF
+                                          (placement RC), +9.4 ps setup, +8.7
+                                          ps hold at FF, 2,587 hold and setup
+                                          buffers, 97.4% of flops gated
 ==========================  ============  ======================================
+
+The worst path after placement runs from ``u_timing.prop_valid_reg`` to
+``u_timing.P[25]_reg`` in the timing loop, which neither change touches;
+run 21 placed its worst path at -10.7 ps. The tree stage repaired it to
++9.4 ps, on ``u_timing.FR[0]_reg`` to ``u_addr.adv_reg``, against run 21's
++2.2 ps, so the route started at 16:59, 67 minutes after synthesis.
 
 3. Open
 =======
