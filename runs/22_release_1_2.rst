@@ -101,6 +101,19 @@ run 21 placed its worst path at -10.7 ps. The tree stage repaired it to
 +9.4 ps, on ``u_timing.FR[0]_reg`` to ``u_addr.adv_reg``, against run 21's
 +2.2 ps, so the route started at 16:59, 67 minutes after synthesis.
 
+Global routing left no overflow (27.65% of the resources used) and repaired
+32 setup endpoints from -29.0 ps, the worst at ``u_timing.sum_a_q[15]_reg``,
+to +0.2 ps with 5 buffers, 19 resized cells and 2 pin swaps, and 113 hold
+endpoints with 132 buffers. The detailed route left the markers below after
+each pass.
+
+=====  =======  ==============
+Pass   Markers  Time
+=====  =======  ==============
+0      15,477   28.6 min
+1      2,566    50.6 min
+=====  =======  ==============
+
 3. Open
 =======
 
