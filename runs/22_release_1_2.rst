@@ -93,6 +93,9 @@ Clock tree                  40 min        core skew 50.3 / 34.3 ps at SS / FF
                                           (placement RC), +9.4 ps setup, +8.7
                                           ps hold at FF, 2,587 hold and setup
                                           buffers, 97.4% of flops gated
+Route                       3 h 50 min    0 overflow at global route; detailed
+                                          route in 3 h 35 min at 14 threads, 1
+                                          marker after pass 7
 ==========================  ============  ======================================
 
 The worst path after placement runs from ``u_timing.prop_valid_reg`` to
@@ -112,10 +115,23 @@ Pass   Markers  Time
 =====  =======  ==============
 0      15,477   28.6 min
 1      2,566    50.6 min
+2      2,033    41.3 min
+3      80       27.2 min
+4      31       51.4 min
+5      2        13.3 min
+6      1        2.9 min
+7      1        under 1 min
 =====  =======  ==============
+
+The detailed route took 3 h 35 min at 14 threads (run 21: 3 h 45 min), and
+the route stage 3 h 50 min. The marker left after pass 7 goes to the routed
+repair, which routes its nets again; the repair stage started at 20:48.
 
 3. Open
 =======
 
-- The rest of the run, sign-off, the own checks on the final netlist,
-  ``make release`` and the datasheet figures.
+- The routed repair, which started at 20:48 and was still running when the
+  record was written, the finish, sign-off, the own checks on the final
+  netlist, ``make release`` (its views, datasheet records, pictures and
+  integration trial ran without error on run 21's database from commit
+  d6d22b0 with 9d5f831's change), and the datasheet figures (still run 19D's).

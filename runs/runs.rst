@@ -68,6 +68,7 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC     
 21    b9907ac   sign-off   +16.5       0          +8.6        0         0       6,604         21_release_1_2
 22    d60848d   placement  -18.6       -216.9     -21.0       n/a       n/a     6,065         22_release_1_2
 22    d60848d   cts        +9.4        0          +8.7        n/a       n/a     not read      22_release_1_2
+22    d60848d   route      not read    n/a        not read    0         1       n/a           22_release_1_2
 ====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
 
 Run 21 lays out release 1.2 from its RTL. Rows 21a and 21b are placements

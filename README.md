@@ -135,7 +135,9 @@ the position test was signed, so a simulator that follows the language reads X f
 to 5 (Yosys read the intended entry); and the end of the stored samples, which the distance
 register loads at a fragment start, rested on the staged start offset and on the open fragment's
 pair count, neither of them reset. Commit d60848d mends all three in the RTL, and the check passes
-on its RTL and its synthesized netlist. Run 22 lays that commit out (runs/22_release_1_2.rst);
+on its RTL and its synthesized netlist. Run 22 lays that commit out and has routed it (0
+overflow, 1 marker left for the routed repair after pass 7), with the repair, finish and sign-off
+still to run (runs/22_release_1_2.rst);
 release 1.2 is signed off only once run 22 gives SIGNOFF PASS with every own check.
 
 Release 1.1 (commit 6a7afcb, run 18) is the signed-off release until run 21 has signed off.
