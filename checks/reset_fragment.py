@@ -7,7 +7,9 @@ import argparse
 import concurrent.futures
 import glob
 import os
+import re
 import sys
+import textwrap
 import time
 
 sys.dont_write_bytecode = True
@@ -388,24 +390,35 @@ def reset_cycles(reset_lines):
     return bool(bad)
 
 
-# Control flops of the address generator that load from the sequencer
-# while the align gate lingers after a reset
+# Registers of the control units left unknown by each reset, by name with
+# their unknown and total bits. Descriptor and fragment starts reload them;
+# the fragments checked above show whether any of them reaches a port.
+CONTROL_UNITS = ("u_addr.", "u_seq.")
+
+
+def register_of(flop):
+    return re.sub(r"_reg.*$", "", re.sub(r"\[\d+\]", "", flop))
+
+
 def state_notes(design, dumps, phases):
-    watched = ("u_addr.closed_q_reg", "u_addr.last_q_reg", "u_addr.avail_q[")
     for phase in phases:
         dump = dumps.get(phase)
         if not dump:
             continue
         unknown = {name for index, name in enumerate(design.flops)
                    if reset_x.unknown(dump.get(("flop", index), "x"))}
-        parts = []
-        for prefix in watched:
-            members = [name for name in design.flops if name.startswith(prefix)]
-            bad = [name for name in members if name in unknown]
-            parts.append("%s %d/%d" % (prefix.replace("_reg", "").rstrip("["), len(bad),
-                                       len(members)))
-        print("  %-9s %d of %d flops unknown 8 cycles after the reset, of them %s"
-              % (phase, len(unknown), len(design.flops), ", ".join(parts)))
+        bits = {}
+        for name in design.flops:
+            if name.startswith(CONTROL_UNITS):
+                counts = bits.setdefault(register_of(name), [0, 0])
+                counts[0] += name in unknown
+                counts[1] += 1
+        parts = ["%s %d/%d" % (register, bad, total)
+                 for register, (bad, total) in sorted(bits.items()) if bad]
+        print("  %-9s %d of %d flops unknown 8 cycles after the reset; of u_addr and u_seq:"
+              % (phase, len(unknown), len(design.flops)))
+        for line in textwrap.wrap(", ".join(parts) or "none", 92):
+            print("    " + line)
 
 
 def check_case(folder, log, design):
