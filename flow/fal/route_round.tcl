@@ -62,6 +62,25 @@ proc net_states {} {
     return $states
 }
 
+# A moved clock driver that is one of the tree's buffers takes the next
+# size, because a pad buffer can already stand in the middle of registers
+# spread too far for it (run 22: a BUFx4 on 26 fF read 72.8 ps at TT, a
+# BUFx8 on the same wires 51.7)
+proc upsize_clock_drivers {drivers} {
+    set next_size {
+        BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+        BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+        BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    }
+    foreach name $drivers {
+        set size [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        if {[dict exists $next_size $size]} {
+            replace_cell $name [dict get $next_size $size]
+            note [format "clock driver %s now %s" $name [dict get $next_size $size]]
+        }
+    }
+}
+
 # Legalization with every cell that repair left as it was locked, so that
 # only new, resized and moved cells move and no kept wire loses its pin.
 # Should that fail for want of room, every cell is free, as before.
@@ -99,7 +118,7 @@ proc repair_round {first markers} {
     set moved_pins {}
     if {$first} {
         # Clock slew keeps 5% below sign-off's 60 ps at TT
-        move_clock_drivers 57.0
+        upsize_clock_drivers [move_clock_drivers 57.0]
         set moved_pins [clear_clock_pins {core_clk fabric_clk}]
 
         # Sign-off adds 5% OCV to these extracted delays, so hold is
