@@ -14,7 +14,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle", "+test=split", "+test=seeds +then=nco_ends", "+test=skew_ends",
+    "plusargs": ["+test=workload", "+test=idle", "+test=split", "+test=seeds +then=nco_ends", "+test=skew_ends +then=split_skew",
                  "+test=overrun", "+test=backpressure", "+test=ahb", "+test=reset_core",
                  "+test=reset_fabric", "+test=first_cycle", "+test=busy_writes"]
   },

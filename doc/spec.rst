@@ -1127,7 +1127,9 @@ seeds           seed and restore starts, saves and read-back of saved states,
                 ends, running starts with offsets 1 and 2, and a fragment
                 without steps
 skew_ends       coarse skew at its limits, fine skew driven to both ends,
-                padding at both fragment ends
+                padding at both fragment ends, then case split_skew: a
+                split sector whose running start carries an odd skew
+                integrator
 overrun         full buffer and full queue, cut and dropped fragments
 backpressure    descriptor handshake, one-slot rule, missing descriptors,
                 pairing and framing errors, max_pairs

@@ -215,6 +215,25 @@ def case_split():
     return case
 
 
+# A split sector whose second part takes the running start with IS odd. Every
+# skew update adds the even s << SKI, so IS keeps the parity of its seed until
+# it saturates, and bit 0 of IS is carried only from an odd seed or slot.
+def case_split_skew():
+    case = Case("split_skew")
+    case.config = registers() + seed(40, 0x6000, fr_of(-1400), 0.6, integ=7)
+    track = Track(1401, ppm=-1400, delay=2.7)
+    case.add(track, 150, 20, model.pack_desc(0xE1, start=model.START_SEED, zone=40, coarse=2))
+    case.add(track, 150, 160, model.pack_desc(0xE2, coarse=2))
+
+    aligner = model.Aligner()
+    for addr, data in case.config:
+        aligner.write(addr, data)
+    flags, gap, desc, samples0, samples1 = case.fragments[0]
+    aligner.run_fragment(samples0, samples1, desc)
+    assert aligner.skew_integ % 2 == 1, "IS %d at the split" % aligner.skew_integ
+    return case
+
+
 def case_seeds():
     case = Case("seeds")
     # zone, ppm, delay, coarse, phase
@@ -494,7 +513,7 @@ def case_nco_ends():
 
 
 CASES = (
-    case_workload, case_idle, case_split, case_seeds, case_skew_ends, case_overrun,
+    case_workload, case_idle, case_split, case_split_skew, case_seeds, case_skew_ends, case_overrun,
     case_backpressure, case_ahb, case_reset_core, case_reset_fabric, case_first_cycle,
     case_reset_start, case_nco_ends,
 )

@@ -108,6 +108,7 @@ loop makes no correction there and the NCO steps at the seeded FR.
 | workload | 6 | 12,363 | sustained traffic, 6 fragments of 2,048 pairs with gaps of 8 to 20 cycles, running starts from the reset state and one seed start |
 | idle | 2 | 245 | configuration and two fragments of 4 pairs and 1 pair, for the idle-power run |
 | split | 4 | 4,370 | two sectors, each split by a servo gap of 150 to 180 cycles, the first part saves to a slot and the second restores it |
+| split_skew | 2 | 480 | one sector from a seed with an odd skew integrator, split by a servo gap of 160 cycles, so the running start of the second part carries IS bit 0, streamed after skew_ends in the same run |
 | seeds | 5 | 3,225 | five zone seeds written over AHB (zones 0, 17, 64, 90, 127), coarse skew from -96 to 12 |
 | skew_ends | 12 | 7,150 | fine skew held near both ends of its range, a seed beyond the range that loads saturated, a true skew beyond the range, so F rests on its limit, coarse skew of 511 and -512 from idle, FR near its limit, and three small-signal fragments in which output b of reader 0 reads every window entry through its sixth port |
 | overrun | 56 | 1,432 | fragments of 6 to 47 pairs back to back with gap 0, all with flag bit 3, each starting from a seed |
