@@ -73,11 +73,11 @@ proc setup_warnings {} {
 }
 
 # Shift holds scan_en at 1 on the SE pins of the scan flops and on the
-# logic inputs that it reaches, and leaves it free at the clock gates, as the shift timing models do. With SE
-# at 1 the kit's clock gate passes no rising edge in OpenSTA, while
-# sign-off passes the clock through the open gates. The gates' checks of
-# SE are disabled, as a constant enable has none. A register or SRAM pin
-# on scan_en other than these stops the run.
+# logic inputs that it reaches, and leaves it free at the clock gates, as
+# the shift timing models do. With SE at 1 the kit's clock gate passes no
+# rising edge in OpenSTA, while sign-off passes the clock through the open
+# gates. The gates' checks of SE are disabled, as a constant enable has
+# none. A register or SRAM pin on scan_en other than these stops the run.
 proc hold_scan_enable {} {
     global scan_flop
     set flop_enables {}
@@ -428,7 +428,8 @@ if {$step eq "write"} {
         puts $handle "# The arrivals are those with every clock gate open, as in the shift timing"
         puts $handle "# models. Read against $design's netlist in OpenSTA rather than its models,"
         puts $handle "# the case analysis on scan_en stops the clock at the kit's clock gates, so"
-        puts $handle "# scan_en must be held at 1 on the scan flops' SE pins only."
+        puts $handle "# scan_en must be held at 1 on the scan flops' SE pins and its logic inputs"
+        puts $handle "# only, and left free at the clock gates."
     }
     puts $handle ""
     puts $handle [join $text \n]
