@@ -12,15 +12,12 @@ Brive-FAL Integration Datasheet, Release 1.2
 100 MHz in shift mode. Each figure below names the run that produced it.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-Release 1.2 adds four changes to release 1.1 and is laid out from its RTL in
-run 21 (Interface, sections 5 and 7.8, and Specification, sections 5.1 and
-5.3): configuration writes refused while busy, a step count that follows the
-NCO with the running start's offset, ``aln_valid`` low from the first cycle
-of a core reset, and ``scan_en`` timed in shift mode (section 7.2). Run 21 is
-still running, so the figures below are those of run 19D, release 1.2's
-earlier engineering change on release 1.1's database, with the same outline,
-pins and pin order. Each names its run, and run 21's replace them when it
-has signed off.
+Release 1.2 adds four changes to release 1.1 (Interface, sections 5 and 7.8,
+and Specification, sections 5.1 and 5.3): configuration writes refused while
+busy, a step count that follows the NCO with the running start's offset,
+``aln_valid`` low from the first cycle of a core reset, and ``scan_en`` timed
+in shift mode (section 7.2). It is laid out from its RTL in run 22, and every
+figure below comes from run 22, from its sign-off and its hand-off views.
 
 1. Views
 ========
@@ -104,25 +101,25 @@ of its clock-to-output tables is moved down to the earliest arrival at that
 output, early derates included. The load dependence of each clock-to-output
 table is that of the output's driving cell and is not derated.
 
-The table below compares a few arcs of run 19D's models with the flat block,
+The table below compares a few arcs of run 22's models with the flat block,
 timed at the same corner with the same SDC, the input delay set to 0 and the
 output unloaded (``make datasheet``, flow/fal/model_arcs.tcl). Figures are in
-ps, rising data. A setup figure of -299.2 lets the data reach the port up to
-299.2 ps after the clock edge at the clock port. The model equals the derated
+ps, rising data. A setup figure of -272.5 lets the data reach the port up to
+272.5 ps after the clock edge at the clock port. The model equals the derated
 block on every arc.
 
 =============================  ======  =========  =======  =======
 Arc                            Corner  Block,     Block,   Model
                                        underated  derated
 =============================  ======  =========  =======  =======
-fe0_sample[0] setup            SS      -325.7     -299.2   -299.2
-fe0_sample[0] hold             SS      357.4      384.5    384.5
-aln_sample0[0], latest         SS      682.9      717.0    717.0
-ahb_hresp, latest              SS      254.9      267.6    267.6
-fe0_sample[0] setup            FF      -190.2     -175.0   -175.0
-fe0_sample[0] hold             FF      206.3      221.8    221.8
-aln_sample0[0], earliest       FF      374.5      355.8    355.8
-ahb_hresp, earliest            FF      138.5      131.6    131.6
+fe0_sample[0] setup            SS      -298.0     -272.5   -272.5
+fe0_sample[0] hold             SS      330.3      356.3    356.3
+aln_sample0[0], latest         SS      656.1      688.9    688.9
+ahb_hresp, latest              SS      236.5      248.4    248.4
+fe0_sample[0] setup            FF      -179.3     -164.6   -164.6
+fe0_sample[0] hold             FF      195.5      210.4    210.4
+aln_sample0[0], earliest       FF      359.9      341.9    341.9
+ahb_hresp, earliest            FF      126.1      119.8    119.8
 =============================  ======  =========  =======  =======
 
 Because one arc per output serves one check, the SS model is too kind for
@@ -134,16 +131,17 @@ ENA and SE. With SE held at 1 by case analysis, OpenSTA keeps only the
 conditional falling arc and disables the unconditional one beside it. No
 rising edge then passes a gate, and every register behind one is left without
 a clock. The shift models are therefore written with ``scan_en`` held at 1 on
-the SE pins of the scan flops only, 5,393 in run 19D. The SE pins
-of its 199 clock gates stay free, so that each gate passes both edges as it
-does with SE high, and the gates' checks of SE against CLK are disabled.
-``scan_en`` thus has no arc in the shift models, as in the functional ones.
-Every shift model carries setup and hold arcs at each ``scan_in`` and a
-clock-to-output arc at each ``scan_out``, on the clock of the chain
-(section 7). In run 19D's views no table value of a shift model differs
-from the functional model of its corner by more than 0.001 ps, because the
-gates pass the clock in both modes and the kit's scan flop checks D and SI
-whatever SE holds.
+the SE pins of the 5,439 scan flops and on the one logic input that it
+reaches, the load enable of the advance and ``aln_valid`` flops of
+``u_addr`` (run 22). The SE pins of the 201 clock gates stay free, so that
+each gate passes both edges as it does with SE high, and the gates' checks
+of SE against CLK are disabled. ``scan_en`` thus has no arc in the shift
+models, as in the functional ones. Every shift model carries setup and hold
+arcs at each ``scan_in`` and a clock-to-output arc at each ``scan_out``, on
+the clock of the chain (section 7). In run 22's views no table value of a
+shift model differs from the functional model of its corner by more than
+0.002 ps, because the gates pass the clock in both modes and the kit's scan
+flop checks D and SI whatever SE holds.
 
 
 2. Outline and Placement
@@ -154,7 +152,7 @@ whatever SE holds.
 
 The outline was fixed at the RTL freeze. The core holds every cell, and the
 margin between core and outline holds only pins, their wires and the edges of
-the supply grid. The figures are listed below (run 19D).
+the supply grid. The figures are listed below (run 22).
 
 ==========================  ==========================================
 Item                        Value
@@ -177,7 +175,7 @@ Rotations by 90 degrees are not allowed, because they would turn the M4 pins
 and the M9 straps across their layers' directions. The abstract states no
 SYMMETRY, so the orientation is set in the SoC floorplan.
 
-Every signal pin of run 19D's abstract is centred on a routing track of its
+Every signal pin of run 22's abstract is centred on a routing track of its
 layer, 0.012 um plus a whole number of 0.048 um pitches from the block's
 origin, on M4 (y) and M5 (x) alike. The pins stay on the SoC's M4 and M5
 tracks with the kit's track definition (0.048 um pitch, first track 0.012 um
@@ -200,13 +198,14 @@ R180         east, west, north         0.108 plus a multiple of 0.432  multiple 
 ----------------------
 
 The abstract blocks every layer that the block uses, M1 to M9 and the
-threshold implants, with one rectangle from (0, 0) to (158.652, 114.503) in
-run 19D's abstract. The SoC therefore routes nothing over the block on M1 to
+threshold implants, with one rectangle from (0, 0) to (158.652, 114.611) in
+run 22's abstract. The SoC therefore routes nothing over the block on M1 to
 M9. The kit's technology LEF defines V9 and a Pad layer above M9, which the
 abstract leaves free, so supply bumps or Pad-layer straps may cross the block.
-The blockage ends where the layout ends, at y = 114.503 um, and the strip of
-1.057 um above it along the north edge holds no shape of the block (run 19D's
-abstract). It is still inside the outline, and the SoC should treat it as occupied.
+The blockage ends where the layout ends, at y = 114.611 um, and the strip of
+0.949 um above it along the north edge holds no shape of the block (run 22's
+abstract and GDS). It is still inside the outline, and the SoC should treat
+it as occupied.
 
 A halo of 2 um around the outline is recommended for the SoC's cells, as the
 block keeps around its own SRAMs. It leaves room for the end caps and taps of
@@ -218,7 +217,7 @@ port registers and drivers should stand close to their pins.
 3. Signal Pins
 ==============
 
-The block has 239 signal pins, 151 inputs and 88 outputs (run 19D's abstract).
+The block has 239 signal pins, 151 inputs and 88 outputs (run 22's abstract).
 Of them 36 stand on the west edge, 43 on the east edge and 160 on the south
 edge, and none on the north edge, where the SRAMs stand. Each pin is a
 rectangle 0.024 um wide that reaches 0.084 um into the block (``core_clk``
@@ -227,7 +226,7 @@ of a group stand 0.624 um apart (13 tracks). ``core_clk`` enters near the
 centre of the south edge among the scan outputs, and no other pin stands
 within three M5 tracks of it (the nearest, ``scan_out[6]``, 0.576 um away).
 
-The pin groups of run 19D's abstract are listed below, each edge in block
+The pin groups of run 22's abstract are listed below, each edge in block
 coordinates at R0. Order and span run from bottom to top on the west and east
 edges and from west to east on the south edge. The order gives the bus bits in
 that direction, and the span gives the centres of the first and last pin.
@@ -240,7 +239,7 @@ that direction, and the span gives the centres of the first and last pin.
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid
 (Specification, section 13). They run vertically over the whole core and
-alternate between the two nets. The straps of run 19D's abstract are listed
+alternate between the two nets. The straps of run 22's abstract are listed
 below, with x at the left edge of each strap.
 
 =====  =====  ======  ======  ==============================  ==================
@@ -257,7 +256,7 @@ horizontal M8 straps, 1.6 um wide at 21.6 um pitch for each net, and the
 layers down to the rails listed in Specification, section 13.
 
 M9 is the highest metal of the block, and the kit defines V9 and a Pad layer
-above it. The layout's M9 holds nothing but the 15 straps (run 19D's GDS), so
+above it. The layout's M9 holds nothing but the 15 straps (run 22's GDS), so
 the SoC can join them in two ways:
 
 * from above, with V9 vias from Pad-layer straps or bumps onto the strap
@@ -277,21 +276,21 @@ adds its own drop, which the block's figure does not contain.
 
 The static drop of each rail is at most 3% of the 0.7 V supply (21 mV) from
 the SoC's supply to the block's cells. The block's own drop is computed by
-sign-off at the power of the bench workload (35.6 mW at TT, run 19D), with each
+sign-off at the power of the bench workload (36.1 mW at TT, run 22), with each
 rail held at the ideal supply over its M9 pin shapes. The SRAMs count with
 their typical views and the estimates of Specification, section 13, so the
 block's drop is an estimate. The drops of the two levels add, so the SoC's
 grid from its supply to the M9 pins may drop what remains of the 3%. The
-figures are listed below (run 19D, sign-off).
+figures are listed below (run 22, sign-off).
 
 =====  ===============  ======================================  ================
 Rail   Block drop       Worst point (block coordinates)         Left for the SoC
 =====  ===============  ======================================  ================
-VDD    1.12% (7.9 mV)   (157.329, 56.970), east edge            1.88% (13.1 mV)
-VSS    0.86% (6.0 mV)   (110.970, 78.300)                       2.14% (15.0 mV)
+VDD    1.24% (8.6 mV)   (157.329, 48.330), east edge            1.76% (12.4 mV)
+VSS    0.83% (5.8 mV)   (105.084, 43.200)                       2.17% (15.2 mV)
 =====  ===============  ======================================  ================
 
-At that power the block draws about 51 mA (35.6 mW at 0.7 V, run 19D).
+At that power the block draws about 52 mA (36.1 mW at 0.7 V, run 22).
 
 
 6. Clocks, Resets and Modes
@@ -314,20 +313,20 @@ value until the clock runs again.
 gates at the centre of the logic area, and ``fabric_clk`` a small tree at the
 south-east. The insertion delay is the mean clock arrival at the block's
 registers, against which the port budgets count. The clocks are listed below
-(run 19D, sign-off, skew by the project's own measurement).
+(run 22, sign-off, skew by the project's own measurement).
 
 ==============  ==========  ===================  =====================  =============
 Clock           Period      Uncertainty (setup,  Insertion delay, SS /  Core skew
                             hold)                TT / FF                (SS / TT / FF)
 ==============  ==========  ===================  =====================  =============
-core_clk        941 ps      28 ps, 8 ps          513.1 / 372.2 /        64.6 / 52.5 /
-                                                 292.5 ps               46.1 ps
-fabric_clk      2.0 ns      60 ps, 8 ps          164.4 / 117.1 /
-                                                 91.3 ps
+core_clk        941 ps      28 ps, 8 ps          487.6 / 353.4 /        66.6 / 55.3 /
+                                                 277.4 ps               50.9 ps
+fabric_clk      2.0 ns      60 ps, 8 ps          168.9 / 120.1 /
+                                                 93.2 ps
 ==============  ==========  ===================  =====================  =============
 
 The core registers on port paths stand within 30 ps of the mean core arrival
-at SS and FF (25.5 ps at SS and 16.3 ps at FF, run 19D).
+at SS and FF (25.5 ps at SS and 18.1 ps at FF, run 22).
 
 6.2 Port budgets
 ----------------
@@ -419,9 +418,8 @@ no other mode, and no capture mode of its own is constrained.
 7. Scan
 =======
 
-The chains of section 7.1 come from run 21. The other figures of this
-section come from run 19D, the engineering change of release 1.2 on release
-1.1's final database, and its hand-off views, until run 21 has signed off.
+The figures of this section come from run 22, its sign-off and its hand-off
+views.
 
 7.1 Chains
 ----------
@@ -431,7 +429,7 @@ each stage of a chain inverts. After N shift cycles ``scan_out`` shows the bit
 applied at ``scan_in`` N cycles earlier, inverted when N is odd. Chains 0 to 7
 are on ``core_clk`` and chain 8 on ``fabric_clk``, so no chain crosses a clock
 domain and none has a lockup latch. The chains are stitched by location after
-global placement. The chains of run 21 are listed below, from the flow's
+global placement. The chains of run 22 are listed below, from the flow's
 chain list after placement, which the hand-off carries as
 ``fal.chains.txt`` with each chain's flops in shift order. No later stage
 changes them.
@@ -476,15 +474,16 @@ crossings keep their functional bound of 941 ps.
 
 The block's shift SDC leaves ``scan_en`` free, so sign-off times its switch
 between shift and capture into the SE pin of every scan flop and every clock
-gate, with setup and hold at each corner. No constant is needed for this. The
-kit's scan flop checks D and SI whatever SE holds, and a clock gate whose SE
-pin is free passes both clock edges, so every register keeps its clock and no
-endpoint is left unconstrained. ``scan_en`` carries an input delay against
-each clock, and each delay bounds it against the registers of its own clock.
-A path from the delay of one clock to the registers of the other is bounded by
-one shift period (10 ns) from the launching clock pin and has no hold check,
-because the clocks have no phase relation. No multicycle path is set. The
-checks are listed below.
+gate, and through the load enable of ``u_addr`` into the D pins of its
+advance and ``aln_valid`` flops, with setup and hold at each corner. No
+constant is needed for this. The kit's scan flop checks D and SI whatever SE
+holds, and a clock gate whose SE pin is free passes both clock edges, so
+every register keeps its clock and no endpoint is left unconstrained.
+``scan_en`` carries an input delay against each clock, and each delay bounds
+it against the registers of its own clock. A path from the delay of one
+clock to the registers of the other is bounded by one shift period (10 ns)
+from the launching clock pin and has no hold check, because the clocks have
+no phase relation. No multicycle path is set. The checks are listed below.
 
 =====================  ===========  ===============  ==========================
 Sinks of ``scan_en``   Clock        Input delay      Checks
@@ -496,19 +495,16 @@ SE of the scan flops   fabric_clk,  5.0 ns, 0        setup and hold, every
 of chain 8             own delay                     corner
 SE of the clock gates  clock of     5.0 ns, 0        setup and hold, every
                        the gate                      corner
+D of the advance and   core_clk,    5.0 ns, 0        setup and hold, every
+``aln_valid`` flops    own delay                     corner
+of ``u_addr``
 Any of the above       other clock  5.0 ns, 0        10 ns bound, no hold check
 =====================  ===========  ===============  ==========================
 
 In functional mode ``scan_en`` stays at 0, so these paths are timed in shift
 mode only. The hold check does not depend on the period and is the same at
-any shift or capture rate. Run 19D's sign-off held ``scan_en`` at 1 on the
-port, so its shift figures below leave these paths out. The flow times them
-in every stage with ``scan_en`` free and the same ``-min`` delays, so its hold
-repair covers them. The flow's final reports of runs 18 and 19D read +2.6 ps
-of hold at FF on one of them, counted from a reference register that was
-picked before the parasitics were read. The routed repair of run 18, which
-reads the parasitics first as sign-off does, read at least +10.1 ps on every
-hold path, this one included.
+any shift or capture rate. Sign-off's shift figures, listed at the end of
+this section, include these paths.
 
 The integrator's shift SDC holds ``scan_en`` at 1 on the port, and
 ``flow/fal/handoff_sdc.tcl`` adds that case analysis, which the block's own
@@ -516,63 +512,68 @@ shift SDC does not carry. At the top the block is timed through its shift
 models, which were written with every clock gate open (section 1.3), so the
 constant reaches no gate of the block and states the mode to the SoC's own
 logic on ``scan_en``. Read against the final netlist with the kit's views, the
-same case analysis stops the clock at the kit's clock gates and leaves 9,808
-endpoints unconstrained at FF (run 19D). ``flow/fal/handoff_sdc.tcl``
-therefore holds ``scan_en`` at 1 on the SE pins of the scan flops only, as the
-shift models do, both when it reads the block's own shift SDC for the
-reference arrivals and when it reads the written file back. A top that times
-the netlist in place of the models must do the same, and the header of the
-file says so. Either reading leaves out the ``scan_en`` paths that sign-off
+same case analysis stops the clock at the kit's clock gates and leaves 9,888
+endpoints unconstrained at FF (run 22). ``flow/fal/handoff_sdc.tcl``
+therefore holds ``scan_en`` at 1 on the SE pins of the scan flops and on the
+load enable of ``u_addr`` only, as the shift models do, both when it reads
+the block's own shift SDC for the reference arrivals and when it reads the
+written file back. A top that times the netlist in place of the models must
+do the same. Either reading leaves out the ``scan_en`` paths that sign-off
 times.
 
 With the gates open, the reference register of each clock is chosen among all
 the registers, as in sign-off, which passes the clock through the open gates.
 The shift SDC then takes the same reference registers as the functional one.
-They are listed below for run 19D.
+They are listed below for run 22.
 
 ==========  =========  ==========  ===============================
 Clock       Corner     Arrival     Register
 ==========  =========  ==========  ===============================
-core_clk    SS, late   547.45 ps   ``u_stitch0.wr_data[6]_reg``
-core_clk    FF, early  273.66 ps   ``u_stitch0.wr_addr[2]_reg``
-fabric_clk  SS, late   178.66 ps   ``u_ahb.addr_q[1]_reg``
-fabric_clk  FF, early  85.42 ps    ``u_ahb.addr_q[1]_reg``
+core_clk    SS, late   522.31 ps   ``u_fill1.queue_q[0][142]_reg``
+core_clk    FF, early  259.00 ps   ``u_stitch1.wr_ptr[2]_reg``
+fabric_clk  SS, late   180.81 ps   ``u_ahb.xfer_addr[1]_reg``
+fabric_clk  FF, early  86.78 ps    ``u_ahb.xfer_addr[1]_reg``
 ==========  =========  ==========  ===============================
 
 With ``scan_en`` held at 1 on the port instead, the registers behind the gates
-have no clock when the reference is chosen, and 9,808 endpoints are left
-unconstrained at FF. The references at FF then move to
-``u_seed_mem.reset_q_reg`` for ``core_clk`` (261.40 ps) and
-``u_ahb.u_sync.q[3]_reg`` for ``fabric_clk`` (80.16 ps), which moves every
-``-min`` input delay by -12.26 and -5.26 ps. Read back with the gates open,
-a file written from such a reading gives hold +5.26 ps at FF in place of
-+10.11 ps (``make datasheet``, flow/fal/shift_port_case.tcl). The script
+have no clock when the reference is chosen and are left unconstrained. The
+references at FF then move to ``u_seq.seed_owner_q[1]_reg`` for ``core_clk``
+(251.82 ps) and ``u_ahb.req_reg`` for ``fabric_clk`` (82.79 ps), which moves
+every ``-min`` input delay by -7.18 and -3.99 ps. Read back with the gates
+open, a file written from such a reading gives hold +6.33 ps at FF in place
+of +10.02 ps (``make datasheet``, flow/fal/shift_port_case.tcl). The script
 takes no arrival from such a reading, because check_setup then reports the
 unconstrained endpoints, and the read-back would reject the file.
 
-The worst slacks of run 19D's integrator SDC, read back in OpenSTA with the
-kit's views and ``scan_en`` held on the scan flops, are listed below beside
-those of sign-off, which then held ``scan_en`` at 1 on the port. The read-back gives the block's own worst slacks, from the
-inputs and to the outputs as well as overall, within 0.001 ps.
+The worst slacks of run 22's integrator SDC, read back in OpenSTA with the
+kit's views and ``scan_en`` held as above, are listed below beside those of
+sign-off, which leaves ``scan_en`` free. The read-back gives the worst slacks
+of the block's own shift SDC, read with the same holding, overall, from the
+inputs and to the outputs, within 0.001 ps. Figures of paths that end at an
+SRAM rest on its typical view and are estimates.
 
-=======================  ==================================  ==========================================
-Check                    Integrator's SDC, kit's views,      Sign-off (run 19D)
-                         OpenSTA
-=======================  ==================================  ==========================================
-Setup, SS                +749.9 ps                           +749.9 ps
-Hold, FF                 +10.11 ps                           +10.11 ps,
-                                                             ``u_seq.entry_zone[3][4]_reg`` to
-                                                             ``u_seq.entry_zone[3][1]_reg``
-Unconstrained endpoints  0 at SS and at FF                   0
-=======================  ==================================  ==========================================
+=========================  ===============================  ==========================================
+Check                      Integrator's SDC, kit's views,   Sign-off (run 22)
+                           OpenSTA
+=========================  ===============================  ==========================================
+Setup, SS                  +783.6 ps                        +783.6 ps
+Setup from the inputs, SS  +4,651.5 ps                      +3,193.2 ps, ``scan_en`` to the SE pin of
+                                                            ``u_buf0.u_bank0.wdata_q[63]_reg``
+Hold, FF                   +10.02 ps (estimate)             +10.02 ps (estimate),
+                                                            ``u_seed_mem.wdata_q[40]_reg`` to
+                                                            ``wd_in[40]`` of ``u_seed_mem.u_macro``
+Hold from the inputs, FF   +10.49 ps                        +10.49 ps
+Hold of ``scan_en``, FF    not timed                        +20.30 ps, ``scan_en`` to the SE pin of
+                                                            ``u_ahb.xfer_addr[6]_reg``
+Unconstrained endpoints    0 at SS and at FF                0
+=========================  ===============================  ==========================================
 
-The worst hold path in shift is the scan link inside the block from
-``u_seq.entry_zone[3][4]_reg`` to the SI pin of
-``u_seq.entry_zone[3][1]_reg``, which sign-off times in both modes and which
-is also the worst functional hold path. The worst hold from the inputs is
-+11.26 ps in both readings. The integrator's SDC gives sign-off's figures, so
-either may be quoted, and a reading with ``scan_en`` held on the port
-(+5.26 ps above) is pessimistic and does not bind.
+The worst hold path in shift is also the worst functional hold path. It runs
+inside the block from ``u_seed_mem.wdata_q[40]_reg`` to the write data of the
+SRAM ``u_seed_mem.u_macro`` (``wd_in[40]``). Apart from the ``scan_en``
+paths, the integrator's SDC gives sign-off's figures, so either may be quoted,
+and a reading with ``scan_en`` held on the port (+6.33 ps above) is
+pessimistic and does not bind.
 
 7.3 Scan Links at the Top
 -------------------------
@@ -589,14 +590,14 @@ a setup and a hold path, captured by the chain's clock. It also requires each mo
 library to be named after its file, since a functional model carries the same
 scan arcs and would time the links alike. It then puts the SS shift model with
 the timing groups of its scan pins taken out in place of the SS shift model,
-and fails unless that run fails on the links. The figures of run 19D's views
+and fails unless that run fails on the links. The figures of run 22's views
 are listed below, in ps.
 
 ==============================  ============================  ============================
 Figure                          SS                            FF
 ==============================  ============================  ============================
-Chain 0 link, setup / hold      +9,589.7 / +501.5             +9,801.3 / +261.6
-Chain 8 link, setup / hold      +9,603.4 / +319.4             +9,754.1 / +177.8
+Chain 0 link, setup / hold      +9,647.7 / +443.8             +9,828.8 / +245.2
+Chain 8 link, setup / hold      +9,595.9 / +316.1             +9,751.0 / +179.7
 Unconstrained endpoints         0                             0
 Model without scan arcs         fails: no path on either      not run
                                 link, 2 endpoints
@@ -623,17 +624,17 @@ views alone. Every figure that includes the SRAMs is an estimate.
 ======================================  ==========================  ======================
 Figure                                  Value                       Source
 ======================================  ==========================  ======================
-Block, workload                         35.6 mW, 19.4 mW of it in   run 19D, sign-off
+Block, workload                         36.1 mW, 19.4 mW of it in   run 22, sign-off
                                         the SRAMs (estimate)
-Block, workload, typical views          20.96 mW (estimate)         run 19D, power check
-Block, idle, typical views              1.83 mW (estimate)          run 19D, power check
-Standard cells, workload (sustained)    17.38 mW                    run 19D, power check
-Standard cells, idle                    1.06 mW, 6.09% of           run 19D, power check
+Block, workload, typical views          21.64 mW (estimate)         run 22, power check
+Block, idle, typical views              1.89 mW (estimate)          run 22, power check
+Standard cells, workload (sustained)    18.05 mW                    run 22, power check
+Standard cells, idle                    1.12 mW, 6.18% of           run 22, power check
                                         sustained (at most 15%)
-SRAMs, workload, typical views          3.58 mW (estimate)          run 19D, power check
-SRAMs, idle, typical views              0.77 mW, leakage only       run 19D, power check
+SRAMs, workload, typical views          3.58 mW (estimate)          run 22, power check
+SRAMs, idle, typical views              0.77 mW, leakage only       run 22, power check
                                         (estimate)
-Flops behind clock gates                97.4% (5,251 of 5,393,      run 19D, measure
+Flops behind clock gates                97.4% (5,295 of 5,439,      run 22, measure
                                         at least 92%)
 ======================================  ==========================  ======================
 
@@ -654,7 +655,7 @@ The views leave out or estimate the following:
 * The GDS holds the six SRAMs as empty cells, since the kit has no layout for
   them. Sign-off's DRC and LVS took them as black boxes with their LEF pins.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins (no opens, no shorts in run 19D) and extracted no device.
+  cells' pins (no opens, no shorts in run 22) and extracted no device.
 * One set of extraction rules serves the slow and the fast corner, in the
   SPEF and in every timing model.
 * No TT model is written.
@@ -667,8 +668,8 @@ The views leave out or estimate the following:
 
 The known weaknesses that matter at the top are these:
 
-* The DRC deck ran on 39 of the 192 windows of the layout in run 19D and found
-  no violation in the rules it judges. A further 16,336 markers lie in 17
+* The DRC deck ran on 39 of the 192 windows of the layout in run 22 and found
+  no violation in the rules it judges. A further 16,926 markers lie in 17
   rules that stock blocks break too and were not judged, and a full-chip DRC
   will meet them.
 * The logic equivalence check compared the netlists with ``scan_en`` at 0
@@ -676,12 +677,16 @@ The known weaknesses that matter at the top are these:
   project's own shift simulation of the final netlist (section 7).
 * Sign-off checked the clock-domain crossings for structure only and did not
   search shift mode.
-* After the power-on reset, three registers of the address generator stay
-  unknown until the first fragment start reloads them. The project's
-  four-state simulation of fragments after every kind of core reset shows
-  the outputs known and equal to the model's (run 19D), with one seed.
-* The input hold paths at FF have +11.3 ps of slack (run 19D, with the 8 ps
+* After the power-on reset, registers of ``u_addr`` and ``u_seq`` that a
+  descriptor or a fragment start loads stay unknown until then. They are the
+  end, distance and closed flags of the position test, the address and phase
+  pipeline, the current fragment's fields, unwritten descriptor entries, pair
+  counts, staged loop seeds and ``aln_tag``. The project's four-state
+  simulation of fragments after every kind of core reset gives every
+  ``aln_`` output known and equal to the model's on run 22's final netlist
+  (cases first_cycle and reset_start, seed 1).
+* The input hold paths at FF have +10.5 ps of slack (run 22, with the 8 ps
   uncertainty in). A SoC that drives the block's inputs from registers
   balanced to the block's mean clock arrival keeps that margin.
-* The abstract leaves the 1.057 um strip along the north edge unblocked
+* The abstract leaves the 0.949 um strip along the north edge unblocked
   (section 2.3).
