@@ -68,9 +68,19 @@ Run   Commit    Stage      WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC     
 21    b9907ac   sign-off   +16.5       0          +8.6        0         0       6,604         21_release_1_2
 22    d60848d   placement  -18.6       -216.9     -21.0       n/a       n/a     6,065         22_release_1_2
 22    d60848d   cts        +9.4        0          +8.7        n/a       n/a     not read      22_release_1_2
-22    d60848d   route      not read    n/a        not read    0         1       n/a           22_release_1_2
+22    d60848d   route      -6.3        -6.3       -0.1        0         1       n/a           22_release_1_2
+22A   f6af789   sign-off   +11.9       0          +9.6        0         0       6,598         22_release_1_2
+22    31dc1af   sign-off   +11.8       0          +10.0       0         0       6,598         22_release_1_2
 ====  ========  =========  ==========  =========  ==========  ========  ======  ============  ====================
 
+Run 22 lays out release 1.2 from the RTL of commit d60848d. Its route row
+is the routed repair's reading of the extracted route before any repair,
+with the router's markers after pass 7. Row 22A is the whole sign-off run
+on its first final database (SIGNOFF FAIL on the clock slew at TT); row 22
+is the repair of commit 78b23ee on the same route, with the whole sign-off
+run, the own checks and the release run of commit 31dc1af (SIGNOFF PASS).
+Their DRC column counts sign-off's routing violations and their area is
+sign-off's cell area.
 Run 21 lays out release 1.2 from its RTL. Rows 21a and 21b are placements
 of earlier forms of the position test, stopped after placement; run 21 is
 the run of commit aa945d9 (runs/21, section 1).

@@ -5,19 +5,19 @@ fal,bench_idle_end_ns,6813.6
 fal,bench_idle_start_ns,1167.6
 fal,bench_traffic_end_ns,12820.9
 fal,bench_traffic_start_ns,495.6
-fal,cell_area_um2,6603.57
+fal,cell_area_um2,6598.34
 fal,core_area_um2,17492.7
 fal,die_area_um2,18333.8
-fal,excepted_endpoints,11604
+fal,excepted_endpoints,11608
 fal,exceptions,21
-fal,hold_slack_ns,0.00855
+fal,hold_slack_ns,0.010024
 fal,max_delays_ns,10.941
 fal,period_ns,0.941
-fal,power_mw,35.8847
-fal,setup_slack_ns,0.016533
-fal,synth_cells,44095
-fal,timed_endpoints,28824
-fal,wire_length_um,337387
+fal,power_mw,36.1362
+fal,setup_slack_ns,0.011769
+fal,synth_cells,44080
+fal,timed_endpoints,28830
+fal,wire_length_um,340134
 fal_eco1,bench_aligned_samples_per_cycle,2
 fal_eco1,bench_cycles,13700
 fal_eco1,bench_idle_end_ns,6778.7
