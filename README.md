@@ -8,7 +8,7 @@ with six SRAM macros. The specification is [doc/spec.rst](doc/spec.rst), the por
 are in [doc/interface.rst](doc/interface.rst) and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Final layout of run 18 by RTL unit](runs/layout.png)
+![Final layout of run 22 by RTL unit](runs/layout.png)
 
 The picture is drawn from the final database by `make release` (flow/fal/picture_units.tcl and
 picture_units.py): each standard cell takes the colour of its RTL unit, and the six SRAMs stand
@@ -100,10 +100,11 @@ tree to 64.6 ps on the extracted layout, for a reason not traced; setup keeps 1.
 target; the two linger mutants still survive sign-off's own mutant run; the SRAM gate rule is
 checked on the RTL only.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 is built from changed RTL in one new layout run, run 21 (runs/21_release_1_2.rst).
-It holds four changes, each with a test of the project's own that fails without it:
+Release 1.2 is laid out from changed RTL in run 22 (runs/22_release_1_2.rst), signed off on it
+and released as the commit that adds this section. It holds four changes, each with a test of
+the project's own that fails without it:
 
 | Change | Where | Test that fails without it |
 |---|---|---|
@@ -112,65 +113,94 @@ It holds four changes, each with a test of the project's own that fails without 
 | aln_valid and the advance flag are clocked by the free-running core clock with a load enable, so aln_valid is low from the first cycle of a core reset whatever the power-up or scan-loaded state (Interface, section 5) | rtl/fal_addr_gen.sv | checks/reset_x.py on the netlist |
 | scan_en is free in shift mode, so sign-off times its paths into every SE pin, setup and hold at SS and FF (Integration Datasheet, section 7.2) | constraints/fal.shift.sdc | the sign-off timing of the shift mode |
 
-Release 1.2 was first made as an ECO on release 1.1's final database. Trial 19D signed that ECO
-off (signoff/fal_eco1.toml, SIGNOFF PASS, runs/19_release_1_2.rst), and run 20, its release run,
-was stopped in the detailed route. The step count and the reset change need new registers and
-new logic in the address generator and a new clock for two flops, so the changes are laid out
-together from the RTL instead. The ECO's patches (eco/), scripts (flow/fal/eco.tcl,
+The core reset also clears the staged start offset and the pair count of the open fragment,
+which the end of the stored samples reads, so the four-state fragments after every core reset
+(checks/reset_fragment.py) give every aligned output known; the check fails on the RTL without
+either reset and without the unsigned entry index of the position test (runs/22, section 1).
+
+Release 1.2 was first made as an ECO on release 1.1's final database (trial 19D, signed off by
+signoff/fal_eco1.toml, runs/19_release_1_2.rst). The step count and the reset change need new
+registers and logic in the address generator and a new clock for two flops, so the changes are
+laid out from the RTL instead. The ECO's patches (eco/), scripts (flow/fal/eco.tcl,
 eco_cones.py, eco_finish.tcl) and configuration (signoff/fal_eco1.toml) stay in the tree,
 outside the build and CI. They run at commit b0196b4, whose Makefile applies them to release
 1.1's RTL and database (`make eco`, `make signoff`).
 
-Run 21 lays out commit aa945d9 from a fresh clone with an empty build folder (runs/21_release_1_2.rst).
-Before it, the position test of the step count was read at placement and in synthesis in four
-forms, which missed timing by 261, 73, 66 and 67 ps at SS; the form of aa945d9 keeps a distance
-register and picks a test formed ahead for each carry of the NCO sum (runs/21, section 1). The
-change of the step count was reviewed by cases (doc/design_review.rst, section 5). Run 21 routed
-the block with no marker, and the sign-off command gave **SIGNOFF PASS** on it (28 passed,
-setup +16.5 ps at SS, hold +8.55 ps at FF in both modes with scan_en timed in shift mode). The
-project's own check checks/reset_fragment.py fails on its final netlist: aln_valid stays unknown
-through the first fragment after each core reset in the four-state simulation
-(runs/21_release_1_2.rst, section 4). Three causes were traced after the run: the entry index of
-the position test was signed, so a simulator that follows the language reads X for a carry of 3
-to 5 (Yosys read the intended entry); and the end of the stored samples, which the distance
-register loads at a fragment start, rested on the staged start offset and on the open fragment's
-pair count, neither of them reset. Commit d60848d mends all three in the RTL, and the check passes
-on its RTL and its synthesized netlist. Run 22 lays that commit out and has routed it (0
-overflow, 1 marker left for the routed repair after pass 7), with the repair, finish and sign-off
-still to run (runs/22_release_1_2.rst);
-release 1.2 is signed off only once run 22 gives SIGNOFF PASS with every own check.
+Run 22 laid out the flow inputs of commit d60848d with `make final ROUTE_THREADS=14`, from
+synthesis to the GDS. Its first sign-off (run 22A) failed one item: the clock slew at TT reached
+72.8 ps, against 60 ps, at nine registers behind one BUFx4 pad buffer of the tree, which the
+routed repair had moved to the middle of its pins without mending the slew. Its mutant run also
+left mutant 23 (bit 0 of the skew integrator lost at a running start) surviving, since every
+case seeded an even integrator. Commit 78b23ee lets the routed repair give such a buffer the next
+size of the tree's buffers, and the repair and finish stages ran again on the same route. Commit
+c6c2583 adds case split_skew, which carries an odd integrator across a split and catches the
+mutant. Commit 31dc1af, whose flow inputs equal 78b23ee's, then ran
+`make signoff SIGNOFF_ARGS="-j 8 --record"` and `make release` on that build folder. The whole
+sign-off run gave **SIGNOFF PASS** (28 passed, the locked die-area goal among the goals),
+`signoff run signoff/fal.toml --release` gave **SIGNOFF PASS** as well (29 passed, the record
+check among them), tb/pending lists no item, and every own check passed.
 
-Release 1.1 (commit 6a7afcb, run 18) is the signed-off release until run 21 has signed off.
+The targets of release 1.2 against release 1.1 are listed below. Power figures rest on the SRAMs'
+typical-only views and are estimates.
+
+| Target | Limit | Release 1.1 (run 18, d5299d5) | Release 1.2 (run 22, 31dc1af) |
+|---|---|---|---|
+| Setup at SS (sign-off) | at least +10 ps | +11.5 ps | +11.8 ps |
+| Hold at FF (sign-off) | at least +3 ps | +10.1 ps, scan_en not timed | +10.0 ps, scan_en timed in shift mode |
+| Clock slew at TT (sign-off) | at most 60 ps | 55.0 ps | 51.7 ps |
+| Core skew, extracted, SS / FF / TT | 80 ps | 64.6 / 46.1 / 52.5 ps | 66.6 / 50.9 / 55.3 ps |
+| Idle block power at TT (power check) | at most 2.0 mW | 1.830 mW | 1.890 mW (cells 1.116, SRAMs 0.773, their leakage) |
+| Block power, workload run (sign-off) | below 49.8 mW | 35.6 mW | 36.1 mW |
+| Gated flops | at least 92% | 97.4% (5,250 of 5,391) | 97.4% (5,295 of 5,439) |
+| Sign-off, own checks | SIGNOFF PASS, every check | pass | pass |
+
+Closed in this release:
+
+- A fragment's step count follows the NCO, and a running start continues from the position
+  reached, so every stored sample of an accepted fragment reaches the aligned output and no step
+  is made of padding past its end (Specification, sections 5.1 and 5.3; design review, section 5).
+- aln_valid is low from the first cycle of a core reset, whatever the power-up or scan-loaded
+  state, and checks/reset_x.py judges every output that the documents fix in reset from that
+  cycle.
+- Sign-off times scan_en in shift mode, setup and hold at SS and FF, against the budgets of the
+  Integration Datasheet, and its hold figure includes those paths.
+- Configuration writes while busy are refused and reported.
+- Every mutant of the whole draw is caught (30 of 30), after case split_skew.
+
+Open, each in the list of known weaknesses below: core skew still grows from the tree to the
+extracted layout; the two linger mutants still survive sign-off's own mutant run; the SRAM gate
+rule is checked on the RTL only.
 
 ## Targets and results
 
-The table below sets each target of the specification against the figure of run 18, the release
-1.1 run (flow and sign-off of commit d5299d5, the route of run 18A at commit 0880957). Release
-1.0's figures are in runs/16_clean_rebuild.rst.
+The table below sets each target of the specification against the figure of run 22, the release
+1.2 run (flow of commit 78b23ee, the route of run 22 at commit d60848d, sign-off of commit
+31dc1af). The figures of releases 1.0 and 1.1 are in runs/16_clean_rebuild.rst and
+runs/18_release_1_1.rst.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS | +11.5 ps (sign-off, both modes, every corner) | runs/18, d5299d5 |
-| Fabric clock | 2.0 ns at SS | +711.6 ps (flow's final report, SS, fabric_clk paths) | runs/18, d5299d5 |
-| Scan shift | 100 MHz | +749.9 ps setup at SS (sign-off, shift mode) | runs/18, d5299d5 |
-| Hold | 8 ps uncertainty, FF | +10.1 ps at FF (sign-off, both modes; +29.6 ps SS, +17.2 ps TT) | runs/18, d5299d5 |
-| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/18, d5299d5 |
+| Core clock | 941 ps (1.0625 GHz) at SS | +11.8 ps (sign-off, both modes, every corner) | runs/22, 31dc1af |
+| Fabric clock | 2.0 ns at SS | +700.0 ps (flow's final report, SS, fabric_clk paths) | runs/22, 78b23ee |
+| Scan shift | 100 MHz | +783.6 ps setup at SS (sign-off, shift mode, scan_en paths included) | runs/22, 31dc1af |
+| Hold | 8 ps uncertainty, FF | +10.0 ps at FF (sign-off, both modes, scan_en paths included; +23.1 ps SS, +16.1 ps TT) | runs/22, 31dc1af |
+| Throughput | 2.0 aligned samples per cycle and reader | 2.0 (bench workload run) | runs/22, 31dc1af |
 | Timing loop latency | at most 11 cycles | 10 | model self-test, b9307f4 |
 | Skew loop latency | at most 8 cycles | 6 | model self-test, b9307f4 |
 | Window depth | 48 to 96, nearest 48,000 placed cells | 96, the largest legal value | runs/01, 3898250 |
-| Cells | about 48,000 | 41,025 placed; 45,995 routed (39,096 logic cells by sign-off's count) | runs/18, d5299d5 |
-| Outline | 1.4:1, 46% starting utilization, die 18,333.0 to 18,334.5 um2 | 1.400; 45.87% (floorplan), 45.34% of the placed cells (own script); die 158.652 x 115.560 um, 18,333.8 um2 | runs/18, d5299d5 |
-| Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check; no pin within three M5 tracks of core_clk (nearest 12 tracks) | runs/18, d5299d5 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 324,719 um, 531,162 vias; 0 router violations, opens and shorts by sign-off; DRC deck clean | runs/18, d5299d5 |
-| Clock skew | 80 ps in the core domain, every corner | 64.6 ps SS, 46.1 ps FF, 52.5 ps TT (extracted, own script); TT clock slew 55.0 ps (sign-off) | runs/18, d5299d5 |
-| Clock spacing rule | every clock net of the tree keeps its rule | 446 of 446 (own script) | runs/18, d5299d5 |
-| Port registers | within 30 ps of the mean core arrival, SS and FF | 25.5 ps SS, 16.3 ps FF (own script) | runs/18, d5299d5 |
-| Gated flops | at least 92% | 97.4% (5,250 of 5,391) | runs/18, d5299d5 |
-| Idle power | at most 15% of sustained at TT | 6.08% (estimate: typical-only SRAM views) | runs/18, d5299d5 |
-| SLVT share | at most 35% of cells | 0.06% (27 of 45,995) | runs/18, d5299d5 |
-| Static IR drop | 3% per rail | 1.12% (7.9 mV) on the worst rail by sign-off (estimate: typical-only SRAM views) | runs/18, d5299d5 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 by sign-off; both survivors caught by the root gate check | runs/18, d5299d5 |
-| Coverage | 90% of lines and branches | 97.4% of lines, 97.2% of branches | runs/18, d5299d5 |
+| Cells | about 48,000 | 42,444 placed; 47,188 routed (40,418 logic cells by sign-off's count) | runs/22, 31dc1af |
+| Outline | 1.4:1, 46% starting utilization, die 18,333.0 to 18,334.5 um2 | 1.400; 47.10% (floorplan), 46.61% of the placed cells (own script); die 158.652 x 115.560 um, 18,333.8 um2 | runs/22, 31dc1af |
+| Pin edges | samples west, aligned east, descriptors and AHB south, SRAMs north | held by the floorplan check; no pin within three M5 tracks of core_clk (nearest 12 tracks) | runs/22, 31dc1af |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, 340,134 um, 549,972 vias; 0 router violations, opens and shorts by sign-off; DRC deck clean | runs/22, 31dc1af |
+| Clock skew | 80 ps in the core domain, every corner | 66.6 ps SS, 50.9 ps FF, 55.3 ps TT (extracted, own script); TT clock slew 51.7 ps (sign-off) | runs/22, 31dc1af |
+| Clock spacing rule | every clock net of the tree keeps its rule | 440 of 440 (own script) | runs/22, 31dc1af |
+| Port registers | within 30 ps of the mean core arrival, SS and FF | 25.5 ps SS, 18.1 ps FF (own script) | runs/22, 31dc1af |
+| Gated flops | at least 92% | 97.4% (5,295 of 5,439) | runs/22, 31dc1af |
+| Idle power | at most 15% of sustained at TT | 6.18% (estimate: typical-only SRAM views) | runs/22, 31dc1af |
+| SLVT share | at most 35% of cells | 0.07% (34 of 47,188) | runs/22, 31dc1af |
+| Static IR drop | 3% per rail | 1.24% (8.6 mV) on the worst rail by sign-off (estimate: typical-only SRAM views) | runs/22, 31dc1af |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 by sign-off; both survivors caught by the root gate check | runs/22, 31dc1af |
+| Coverage | 90% of lines and branches | 97.4% of lines, 97.2% of branches | runs/22, 31dc1af |
 
 Timing includes the 5% derates, 10% on the SRAMs, uncertainty, scan flops and clock gates.
 Figures that rest on the SRAMs' typical-only views are estimates.
@@ -193,9 +223,6 @@ commit that makes it names that reason.
 
 ## Known weaknesses
 
-- checks/reset_fragment.py fails on run 21's final netlist (aln_valid unknown through the first
-  fragment after each core reset). The RTL of commit d60848d mends its causes, and run 22, which
-  lays it out, has not signed off yet.
 - The four-state checks (checks/reset_x.py, checks/reset_fragment.py) read a net as unknown
   wherever it depends on an unknown flop through logic that two-state values resolve, such as
   Q and QN of one flop meeting in one gate (run 21's pair count). They do not tell such a case
@@ -207,10 +234,17 @@ commit that makes it names that reason.
   tapped at the gate cells, and catches both (tests/cases/root_gates). That check runs the bench
   on the RTL only, and its timing constants (busy from the second cycle after the start flags to
   the sixth after the last step) were measured on the RTL before they were written down.
-- After the power-on reset, u_addr's closed_q, last_q and 4 bits of avail_q stay unknown until
-  the next fragment start, which reloads them from known values. checks/reset_fragment.py shows
-  it harmless at gate level for fragments after every kind of core reset, with one seed and the
-  front end already closed when the mid-fragment reset falls.
+- After the power-on reset the registers that a descriptor or a fragment start loads stay
+  unknown until then. In u_addr these are the end, distance and closed registers of the position
+  test (end_q, end_step_q, distance_q, closed_q, closed_lag_q), the modulo tracker and the read
+  address and phase pipeline; in u_seq the current fragment's fields (cur_*), the descriptor
+  entries not yet written (entry_*), the pair counts (stored_pairs, pairs_left_q), at_limit_q,
+  closed, the staged loop seeds (load_*), slot_q, frag_base and aln_tag. The later kinds of core
+  reset leave only unwritten descriptor entries unknown. checks/reset_fragment.py lists them
+  eight cycles after each reset and shows them harmless on run 22's final netlist in cases
+  first_cycle and reset_start, with seed 1 and the front end already closed when the
+  mid-fragment reset falls: every aligned output of the fragments after each kind of core reset
+  is known and equal to the model's.
 - checks/reset_fragment.py clocks the flops behind a clock gate with an unknown enable as if the
   gate were open, so its check of aln_valid in reset cycles passes a flop that misses the first
   edge of a reset. checks/reset_x.py takes such an edge as unknown and judges the reset cycles.
@@ -227,11 +261,11 @@ commit that makes it names that reason.
   repair reads the parasitics first and agrees with sign-off (runs/18, section 5).
 - Core skew grows from the tree to the extracted layout, mostly at the registers straight below
   the root gates: 58.0 to 70.9 ps at SS in run 16, 38.1 to 64.6 ps in run 18, where the tree
-  stage's reading on global-route parasitics was 39.9 ps (runs/18, section 6). Why the global
+  stage's reading on global-route parasitics was 39.9 ps (runs/18, section 6), and 50.3 to
+  66.6 ps in run 22. Why the global
   route does not foresee it was not traced. The skew meets 80 ps at every corner.
-- Setup at SS keeps +11.5 ps against the release's +10 ps, after the routed repair's 12 ps margin
-  on three paths of the timing loop; the clock costs those paths about 100 ps (runs/18,
-  section 2).
+- Setup at SS keeps +11.8 ps against the release's +10 ps, after the routed repair's 12 ps margin
+  (run 22); the worst paths run from the timing loop into the address generator's advance flag.
 - The own measure check holds the starting utilization at 46% within one point in the frozen
   outline; trial 17C's netlist placed at 44.98% and failed it, release 1.1's at 45.34%.
 - The router's ECO mode stopped with DRT-1231 (a pin without access point) on untouched nets in
@@ -240,17 +274,14 @@ commit that makes it names that reason.
 - Each timing model gives one arc per output: the SS model serves setup and the FF model hold,
   and each is too kind for the other check. In shift mode the kit's clock gate Liberty disables
   the CLK to GCLK arc under a constant scan enable, so plain OpenSTA with the kit's views and
-  scan_en held on the port leaves 9,807 endpoints unconstrained at FF in run 18. The shift models
-  and the integrator shift SDC are written with scan_en held on the scan flops only, so neither
-  carries a scan_en arc or path, and their figures equal sign-off's except on the scan_en paths
-  (doc/integration.rst, section 7.2).
-- Sign-off up to release 1.2 held scan_en by case analysis on the port in both modes, so its hold
-  figure of +10.1 ps leaves out the enable's paths into the SE pins of the scan flops and clock
-  gates. The flow's final report read +2.6 ps on one of them (runs/19), counted from a reference
-  register picked before the parasitics were read. The shift SDC now leaves scan_en free, and
-  sign-off times those paths against both clocks with setup and hold at every corner; the first
-  sign-off figure for them comes with the next layout run. In functional mode scan_en stays at 0,
-  so its functional budgets bound no path.
+  scan_en held on the port leaves 9,888 endpoints unconstrained at FF in run 22. The shift models
+  and the integrator shift SDC are written with scan_en held on the scan flops and its logic
+  inputs only, so neither carries a scan_en arc or path, and their figures equal sign-off's
+  except on the scan_en paths (doc/integration.rst, section 7.2).
+- scan_en is timed in shift mode only, where the shift SDC leaves it free and sign-off times its
+  paths into every SE pin against both clocks, setup and hold at every corner, so its hold
+  figure at FF (run 22: +10.0 ps over all paths of both modes) covers them. In functional mode it
+  stays at 0, so its functional budgets bound no path, and no capture mode is constrained.
 - The integration trial joins the supply pins logically and builds no top grid, exercises 15 of
   241 pins per block and times with ideal top clocks and placement parasitics.
 - Spreading the window select logic before legalization (flow/fal/place.tcl) took the density
